@@ -1,0 +1,108 @@
+# demap_top constraints for the func and shift modes (times in ps)
+
+# Both modes time the same ports and exceptions, and differ only in the
+# periods and the test-control values, so one file serves both. The mode
+# comes from SIGNOFF_MODE and is func when that is unset.
+set sdc_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+# Clocks
+if {$sdc_mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 1000
+}
+set pclk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test controls
+# Functional mode holds scan_en and test_mode low and shift mode holds both
+# high, so the scan muxes, clock-gate test enables and reset bypasses are
+# timed in one state per mode.
+if {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+source /opt/signoff/sdc.tcl
+set at_clk [at_mean_arrival clk]
+set at_pclk [at_mean_arrival pclk]
+
+# Beam samples, 40% of the clk period
+set beam_in [get_ports {bs_valid bs_data[*] bs_sos bs_wslot bs_tag[*]}]
+set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] $beam_in
+set_input_delay {*}$at_clk -min 0 $beam_in
+set_output_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports bs_ready]
+set_output_delay {*}$at_clk -min 0 [get_ports bs_ready]
+
+# Weight load, 55% of the clk period
+set weight_in [get_ports {wl_valid wl_data[*] wl_first wl_last}]
+set_input_delay {*}$at_clk -max [expr {0.55 * $clk_period}] $weight_in
+set_input_delay {*}$at_clk -min 0 $weight_in
+set_output_delay {*}$at_clk -max [expr {0.55 * $clk_period}] [get_ports wl_ready]
+set_output_delay {*}$at_clk -min 0 [get_ports wl_ready]
+
+# Egress, 45% of the clk period
+set egress_out [get_ports {eg_valid eg_data[*] eg_layer[*] eg_first eg_last}]
+set_input_delay {*}$at_clk -max [expr {0.45 * $clk_period}] [get_ports eg_ready]
+set_input_delay {*}$at_clk -min 0 [get_ports eg_ready]
+set_output_delay {*}$at_clk -max [expr {0.45 * $clk_period}] $egress_out
+set_output_delay {*}$at_clk -min 0 $egress_out
+
+# APB, half the pclk period
+set apb_in [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set apb_out [get_ports {prdata[*] pready pslverr}]
+set_input_delay {*}$at_pclk -max 5000 $apb_in
+set_input_delay {*}$at_pclk -min 0 $apb_in
+set_output_delay {*}$at_pclk -max 5000 $apb_out
+set_output_delay {*}$at_pclk -min 0 $apb_out
+
+# Test ports
+# Chains 0 to 33 shift on clk and chain 34 on pclk. Each scan port and the two
+# test controls get 40% of their clock period outside.
+set clk_scan {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    lappend clk_scan scan_in[$chain] scan_out[$chain]
+}
+set clk_test_in [get_ports [concat {scan_en test_mode} [lsearch -all -inline $clk_scan scan_in*]]]
+set clk_test_out [get_ports [lsearch -all -inline $clk_scan scan_out*]]
+set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] $clk_test_in
+set_input_delay {*}$at_clk -min 0 $clk_test_in
+set_output_delay {*}$at_clk -max [expr {0.40 * $clk_period}] $clk_test_out
+set_output_delay {*}$at_clk -min 0 $clk_test_out
+set_input_delay {*}$at_pclk -max [expr {0.40 * $pclk_period}] [get_ports {scan_in[34]}]
+set_input_delay {*}$at_pclk -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$at_pclk -max [expr {0.40 * $pclk_period}] [get_ports {scan_out[34]}]
+set_output_delay {*}$at_pclk -min 0 [get_ports {scan_out[34]}]
+
+# Port resets
+# rst_n and presetn assert asynchronously and are released through reset_sync
+# in their own clock. Bound each to one period of that clock, with no hold
+# check, so the synchronizer inputs and the combinational ready clamps stay
+# timed.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# Crossings between clk and pclk
+# The clocks are asynchronous. Every crossing goes through a sync_2ff or is
+# held stable and qualified by one, so bound each path to one clk period,
+# with no hold check, to keep the held words settled before the synchronized
+# strobe can see them.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

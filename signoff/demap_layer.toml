@@ -1,0 +1,24 @@
+include = "signoff/demap_layer.limits.toml"
+design = "designs/demap_layer.json"
+
+[files]
+synth = "build/synth/demap_layer/synth.v"
+def = "build/pnr/demap_layer/final.def"
+gds = "build/pnr/demap_layer/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demap_layer_io.sdc", "constraints/demap_layer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demap_layer_io.sdc", "constraints/demap_layer.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low; flops are swapped for scan flops and stitched into chains after placement"
