@@ -1,0 +1,48 @@
+# gatesyn script for demap_layer and demap_top: gatesyn tools/synth.tcl TOP OUT FILES..
+
+lassign $argv top out
+set sources [lrange $argv 2 end]
+file mkdir $out
+
+# Slow-corner libraries, in the order that synth.mk gives
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+
+# Barred cells
+# Weak cells as in the platform. Every inferred flop must be a DFFHQN, which
+# the layout swaps for its SDFH scan twin, so DFFHQx4, the falling-edge flops
+# and latches are barred. DFFASRHQNx1 stays for the reset synchronizers.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF*}
+
+# Sources
+if {$top eq "demap_top"} {
+    read_rtl -top $top -blackbox demap_layer -ignore_assertions {*}$sources
+} else {
+    read_rtl -top $top -ignore_assertions {*}$sources
+}
+
+# Registers as in the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_keep_hierarchy -all -across
+
+# Constraints
+read_sdc -read_dir /opt/signoff constraints/${top}_io.sdc
+read_sdc -read_dir /opt/signoff constraints/${top}.sdc
+
+# Build
+set_thread_count 4
+synthesize -stages $out/stages
+write_netlist -flat -paths $out/synth.v
+
+# Reports
+report_results > $out/results.rpt
+report_cell_usage > $out/cells_by_unit.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_checks -path_count 20 -group_path_count 5 -format full > $out/timing.rpt
+report_wns > $out/wns.rpt
+report_tns >> $out/wns.rpt
+report_worst_slack -min >> $out/wns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
