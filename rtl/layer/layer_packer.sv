@@ -1,10 +1,9 @@
 // Packer of codes into 64-bit block words
 // Each code is ORed into the open word at the current fill, and a full word
 // leaves at once, with the bits that ran over starting the next one. The last
-// code of a block sends the open word, so only the bits that ran over (at most
-// three) and the padding word are left pending. They go out in the next
-// cycles, followed by the next block's header, long before that block can
-// fill a data word (16 codes or more).
+// code of a block sends the open word, and a padding word, if one is needed,
+// follows in the next cycle. The next block's header goes out after it, long
+// before that block can fill a data word (16 codes or more).
 module layer_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,7 +26,6 @@ module layer_packer (
   logic [63:0] open_word;
   logic [5:0]  fill;
   logic        odd_words;
-  logic        tail_pending;
   logic        pad_pending;
   logic        header_pending;
 
@@ -40,8 +38,6 @@ module layer_packer (
   logic [66:0] merged;
   logic [6:0]  filled;
   logic        word_full;
-  logic        overflow;
-  logic        pad_needed;
 
   assign width = code_profile[1] ? 7'd4 : (code_profile[0] ? 7'd3 : 7'd2);
   assign base_word = code_first ? 64'd0 : open_word;
@@ -51,34 +47,29 @@ module layer_packer (
   assign merged = {3'd0, base_word} | placed;
   assign filled = {1'b0, base_fill} + width;
   assign word_full = filled[6];
-  assign overflow = word_full && filled[5:0] != 6'd0;
-
-  // Header plus data words must be even, counting the overflow word
-  assign pad_needed = base_odd ^ overflow;
 
   // Word selection
   logic send_data;
-  logic send_tail;
   logic send_pad;
   logic header_request;
   logic send_header;
 
   assign send_data = code_valid && (word_full || code_last);
-  assign send_tail = !send_data && tail_pending;
-  assign send_pad = !send_data && !tail_pending && pad_pending;
+  assign send_pad = !send_data && pad_pending;
   assign header_request = header_pending || (code_valid && code_first);
-  assign send_header = !send_data && !tail_pending && !pad_pending && header_request;
+  assign send_header = !send_data && !pad_pending && header_request;
 
-  assign word_valid = flow && (send_data || send_tail || send_pad || send_header);
+  assign word_valid = flow && (send_data || send_pad || send_header);
   assign word_first = send_header;
 
+  // A block holds 24 LLRs for each PRB, so its codes end on a multiple of
+  // eight bits and the last code never runs over into another word. The
+  // header and the data words are then even when the data words before the
+  // last one are odd.
   always_comb begin
     if (send_data) begin
       word = merged[63:0];
-      word_last = code_last && !overflow && !pad_needed;
-    end else if (send_tail) begin
-      word = {61'd0, open_word[2:0]};
-      word_last = !pad_pending;
+      word_last = code_last && base_odd;
     end else if (send_pad) begin
       word = 64'd0;
       word_last = 1'b1;
@@ -100,16 +91,14 @@ module layer_packer (
   // Pending words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_pending <= 1'b0;
       pad_pending <= 1'b0;
       header_pending <= 1'b0;
     end else if (flow) begin
-      tail_pending <= (code_valid && code_last && overflow) || (tail_pending && !send_tail);
-      pad_pending <= (code_valid && code_last && pad_needed) || (pad_pending && !send_pad);
+      pad_pending <= (code_valid && code_last && !base_odd) || (pad_pending && !send_pad);
       header_pending <= header_request && !send_header;
     end
   end
 
-  assign busy = tail_pending || pad_pending || header_pending;
+  assign busy = pad_pending || header_pending;
 
 endmodule
