@@ -63,13 +63,12 @@ module layer_packer (
   assign word_first = send_header;
 
   // A block holds 24 LLRs for each PRB, so its codes end on a multiple of
-  // eight bits and the last code never runs over into another word. The
-  // header and the data words are then even when the data words before the
-  // last one are odd.
+  // eight bits and the last code never runs over into another word. A padding
+  // word is then needed when an odd number of data words went before the last.
   always_comb begin
     if (send_data) begin
       word = merged[63:0];
-      word_last = code_last && base_odd;
+      word_last = code_last && !base_odd;
     end else if (send_pad) begin
       word = 64'd0;
       word_last = 1'b1;
@@ -94,7 +93,7 @@ module layer_packer (
       pad_pending <= 1'b0;
       header_pending <= 1'b0;
     end else if (flow) begin
-      pad_pending <= (code_valid && code_last && !base_odd) || (pad_pending && !send_pad);
+      pad_pending <= (code_valid && code_last && base_odd) || (pad_pending && !send_pad);
       header_pending <= header_request && !send_header;
     end
   end
