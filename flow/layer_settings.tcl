@@ -1,0 +1,45 @@
+# demap_layer layout settings, by stage (lengths in um)
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 2.2
+set core_margin 1.08
+set sram_master fakeram_256x64
+set sram_width 16.72
+set sram_height 42.0
+set combiner_channel 18.0
+set symbol_channel 12.0
+set macro_halo 1.08
+set pin_channel 8.0
+set pin_channel_density 50
+set pins_west {bs_* wq_* cfg_* layer_id*}
+set pins_middle {clk rst_n scan_en test_mode scan_in* scan_out*}
+set pins_east {ew_* sym_* drained sos_err}
+set pin_layer M5
+set clock_port clk
+
+# power grid
+set band_count 9
+set free_band_phase 1
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.544
+set m6_strap_spacing 0.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30
+
+# scan
+set chain_count 4
+set scan_enable_port scan_en
+set test_mode_port test_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set place_density 0.62
