@@ -1,0 +1,98 @@
+# Layout of demap_layer and demap_top: laypnr runs the stages in flow/, and
+# openroad draws the pictures from DEF, since it cannot read laypnr's .odb.
+
+.PHONY: layer-floorplan layer-place layer-report layer-image layer-check layer-check-bad top-floorplan \
+        ci-layer-place ci-layer-check ci-layer-check-bad
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+PNR_THREADS ?= 4
+PNR_TIMEOUT ?= 3600
+
+LAYER_DIR := $(BUILD)/layer
+TOP_DIR := $(BUILD)/top
+LAYER_NETLIST := $(BUILD)/synth/demap_layer/synth.v
+LAYER_SDC := constraints/demap_layer_io.sdc constraints/demap_layer.sdc
+
+TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(ASAP7)/lef/fakeram_256x64.lef
+
+# SLOW_LIBS comes from synth.mk, so both steps time against the same views.
+PNR_ENV = PLATFORM_DIR=$(ASAP7) \
+  TECH_LEF=$(TECH_LEF) \
+  SC_LEF="$(SC_LEF)" \
+  ADDITIONAL_LEFS="$(SRAM_LEF)" \
+  LIB_FILES="$(SLOW_LIBS)" \
+  MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl
+
+LAYER_ENV = $(PNR_ENV) \
+  DESIGN_NAME=demap_layer \
+  SYNTH_NETLIST_FILES=$(LAYER_NETLIST) \
+  SDC_FILES="$(LAYER_SDC)" \
+  RESULTS_DIR=$(LAYER_DIR) \
+  REPORTS_DIR=$(LAYER_DIR)/reports
+
+# One stage: $(1) script, $(2) log name, $(3) extra environment
+define laypnr_stage
+	@mkdir -p $(LAYER_DIR)/logs
+	@echo "laypnr $(1) > $(LAYER_DIR)/logs/$(2).log"
+	@env $(LAYER_ENV) $(3) timeout $(PNR_TIMEOUT) laypnr -threads $(PNR_THREADS) -no_init -exit $(1) \
+	  > $(LAYER_DIR)/logs/$(2).log 2>&1 || { tail -40 $(LAYER_DIR)/logs/$(2).log; exit 1; }
+	@grep -E '^\[(WARNING|ERROR) (STA|ODB|PDN|TAP|PPL|MPL|GPL|DPL|RSZ)-' $(LAYER_DIR)/logs/$(2).log || true
+endef
+
+LAYER_COMMON := flow/common.tcl flow/layer_settings.tcl
+
+layer-floorplan: $(LAYER_DIR)/3_pdn.odb
+layer-place: $(LAYER_DIR)/5_place.odb
+layer-report: $(LAYER_DIR)/reports/summary.txt $(LAYER_DIR)/reports/demap_layer_placed.png
+
+$(LAYER_DIR)/1_floorplan.odb: flow/layer_floorplan.tcl $(LAYER_COMMON) $(LAYER_NETLIST) $(LAYER_SDC)
+	$(call laypnr_stage,flow/layer_floorplan.tcl,1_floorplan)
+
+$(LAYER_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(LAYER_COMMON) $(LAYER_DIR)/1_floorplan.odb
+	$(call laypnr_stage,flow/scan_swap.tcl,2_scan_swap)
+
+$(LAYER_DIR)/3_pdn.odb: flow/layer_pdn.tcl $(LAYER_COMMON) $(LAYER_DIR)/2_scan_swap.odb
+	$(call laypnr_stage,flow/layer_pdn.tcl,3_pdn)
+
+$(LAYER_DIR)/4_scan_stitch.odb: flow/scan_stitch.tcl $(LAYER_COMMON) $(LAYER_DIR)/3_pdn.odb
+	$(call laypnr_stage,flow/scan_stitch.tcl,4_scan_stitch)
+
+$(LAYER_DIR)/5_place.odb: flow/layer_place.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_scan_stitch.odb
+	$(call laypnr_stage,flow/layer_place.tcl,5_place)
+
+$(LAYER_DIR)/5_place.def: $(LAYER_DIR)/5_place.odb
+
+$(LAYER_DIR)/reports/summary.txt: flow/layer_report.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_place.odb
+	$(call laypnr_stage,flow/layer_report.tcl,6_report)
+	cat $@
+
+$(LAYER_DIR)/reports/demap_layer_placed.png: flow/layer_report.tcl $(LAYER_DIR)/5_place.def
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "openroad flow/layer_report.tcl > $@"
+	@env $(LAYER_ENV) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
+	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit flow/layer_report.tcl \
+	  > $(LAYER_DIR)/logs/6_image.log 2>&1 || { tail -20 $(LAYER_DIR)/logs/6_image.log; exit 1; }
+	@test -s $@ || { tail -20 $(LAYER_DIR)/logs/6_image.log; exit 1; }
+
+# Floorplan check on the placed layout, and once on a layout with a pin
+# moved to the north edge, where it must fail.
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/layer_settings.tcl \
+  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+
+layer-check: $(LAYER_DIR)/5_place.def
+	$(CHECK_FLOORPLAN) --def $<
+
+layer-check-bad: $(LAYER_DIR)/5_place.def
+	mkdir -p $(LAYER_DIR)/tests
+	python3 tests/cases/pin_on_north_edge.py $< $(LAYER_DIR)/tests/pin_on_north_edge.def
+	if $(CHECK_FLOORPLAN) --def $(LAYER_DIR)/tests/pin_on_north_edge.def > $(LAYER_DIR)/tests/pin_on_north_edge.log 2>&1; then \
+	  echo "floorplan check passed a pin on the north edge"; exit 1; fi
+	grep -E '^FAIL pins' $(LAYER_DIR)/tests/pin_on_north_edge.log
+
+ci-layer-place: layer-place layer-report
+ci-layer-check: layer-check
+ci-layer-check-bad: layer-check-bad
