@@ -117,7 +117,7 @@ module layer_combiner (
   end
 
   // Element tag, taken at beam 0 and beam 7. Elements are at least eight
-  // cycles apart and the tag is read three cycles after beam 7, so one
+  // cycles apart and the tag is read four cycles after beam 7, so one
   // register serves without a pipeline copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,41 +170,80 @@ module layer_combiner (
     operand_data <= delay2_data;
   end
 
-  // Products
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
+  // Partial products
+  // Each 16x16 product is split on the sample into a signed high byte and an
+  // unsigned low byte, and the halves are summed in the next stage, because
+  // a whole product in one cycle misses the slow corner.
+  logic               partial_valid;
+  logic               partial_first;
+  logic               partial_last;
+  logic signed [23:0] ii_high;
+  logic signed [23:0] ii_low;
+  logic signed [23:0] qq_high;
+  logic signed [23:0] qq_low;
+  logic signed [23:0] iq_high;
+  logic signed [23:0] iq_low;
+  logic signed [23:0] qi_high;
+  logic signed [23:0] qi_low;
   logic signed [15:0] weight_i;
   logic signed [15:0] weight_q;
-  logic signed [15:0] data_i;
-  logic signed [15:0] data_q;
+  logic signed [7:0]  data_i_high;
+  logic signed [7:0]  data_q_high;
+  logic signed [8:0]  data_i_low;
+  logic signed [8:0]  data_q_low;
 
   assign weight_i = operand_weight[15:0];
   assign weight_q = operand_weight[31:16];
-  assign data_i = operand_data[15:0];
-  assign data_q = operand_data[31:16];
+  assign data_i_high = operand_data[15:8];
+  assign data_q_high = operand_data[31:24];
+  assign data_i_low = {1'b0, operand_data[7:0]};
+  assign data_q_low = {1'b0, operand_data[23:16]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
-      product_first <= operand_first;
-      product_last <= operand_last;
+      partial_valid <= operand_valid;
+      partial_first <= operand_first;
+      partial_last <= operand_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_ii <= weight_i * data_i;
-    product_qq <= weight_q * data_q;
-    product_iq <= weight_i * data_q;
-    product_qi <= weight_q * data_i;
+    ii_high <= weight_i * data_i_high;
+    ii_low <= weight_i * data_i_low;
+    qq_high <= weight_q * data_q_high;
+    qq_low <= weight_q * data_q_low;
+    iq_high <= weight_i * data_q_high;
+    iq_low <= weight_i * data_q_low;
+    qi_high <= weight_q * data_i_high;
+    qi_low <= weight_q * data_i_low;
+  end
+
+  // Beam terms
+  logic               term_valid;
+  logic               term_first;
+  logic               term_last;
+  logic signed [33:0] term_i;
+  logic signed [33:0] term_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_first <= 1'b0;
+      term_last <= 1'b0;
+    end else begin
+      term_valid <= partial_valid;
+      term_first <= partial_first;
+      term_last <= partial_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_i <= ((34'(ii_high) - 34'(qq_high)) <<< 8) + 34'(ii_low) - 34'(qq_low);
+    term_q <= ((34'(iq_high) + 34'(qi_high)) <<< 8) + 34'(iq_low) + 34'(qi_low);
   end
 
   // Accumulation over the beams
@@ -214,20 +253,20 @@ module layer_combiner (
   logic signed [35:0] base_i;
   logic signed [35:0] base_q;
 
-  assign base_i = product_first ? 36'sd0 : sum_i;
-  assign base_q = product_first ? 36'sd0 : sum_q;
+  assign base_i = term_first ? 36'sd0 : sum_i;
+  assign base_q = term_first ? 36'sd0 : sum_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       sum_done <= 1'b0;
     else
-      sum_done <= product_valid && product_last;
+      sum_done <= term_valid && term_last;
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_i <= base_i + 36'(product_ii) - 36'(product_qq);
-      sum_q <= base_q + 36'(product_iq) + 36'(product_qi);
+    if (term_valid) begin
+      sum_i <= base_i + 36'(term_i);
+      sum_q <= base_q + 36'(term_q);
     end
   end
 
@@ -257,6 +296,7 @@ module layer_combiner (
     end
   end
 
-  assign busy = delay1_valid || delay2_valid || operand_valid || product_valid || sum_done || element_valid;
+  assign busy = delay1_valid || delay2_valid || operand_valid || partial_valid || term_valid || sum_done
+             || element_valid;
 
 endmodule
