@@ -49,10 +49,11 @@ module layer_stats #(
     end
   end
 
-  // Gain and rounding, limited to 511
+  // Gain and rounding
   logic        peak_valid;
   logic        peak_first;
   logic        peak_last;
+  logic [10:0] peak_wide;
   logic [8:0]  peak;
   logic [26:0] scaled;
   logic [10:0] rounded;
@@ -74,13 +75,14 @@ module layer_stats #(
 
   always_ff @(posedge clk) begin
     if (magnitude_valid)
-      peak <= (rounded > 11'd511) ? 9'd511 : rounded[8:0];
+      peak_wide <= rounded;
   end
 
   // Running maximum and starting step
   logic [8:0] block_peak;
   logic [8:0] peak_now;
 
+  assign peak = (peak_wide[10:9] != 2'd0) ? 9'd511 : peak_wide[8:0];
   assign peak_now = (peak_first || peak > block_peak) ? peak : block_peak;
 
   function automatic logic [4:0] bit_length(input logic [8:0] value);
