@@ -172,8 +172,17 @@ module layer_input (
     end
   end
 
+  logic [35:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++)
+      if (read_index == 4'(index))
+        head = entry[index];
+  end
+
   assign head_valid = count != 4'd0;
-  assign {head_block_last, head_block_first, head_group_first, head_symbol_first, head_data} = entry[read_index];
+  assign {head_block_last, head_block_first, head_group_first, head_symbol_first, head_data} = head;
 
   assign busy = in_symbol || symbol_start || head_valid;
 
