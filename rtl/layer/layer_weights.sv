@@ -100,7 +100,7 @@ module layer_weights (
   // Ordering: the first record of a symbol is read only after every word that
   // was queued or in the pin register when its bs_sos arrived is written.
   assign queued_now = queue_count + 5'(word_valid) - 5'(write);
-  assign start_now = symbol_start && queued_now == 5'd0 && !read;
+  assign start_now = symbol_start && queue_count == 5'd0 && !word_valid && !read;
   assign start_waiting = symbol_waiting && writes_ahead == 5'd0 && !read;
 
   always_ff @(posedge clk) begin
