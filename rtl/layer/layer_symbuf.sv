@@ -178,7 +178,9 @@ module layer_symbuf (
 
   // Descriptor queue
   // A block holds a descriptor from its first beat at the combiner until its
-  // first element reaches layer_back, so the queue cannot overflow.
+  // first element reaches layer_back, so the queue cannot overflow. The
+  // release waits one cycle to keep layer_back's ready off the counter's
+  // adder, which is the partition's longest path otherwise.
   descriptor_t descriptor [DESCRIPTORS];
   descriptor_t out_descriptor;
   logic [1:0]  descriptor_write;
@@ -189,6 +191,7 @@ module layer_symbuf (
   logic        engine_start;
   logic        transfer;
   logic        block_sent;
+  logic        block_gone;
 
   always_ff @(posedge clk) begin
     if (start_valid)
@@ -206,13 +209,15 @@ module layer_symbuf (
       descriptor_fetch <= 2'd0;
       descriptor_out <= 2'd0;
       descriptors_ready <= 3'd0;
+      block_gone <= 1'b0;
       blocks_open <= 3'd0;
     end else begin
       descriptor_write <= descriptor_write + 2'(start_valid);
       descriptor_fetch <= descriptor_fetch + 2'(engine_start);
       descriptor_out <= descriptor_out + 2'(block_sent);
       descriptors_ready <= descriptors_ready + 3'(start_valid) - 3'(engine_start);
-      blocks_open <= blocks_open + 3'(block_taken) - 3'(block_sent);
+      block_gone <= block_sent;
+      blocks_open <= blocks_open + 3'(block_taken) - 3'(block_gone);
     end
   end
 
@@ -327,7 +332,16 @@ module layer_symbuf (
       words[word_in] <= {return_last, return_first, read_mod, read_gain, read_data};
   end
 
-  assign {head_last, head_first, head_mod, head_gain, head_data} = words[word_out];
+  logic [79:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < READ_AHEAD; index++)
+      if (word_out == 2'(index))
+        head = words[index];
+  end
+
+  assign {head_last, head_first, head_mod, head_gain, head_data} = head;
   assign re_valid = word_count != 2'd0;
   assign transfer = re_valid && re_ready;
   assign word_pop = transfer && half;
