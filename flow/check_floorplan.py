@@ -124,11 +124,11 @@ def read_def(path):
     design["blockages"] = []
     for statement in parts.get("BLOCKAGES", []):
         layer = re.match(r"- LAYER (\S+)", statement)
-        partial = re.search(r"\+ PARTIAL ([\d.]+)", statement)
+        soft = re.search(r"\+ SOFT\b", statement)
         for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
             design["blockages"].append({
                 "layer": layer.group(1) if layer else None,
-                "partial": float(partial.group(1)) if partial else None,
+                "soft": bool(soft),
                 "rect": tuple(float(v) for v in rect),
             })
 
@@ -335,14 +335,14 @@ def check_keepouts(report, design, masters, settings, units, boxes, core):
                 reach = min(reach, gap)
         if reach < PIN_CHANNEL_MIN * units:
             problems.append(f"{role} pin channel {reach / units:.2f} um")
-        # a partial blockage in front of the pins, just past the halo and its row-end tap
+        # a soft blockage in front of the pins, just past the halo and its row-end tap
         near = halo + units
-        held = [b for b in design["blockages"] if b["layer"] is None and b["partial"] is not None
+        held = [b for b in design["blockages"] if b["layer"] is None and b["soft"]
                 and b["rect"][1] <= role_box[1] + 1 and b["rect"][3] >= role_box[3] - 1
                 and b["rect"][2] - b["rect"][0] >= channel - 1
                 and 0 <= (b["rect"][0] - edge if facing > 0 else edge - b["rect"][2]) <= near]
         if not held:
-            problems.append(f"no partial blockage in front of the {role} pins")
+            problems.append(f"no soft blockage in front of the {role} pins")
     report.result("keep-outs", not problems,
                   "; ".join(problems[:10]) or f"halos of {halo / units:.2f} um clear, pin channels held")
 

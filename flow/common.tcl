@@ -18,6 +18,7 @@ proc read_constraints {} {
     read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::dont_use
 }
 
 proc load_stage {name} {

@@ -105,9 +105,9 @@ foreach inst $srams {
 }
 
 # Pin channels
-# Cells in front of an SRAM's pins are held to half density, which leaves the
-# M4 pin escapes routable and still gives room for their hold buffers. The
-# blockage starts past the row-end tap, which may not lie under it.
+# A soft blockage keeps the logic out of the channel in front of an SRAM's
+# pins, so the M4 pin escapes stay routable, while repair can still put the
+# hold buffers of the SRAM inputs there. It starts past the row-end tap.
 set tap_width [microns [[$db findMaster $tap_master] getWidth]]
 foreach inst $srams {
   set box [$inst getBBox]
@@ -120,7 +120,7 @@ foreach inst $srams {
     set right [expr {floor(([microns [$box xMin]] - $macro_halo) / $site_width + 1e-6) * $site_width - $tap_width}]
     set left [expr {$right - $pin_channel}]
   }
-  create_blockage -region [list $left $bottom $right $top] -max_density $pin_channel_density
+  create_blockage -region [list $left $bottom $right $top] -soft
 }
 
 # Pins

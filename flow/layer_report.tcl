@@ -10,10 +10,12 @@ file mkdir $reports
 if {[info exists ::env(IMAGE_FILE)]} {
   read_physical
   read_def $::env(RESULTS_DIR)/5_place.def
-  save_image -width 1400 \
+  save_image -width 760 \
     -display_option {Layers/* false} \
     -display_option {Layers/M6 true} \
     -display_option {Instances/Physical/* false} \
+    -display_option {Misc/Instances/Blockages false} \
+    -display_option {Blockages/Placement false} \
     $::env(IMAGE_FILE)
   exit
 }
@@ -68,3 +70,59 @@ puts $summary [format "tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 10
 puts $summary [format "hold_ns %.3f" [expr {[sta::worst_slack -min] / 1000.0}]]
 close $summary
 report_design_area
+
+# Checks
+# An unconstrained endpoint, a misplaced SRAM or a cell off the supply fails
+# the stage, after the reports above are written.
+set failures {}
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $reports/check_setup.rpt
+if {[file size $reports/check_setup.rpt]} {
+  lappend failures "timing setup (check_setup.rpt)"
+}
+
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {![$inst isFixed] || [$inst getOrient] ni {R0 MY MX R180}} {
+    lappend failures "[$inst getName] is [$inst getPlacementStatus] [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "[$inst getName] leaves the core"
+  }
+  foreach other $macros {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      lappend failures "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  lappend failures "$floating supply pins on no net"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "grid of $net: $message"
+  }
+}
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "placement: $message"
+}
+
+if {[llength $failures]} {
+  error "layout checks failed: [join $failures {; }]"
+}
+puts "layout checks: timing setup, SRAM placement, supply pins, grid and placement are clean"

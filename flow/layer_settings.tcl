@@ -11,7 +11,6 @@ set combiner_channel 18.0
 set symbol_channel 12.0
 set macro_halo 1.08
 set pin_channel 8.0
-set pin_channel_density 50
 set pins_west {bs_* wq_* cfg_* layer_id*}
 set pins_middle {clk rst_n scan_en test_mode scan_in* scan_out*}
 set pins_east {ew_* sym_* drained sos_err}
@@ -39,6 +38,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 
 # placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4

@@ -16,12 +16,13 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
+# Names are compared without the escapes that the netlist's flat names carry.
 set clocked {}
 foreach cell [all_registers -clock [get_clocks $clock_port] -edge_triggered -cells] {
-  dict set clocked [get_full_name $cell] 1
+  dict set clocked [string map {\\ {}} [get_full_name $cell]] 1
 }
 foreach flop $flops {
-  if {![dict exists $clocked [$flop getName]]} {
+  if {![dict exists $clocked [string map {\\ {}} [$flop getName]]]} {
     error "scan flop [$flop getName] is not on $clock_port"
   }
 }
