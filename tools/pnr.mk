@@ -65,9 +65,13 @@ $(LAYER_DIR)/5_place.odb: flow/layer_place.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_sc
 
 $(LAYER_DIR)/5_place.def: $(LAYER_DIR)/5_place.odb
 
+# A constraint that matches nothing is only a warning to the timer, so the
+# report stage fails on it here.
 $(LAYER_DIR)/reports/summary.txt: flow/layer_report.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_place.odb
 	$(call laypnr_stage,flow/layer_report.tcl,6_report)
-	cat $@
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYER_DIR)/logs/6_report.log; then \
+	  rm -f $@; echo "constraints that match nothing"; exit 1; fi
+	@cat $@
 
 $(LAYER_DIR)/reports/demap_layer_placed.png: flow/layer_report.tcl $(LAYER_DIR)/5_place.def
 	@mkdir -p $(@D)
