@@ -225,8 +225,8 @@ symbol. Enabling a layer therefore takes effect at the next ``bs_sos``.
 
 Framing errors are handled the same way in every layer that took the symbol:
 
-* Early ``bs_sos``: a beat with ``bs_sos`` high before the last beat of a
-  taken symbol is processed as an ordinary sample of that symbol. Its
+* Early ``bs_sos``: a beat with ``bs_sos`` high inside a taken symbol, its
+  last beat included, is processed as an ordinary sample of that symbol. Its
   ``bs_sos``, ``bs_wslot`` and ``bs_tag`` are ignored, and the layer's
   ``SOS_ERR`` counter counts one.
 * Late ``bs_sos``: if the beat after the last beat of a taken symbol has no
@@ -234,10 +234,14 @@ Framing errors are handled the same way in every layer that took the symbol:
   counts one for the gap.
 
 ``bs_ready`` is low during core reset, while the input skid buffer of the top
-is full, and while any layer's input FIFO is nearly full. A layer that drops
-samples never holds ``bs_ready`` low, so a disabled layer does not stall the
-others, and a layer that is disabled in mid-symbol keeps its back-pressure
-until the symbol is finished.
+is full, and while any layer's input FIFO has room for fewer than 8 beats.
+Dropped beats take no room, so a layer holds ``bs_ready`` low only while
+beats of a symbol that it took are still waiting in its FIFO. A disabled
+layer therefore never stalls the others once its last symbol has left the
+FIFO, and a layer that is disabled in mid-symbol keeps its back-pressure
+until that symbol is through. The ready is not forced high while a layer
+drops, because a later symbol that it takes could then overrun the tail of
+the earlier one.
 
 With ``bs_valid`` high every cycle, ``eg_ready`` always high and no weight
 packet in progress, ``bs_ready`` stays high: every layer keeps up with one
@@ -615,7 +619,7 @@ inside the partition.
    * - ``bs_ready``
      - out
      - 1
-     - Room for at least ``BS_SLACK`` (8) more beats, or dropping
+     - Room for at least ``BS_SLACK`` (8) more beats in the input FIFO
    * - ``wq_valid``, ``wq_addr``, ``wq_data``
      - in
      - 1, 10, 64
