@@ -34,8 +34,8 @@ First review
      - ``bs_ready`` was the AND of eight readies, so a layer gated off with
        ready low stalled all eight, and one frozen high lost beats.
      - high
-     - The top ANDs all eight readies with no enable mask, and a layer that
-       drops samples holds its ready high. Enable and disable act at a
+     - The top ANDs all eight readies with no enable mask, and dropped beats
+       take no room in a layer's FIFO. Enable and disable act at a
        ``bs_sos``, the input FIFO and config receiver stay on the free clock,
        and a layer drops beats until ``bs_sos`` after reset or enable.
      - Bench run ``test=disable``.
@@ -125,8 +125,9 @@ Second review
        back-pressure while it still took samples up to the next ``bs_sos``,
        so its input FIFO overflowed.
      - high
-     - The top ANDs all eight readies with no enable mask. A layer holds its
-       ready high only while it drops samples.
+     - The top ANDs all eight readies with no enable mask. A layer's ready
+       follows its FIFO room, so it keeps back-pressure until the symbol that
+       it took is through.
      - Bench run ``test=disable`` under back-pressure with 256QAM on the
        disabled layer.
    * - S4

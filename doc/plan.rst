@@ -38,8 +38,9 @@ One layer processes its samples in this order.
    its inputs and writes every beat into its FIFO, so the top never waits for
    a partition. Its ready is registered and means room for at least 8 more
    beats, which covers the beats that the top can still have in flight when
-   the ready falls. A partition that drops samples (disabled, after a reset,
-   after a late ``bs_sos``) holds its ready high.
+   the ready falls. Dropped beats (disabled, after a reset, after a late
+   ``bs_sos``) are not written, so a dropping partition holds its ready low
+   only while the tail of a symbol that it took still fills its FIFO.
 2. Combiner. One complex multiply-accumulate a cycle. The four 16x16 products
    are pipelined, the eight beams are summed, and the sum is rounded and
    saturated to 16 bits.
