@@ -4,7 +4,8 @@
 // req_q with the access in the request register, and the clk side answers by
 // raising ack_q once it has done the access and loaded its answer registers.
 // Both levels cross through sync_2ff, and each side lowers its level only
-// after seeing the other's high, so the handshake is four-phase. While the
+// after seeing the other's high, so the handshake is four-phase. The answer
+// is copied into the APB output registers once ack has crossed. While the
 // core is in reset, as seen through core_up, an access ends at once with
 // pslverr.
 module top_apb (
@@ -40,7 +41,8 @@ module top_apb (
   logic        core_up;
   logic        armed_q;
   logic        pready_q;
-  logic        answer_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
   logic        start;
   logic [11:0] addr_q;
   logic [15:0] wdata_q;
@@ -78,24 +80,30 @@ module top_apb (
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
-      req_q    <= 1'b0;
-      pready_q <= 1'b0;
-      answer_q <= 1'b0;
+      req_q     <= 1'b0;
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q  <= 32'd0;
     end else if (pready_q) begin
-      pready_q <= 1'b0;
-      answer_q <= 1'b0;
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
     end else if (req_q) begin
       // an answer that has crossed is used even if the reset flag arrives with it
       if (ack_seen) begin
-        req_q    <= 1'b0;
-        pready_q <= 1'b1;
-        answer_q <= 1'b1;
+        req_q     <= 1'b0;
+        pready_q  <= 1'b1;
+        pslverr_q <= err_q;
+        prdata_q  <= rdata_q;
       end else if (!core_up) begin
-        req_q    <= 1'b0;
-        pready_q <= 1'b1;
+        req_q     <= 1'b0;
+        pready_q  <= 1'b1;
+        pslverr_q <= 1'b1;
+        prdata_q  <= 32'd0;
       end
     end else if (psel && !core_up) begin
-      pready_q <= 1'b1;
+      pready_q  <= 1'b1;
+      pslverr_q <= 1'b1;
+      prdata_q  <= 32'd0;
     end else if (start) begin
       req_q <= 1'b1;
     end
@@ -112,8 +120,8 @@ module top_apb (
 
   // APB outputs
   assign pready  = pready_q && prst_n;
-  assign pslverr = pready && (!answer_q || err_q);
-  assign prdata  = answer_q ? rdata_q : 32'd0;
+  assign pslverr = pslverr_q;
+  assign prdata  = prdata_q;
 
   // Core side
   // armed_q stays low after a core reset until the request has been seen low,

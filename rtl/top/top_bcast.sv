@@ -61,7 +61,7 @@ module top_bcast (
   logic [7:0]  port_tag;
   logic [7:0]  port_take;
   logic [15:0] port_profile;
-  logic        ready_q;
+  logic        room_q;
 
   // Skid FIFO
   logic [WIDTH-1:0] entry [DEPTH];
@@ -82,33 +82,34 @@ module top_bcast (
   logic [2:0]  settle [8];
 
   // Ready
-  // The partitions' own flags come back through one register for each half.
-  // Ready to the port adds one more register and the FIFO's room, and the
-  // synchronized reset clears it at once, without a clock edge.
-  assign bs_ready = ready_q && rst_n;
+  // The partitions' own flags come back through one register for each half,
+  // which sits midway between its partitions and the west end. bs_ready is
+  // the AND of those two registers and the FIFO's room register, cleared at
+  // once by the synchronized reset. A port register behind the AND would add
+  // a cycle to the six that bs_ready may take to rise after a reset.
+  assign lanes_ready = west_ready_q && east_ready_q;
+  assign bs_ready    = lanes_ready && room_q && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_ready_q <= 1'b0;
       east_ready_q <= 1'b0;
-      ready_q      <= 1'b0;
+      room_q       <= 1'b0;
     end else begin
       west_ready_q <= &west_ready;
       east_ready_q <= &east_ready;
-      ready_q      <= lanes_ready && count_after <= 2'(DEPTH - 2);
+      room_q       <= count_after <= 2'(DEPTH - 2);
     end
   end
 
-  assign lanes_ready = west_ready_q && east_ready_q;
-
   // FIFO room
-  // While ready_q is high the port can still hand over the beat in the port
-  // register and one more, with no read at all, so ready needs DEPTH - 2
-  // entries or fewer after this edge.
+  // Once room_q is set, the beat in the port register and one more accepted
+  // beat can still arrive, with no read at all. Room therefore needs at most
+  // DEPTH - 2 entries in use after this edge.
   //
   // Slack at the partitions
-  // Say a partition's ready falls at edge t. Its half's ready_q falls at t+1,
-  // so the FIFO still reads at t and t+1. Those two beats reach the
+  // Say a partition's ready falls at edge t. Its half's register falls at
+  // t+1, so the FIFO still reads at t and t+1. Those two beats reach the
   // partition's input register at t+1 and t+2, behind the beats read at t-2
   // and t-1 that are in that register and the spine register at t. At most 4
   // beats therefore reach the partition's FIFO after its ready fell, against

@@ -57,11 +57,13 @@ module top_cfg (
       source_valid <= cfg_write || enable_run;
   end
 
+  // Address and data come from the APB request register in pclk, so they are
+  // loaded only with a write, never on an idle cycle.
   always_ff @(posedge clk) begin
     if (enable_run) begin
       source_addr <= {7'b0100000, enable_layer};
       source_data <= {8'd0, layer_en[enable_layer]};
-    end else begin
+    end else if (cfg_write) begin
       source_addr <= cfg_write_addr;
       source_data <= cfg_write_data;
     end

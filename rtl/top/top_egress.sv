@@ -45,8 +45,12 @@ module top_egress (
   logic        read_beat   [LAYERS];
   logic [2:0]  count       [LAYERS];
   logic [2:0]  owed        [LAYERS];
+  logic [2:0]  count_stay  [LAYERS];
+  logic [2:0]  count_pop   [LAYERS];
+  logic [2:0]  owed_stay   [LAYERS];
+  logic [2:0]  owed_pop    [LAYERS];
   logic [7:0]  has_beat;
-  logic [7:0]  pop;
+  logic [7:0]  pick;
 
   // Arbiter
   logic [2:0]  last_q;
@@ -100,12 +104,13 @@ module top_egress (
   end
 
   // eg_ready goes straight to the load of the port register, so a beat can
-  // leave on every cycle.
+  // leave on every cycle. It arrives late, so every state update below is
+  // worked out for both outcomes first and eg_ready only picks one.
   assign load = !eg_valid || eg_ready;
 
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++)
-      pop[layer] = load && found && grant == 3'(layer);
+      pick[layer] = found && grant == 3'(layer);
   end
 
   // Port register
@@ -115,23 +120,31 @@ module top_egress (
       last_q   <= 3'(LAYERS - 1);
     end else if (load) begin
       eg_valid <= found;
-      if (found)
-        last_q <= grant;
+      last_q   <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load && found) begin
+    if (load) begin
       eg_data  <= {buffer[grant][{read_beat[grant], 1'b1}], buffer[grant][{read_beat[grant], 1'b0}]};
       eg_layer <= grant;
-      eg_first <= beat_first[grant][read_beat[grant]];
-      eg_last  <= beat_last[grant][read_beat[grant]];
+      eg_first <= found && beat_first[grant][read_beat[grant]];
+      eg_last  <= found && beat_last[grant][read_beat[grant]];
     end
   end
 
   // Pointers and credits
   // A beat frees two words at once, and ew_credit carries one a cycle, so
   // the second pulse waits in owed.
+  always_comb begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      count_stay[layer] = count[layer] + 3'(word_valid[layer]);
+      count_pop[layer]  = count_stay[layer] - 3'd2;
+      owed_stay[layer]  = owed[layer] - 3'(owed[layer] != 3'd0);
+      owed_pop[layer]   = owed_stay[layer] + 3'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < LAYERS; layer++) begin
       if (!rst_n) begin
@@ -142,10 +155,15 @@ module top_egress (
         ew_credit[layer]   <= 1'b0;
       end else begin
         write_index[layer] <= write_index[layer] + 2'(word_valid[layer]);
-        read_beat[layer]   <= read_beat[layer] ^ pop[layer];
-        count[layer]       <= count[layer] + 3'(word_valid[layer]) - (pop[layer] ? 3'd2 : 3'd0);
-        owed[layer]        <= owed[layer] + (pop[layer] ? 3'd2 : 3'd0) - 3'(owed[layer] != 3'd0);
         ew_credit[layer]   <= owed[layer] != 3'd0;
+        if (load && pick[layer]) begin
+          read_beat[layer] <= !read_beat[layer];
+          count[layer]     <= count_pop[layer];
+          owed[layer]      <= owed_pop[layer];
+        end else begin
+          count[layer]     <= count_stay[layer];
+          owed[layer]      <= owed_stay[layer];
+        end
       end
     end
   end

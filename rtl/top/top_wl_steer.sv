@@ -68,6 +68,7 @@ module top_wl_steer (
   logic [7:0]  wq_credit_q;
   logic [CREDIT_BITS-1:0] credit [LAYERS];
   logic [CREDIT_BITS-1:0] credit_after [LAYERS];
+  logic [7:0]  credit_two;
 
   // Steering register
   logic [7:0]  steer_valid;
@@ -171,10 +172,20 @@ module top_wl_steer (
   end
 
   // Credits
+  // credit_two tells whether two credits are left after this edge. It is
+  // taken from compares on the register rather than from the sum, because it
+  // sits on the path to ready_q.
   always_comb begin
-    for (int layer = 0; layer < LAYERS; layer++)
-      credit_after[layer] = credit[layer] + CREDIT_BITS'(wq_credit_q[layer])
-                            - CREDIT_BITS'(issue && 32'(layer_q) == layer);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      logic spend;
+      spend = issue && 32'(layer_q) == layer;
+      credit_after[layer] = credit[layer] + CREDIT_BITS'(wq_credit_q[layer]) - CREDIT_BITS'(spend);
+      case ({wq_credit_q[layer], spend})
+        2'b10:   credit_two[layer] = credit[layer] >= CREDIT_BITS'(1);
+        2'b01:   credit_two[layer] = credit[layer] >= CREDIT_BITS'(3);
+        default: credit_two[layer] = credit[layer] >= CREDIT_BITS'(2);
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -203,7 +214,7 @@ module top_wl_steer (
       ready_q <= 1'b0;
     else
       ready_q <= !header_in && !hold
-                 && (!need_credit || credit_after[layer_next] >= CREDIT_BITS'(2));
+                 && (!need_credit || credit_two[layer_next]);
   end
 
   assign wl_ready = ready_q && rst_n;
