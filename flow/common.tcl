@@ -18,7 +18,9 @@ proc read_constraints {} {
     read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_dont_use $::dont_use
+  if {[info exists ::dont_use]} {
+    set_dont_use $::dont_use
+  }
 }
 
 proc load_stage {name} {

@@ -30,3 +30,26 @@ check_placement -verbose
 global_connect
 save_stage 5_place
 write_verilog $::env(RESULTS_DIR)/5_place.v
+
+# Abstract for the top
+# The top sees the partition closed on M1 to M5 and on the M6 bands that
+# carry straps, and open on the free bands. The band obstructions that keep
+# the partition's own wires out are swapped for these in the abstract only,
+# after the stage is saved.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+set band_height [expr {[$die dy] / $band_count}]
+for {set band 0} {$band < $band_count} {incr band} {
+  if {$band % 3 != $free_band_phase} {
+    odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] [expr {$band * $band_height}] \
+      [$die xMax] [expr {($band + 1) * $band_height}]
+  }
+}
+write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
