@@ -1,7 +1,7 @@
 # Layout of demap_layer and demap_top: laypnr runs the stages in flow/, and
 # openroad draws the pictures from DEF, since it cannot read laypnr's .odb.
 
-.PHONY: layer-floorplan layer-place layer-report layer-image layer-check layer-check-bad top-floorplan \
+.PHONY: layer-floorplan layer-place layer-report layer-check layer-check-bad top-floorplan \
         ci-layer-place ci-layer-check ci-layer-check-bad
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -22,25 +22,38 @@ SRAM_LEF := $(ASAP7)/lef/fakeram_256x64.lef
 PNR_ENV = PLATFORM_DIR=$(ASAP7) \
   TECH_LEF=$(TECH_LEF) \
   SC_LEF="$(SC_LEF)" \
-  ADDITIONAL_LEFS="$(SRAM_LEF)" \
   LIB_FILES="$(SLOW_LIBS)" \
   MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl
 
 LAYER_ENV = $(PNR_ENV) \
   DESIGN_NAME=demap_layer \
+  ADDITIONAL_LEFS="$(SRAM_LEF)" \
   SYNTH_NETLIST_FILES=$(LAYER_NETLIST) \
   SDC_FILES="$(LAYER_SDC)" \
   RESULTS_DIR=$(LAYER_DIR) \
   REPORTS_DIR=$(LAYER_DIR)/reports
 
-# One stage: $(1) script, $(2) log name, $(3) extra environment
-define laypnr_stage
-	@mkdir -p $(LAYER_DIR)/logs
-	@echo "laypnr $(1) > $(LAYER_DIR)/logs/$(2).log"
-	@env $(LAYER_ENV) $(3) timeout $(PNR_TIMEOUT) laypnr -threads $(PNR_THREADS) -no_init -exit $(1) \
-	  > $(LAYER_DIR)/logs/$(2).log 2>&1 || { tail -40 $(LAYER_DIR)/logs/$(2).log; exit 1; }
-	@grep -E '^\[(WARNING|ERROR) (STA|ODB|PDN|TAP|PPL|MPL|GPL|DPL|RSZ)-' $(LAYER_DIR)/logs/$(2).log || true
+TOP_NETLIST := $(BUILD)/synth/demap_top/synth.v
+TOP_SDC := constraints/demap_top_io.sdc constraints/demap_top.sdc
+LAYER_ABSTRACT := $(LAYER_DIR)/demap_layer.lef
+
+TOP_ENV = $(PNR_ENV) \
+  DESIGN_NAME=demap_top \
+  ADDITIONAL_LEFS="$(SRAM_LEF) $(LAYER_ABSTRACT)" \
+  SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+  SDC_FILES="$(TOP_SDC)" \
+  RESULTS_DIR=$(TOP_DIR) \
+  REPORTS_DIR=$(TOP_DIR)/reports
+
+# One stage: $(1) script, $(2) log name, $(3) environment, $(4) build folder
+define laypnr_run
+	@mkdir -p $(4)/logs
+	@echo "laypnr $(1) > $(4)/logs/$(2).log"
+	@env $(3) timeout $(PNR_TIMEOUT) laypnr -threads $(PNR_THREADS) -no_init -exit $(1) \
+	  > $(4)/logs/$(2).log 2>&1 || { tail -40 $(4)/logs/$(2).log; exit 1; }
+	@grep -E '^\[(WARNING|ERROR) (STA|ODB|PDN|TAP|PPL|MPL|GPL|DPL|RSZ)-' $(4)/logs/$(2).log || true
 endef
+laypnr_stage = $(call laypnr_run,$(1),$(2),$(LAYER_ENV),$(LAYER_DIR))
 
 LAYER_COMMON := flow/common.tcl flow/layer_settings.tcl
 
@@ -63,7 +76,7 @@ $(LAYER_DIR)/4_scan_stitch.odb: flow/scan_stitch.tcl $(LAYER_COMMON) $(LAYER_DIR
 $(LAYER_DIR)/5_place.odb: flow/layer_place.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_scan_stitch.odb
 	$(call laypnr_stage,flow/layer_place.tcl,5_place)
 
-$(LAYER_DIR)/5_place.def: $(LAYER_DIR)/5_place.odb
+$(LAYER_DIR)/5_place.def $(LAYER_ABSTRACT): $(LAYER_DIR)/5_place.odb
 
 # A constraint that matches nothing is only a warning to the timer, so the
 # report stage fails on it here.
@@ -96,6 +109,12 @@ layer-check-bad: $(LAYER_DIR)/5_place.def
 	if $(CHECK_FLOORPLAN) --def $(LAYER_DIR)/tests/pin_on_north_edge.def > $(LAYER_DIR)/tests/pin_on_north_edge.log 2>&1; then \
 	  echo "floorplan check passed a pin on the north edge"; exit 1; fi
 	grep -E '^FAIL pins' $(LAYER_DIR)/tests/pin_on_north_edge.log
+
+# Top floorplan from the placed partition's abstract
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+
+$(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl flow/common.tcl $(TOP_NETLIST) $(TOP_SDC) $(LAYER_ABSTRACT)
+	$(call laypnr_run,flow/top_floorplan.tcl,1_floorplan,$(TOP_ENV),$(TOP_DIR))
 
 ci-layer-place: layer-place layer-report
 ci-layer-check: layer-check
