@@ -9,6 +9,15 @@ gds = "build/pnr/demap_layer/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# Every port is registered inside the partition. The spine keeps 60% of the
+# cycle for its register and wire, and the partition gets the rest.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
 [[mode]]
 name = "func"
 sdc = ["constraints/demap_layer_io.sdc", "constraints/demap_layer.sdc"]

@@ -15,6 +15,15 @@ lef = "build/pnr/demap_layer/demap_layer.lef"
 gds = "build/pnr/demap_layer/final.gds"
 lib = { slow = "build/pnr/demap_layer/demap_layer_slow.lib", typical = "build/pnr/demap_layer/demap_layer_typical.lib", fast = "build/pnr/demap_layer/demap_layer_fast.lib" }
 
+# Scan ports, test controls, and every port in shift mode, at 40% of their
+# clock outside; drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/demap_top_io.sdc", "constraints/demap_top.sdc"]
