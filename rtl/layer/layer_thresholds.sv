@@ -18,8 +18,6 @@ module layer_thresholds #(
   localparam int BANK_BITS = 2;
   localparam int BANK_ROWS = 1 << BANK_BITS;
   localparam int BANKS = (STEP_COUNT + BANK_ROWS - 1) / BANK_ROWS;
-  localparam logic [4:0] LAST_ROW = 5'(STEP_COUNT - 1);
-  localparam logic [2:0] LAST_COLUMN = 3'(COLUMNS - 1);
 
   // Address decode
   logic [4:0] write_row;
@@ -28,9 +26,10 @@ module layer_thresholds #(
 
   assign write_row = cfg_addr[7:3];
   assign write_column = cfg_addr[2:0];
-  assign write = cfg_valid && cfg_addr[9:8] == 2'd0 && write_row <= LAST_ROW && write_column <= LAST_COLUMN;
+  assign write = cfg_valid && cfg_addr[9:8] == 2'd0;
 
-  // One gated clock for each bank of rows
+  // One gated clock for each bank of rows. A write to column 7, or to a row
+  // past the table in the last bank, opens a bank's clock but changes nothing.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic bank_write;
     logic bank_clk;
