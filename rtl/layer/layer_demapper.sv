@@ -34,7 +34,7 @@ module layer_demapper (
   logic [15:0] other;
   logic [11:0] gain;
   logic [2:0]  count;
-  logic [2:0]  count_last;
+  logic [1:0]  mod;
   logic        element_first;
   logic        element_last;
   logic        element_done;
@@ -42,7 +42,7 @@ module layer_demapper (
   logic [15:0] level_base;
   logic [15:0] next_level;
 
-  assign element_done = count == count_last;
+  assign element_done = count == {mod, 1'b1};
   assign re_ready = flow && (!element_valid || element_done);
   assign accept = re_valid && re_ready;
 
@@ -62,7 +62,7 @@ module layer_demapper (
       other <= re_q;
       gain <= re_gain;
       count <= 3'd0;
-      count_last <= {re_mod, 1'b1};
+      mod <= re_mod;
       element_first <= re_first;
       element_last <= re_last;
     end else if (flow && element_valid) begin
