@@ -91,10 +91,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply pins are M4 bars across the macro, met by the M5 straps.
+# SRAM supply pins are M4 bars across the macro, met by the M5 straps. The
+# SRAM draws its current through these straps alone, so they stand much
+# closer than those of the core.
 define_pdn_grid -name sram -macro -cells $sram_master -halo [list $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch $m5_strap_pitch -offset 1.0
+  -pitch $sram_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

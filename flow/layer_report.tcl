@@ -33,6 +33,23 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
+# Static drop, fed over the M6 straps, at the timer's default activity
+report_power > $reports/power.rpt
+set drops {}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $reports/$net.voltage.csv
+  set voltages {}
+  set file [open $reports/$net.voltage.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lappend voltages [lindex [split $line ,] end]
+  }
+  close $file
+  set supply [expr {$net eq "VDD" ? [tcl::mathfunc::max {*}$voltages] : 0.0}]
+  set worst [expr {$net eq "VDD" ? $supply - [tcl::mathfunc::min {*}$voltages] : [tcl::mathfunc::max {*}$voltages]}]
+  lappend drops $net $worst
+}
+
 # Utilization
 # Standard cells without taps, plus the SRAMs, over the core.
 set block [ord::get_db_block]
@@ -68,6 +85,9 @@ puts $summary "scan_flops $flops"
 puts $summary [format "wns_ns %.3f" [expr {[sta::worst_slack -max] / 1000.0}]]
 puts $summary [format "tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
 puts $summary [format "hold_ns %.3f" [expr {[sta::worst_slack -min] / 1000.0}]]
+foreach {net drop} $drops {
+  puts $summary [format "ir_drop_%s_mv %.2f" [string tolower $net] [expr {$drop * 1000}]]
+}
 close $summary
 report_design_area
 

@@ -23,7 +23,8 @@ set free_band_phase 1
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
+set sram_strap_pitch 1.08
 set m6_strap_width 0.544
 set m6_strap_spacing 0.16
 set tap_master TAPCELL_ASAP7_75t_R
