@@ -306,8 +306,9 @@ Outcomes where a packet meets other traffic:
   with it. It is cleared when the layer starts combining a symbol that names
   the other slot, and both flags of a layer are cleared while the layer is
   drained and its ``LAYER_EN`` bit is low. Where a set and a clear of one flag
-  fall in the same cycle, the set wins. The top holds a header for a busy
-  slot (``wl_ready`` low) until the flag clears. The check is made at the
+  fall in the same cycle, the set wins. The port accepts a header for a busy
+  slot into its register and then holds ``wl_ready`` low until the flag
+  clears, so no word of that packet is written meanwhile. The check is made at the
   header only: a packet whose header was accepted runs to its end. Software
   finishes loading a slot before it offers a symbol that names it.
 * Ordering. Every weight word that the port accepted before it accepted a
