@@ -29,9 +29,9 @@ foreach flop $flops {
 
 # Order
 # The flops are cut into chain_count slices of equal count from west to
-# east. Each slice is walked in columns about 10 um wide, up the first, down
-# the next, so that every chain starts and ends near the south edge where
-# its scan ports are.
+# east. Each slice is walked in an even number of columns about 10 um wide,
+# up the first, down the next, so that every chain starts and ends near the
+# south edge where its scan ports are.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -39,15 +39,16 @@ proc center {inst} {
 
 set by_x [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[center $flop] }]]
 set count [llength $by_x]
-set column_width [dbu 10.0]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set slice [lrange $by_x [expr {$chain * $count / $chain_count}] [expr {($chain + 1) * $count / $chain_count - 1}]]
   set west [lindex $slice 0 1]
+  set width [expr {max(1, [lindex $slice end 1] - $west)}]
+  set column_count [expr {2 * max(1, round($width / (2 * [dbu 10.0])))}]
   set columns {}
   foreach entry $slice {
     lassign $entry flop x y
-    dict lappend columns [expr {($x - $west) / $column_width}] $entry
+    dict lappend columns [expr {min($column_count - 1, ($x - $west) * $column_count / $width)}] $entry
   }
   set order {}
   set upward 1
@@ -97,7 +98,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "chain $chain ends on a net that already drives a port"
   }
 
-  # The RTL ties scan outputs low; the tie goes with the old net.
+  # The RTL ties the scan outputs low, and the tie cell goes with the old net.
   set out [$block findBTerm ${scan_out_port}\[$chain\]]
   set old [$out getNet]
   if {$old ne "NULL"} {
