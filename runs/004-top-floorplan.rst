@@ -29,9 +29,24 @@ synthesized top takes about a quarter of the area).
 .. code-block:: none
 
    outline: partition 170.21 x 77.76 um, die 695.95 x 170.64 um, channels 4.32 um, spine 12.96 um
-   [INFO MPL-0035] Macro u_layer0 placed. Bounding box (1.080um, 91.800um), (171.288um, 169.560um). Orientation R0
-   [INFO MPL-0035] Macro u_layer4 placed. Bounding box (1.080um, 1.080um), (171.288um, 78.840um). Orientation MX
-   [INFO PPL-0002] Number of I/O             404
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Instances, west to east
+     - Orientation
+     - Lower edge (um)
+   * - North
+     - ``u_layer0`` to ``u_layer3``
+     - R0
+     - 91.80
+   * - South
+     - ``u_layer4`` to ``u_layer7``
+     - MX
+     - 1.08
+
+The columns start at x = 1.08, 175.61, 350.14 and 524.66 um.
 
 Beam samples and weight load (112 pins) sit on the west edge and egress (135
 pins) on the east edge, both within the spine's 12.96 um on M4 and M6. APB,
