@@ -40,28 +40,28 @@ source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 set at_pclk [at_mean_arrival pclk]
 
-# Beam samples, 40% of the clk period
+# Beam samples, 40% of the clk period (400 ps in func mode)
 set beam_in [get_ports {bs_valid bs_data[*] bs_sos bs_wslot bs_tag[*]}]
 set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] $beam_in
 set_input_delay {*}$at_clk -min 0 $beam_in
 set_output_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports bs_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports bs_ready]
 
-# Weight load, 55% of the clk period
+# Weight load, 55% of the clk period (550 ps in func mode)
 set weight_in [get_ports {wl_valid wl_data[*] wl_first wl_last}]
 set_input_delay {*}$at_clk -max [expr {0.55 * $clk_period}] $weight_in
 set_input_delay {*}$at_clk -min 0 $weight_in
 set_output_delay {*}$at_clk -max [expr {0.55 * $clk_period}] [get_ports wl_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports wl_ready]
 
-# Egress, 45% of the clk period
+# Egress, 45% of the clk period (450 ps in func mode)
 set egress_out [get_ports {eg_valid eg_data[*] eg_layer[*] eg_first eg_last}]
 set_input_delay {*}$at_clk -max [expr {0.45 * $clk_period}] [get_ports eg_ready]
 set_input_delay {*}$at_clk -min 0 [get_ports eg_ready]
 set_output_delay {*}$at_clk -max [expr {0.45 * $clk_period}] $egress_out
 set_output_delay {*}$at_clk -min 0 $egress_out
 
-# APB, half the pclk period
+# APB, 5 ns both ways
 set apb_in [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_out [get_ports {prdata[*] pready pslverr}]
 set_input_delay {*}$at_pclk -max 5000 $apb_in
@@ -70,21 +70,28 @@ set_output_delay {*}$at_pclk -max 5000 $apb_out
 set_output_delay {*}$at_pclk -min 0 $apb_out
 
 # Test ports
-# Chains 0 to 33 shift on clk and chain 34 on pclk. Each scan port and the two
-# test controls get 40% of their clock period outside.
+# Chains 0 to 33 shift on clk and chain 34 on pclk. Scan data moves only in
+# shift mode, which gives the scan ports and test controls 40% of their clock
+# period outside. In func mode they keep a token 10%, because the last flop
+# of each partition chain drives its top port with no register between.
+if {$sdc_mode eq "shift"} {
+    set test_share 0.40
+} else {
+    set test_share 0.10
+}
 set clk_scan {}
 for {set chain 0} {$chain < 34} {incr chain} {
     lappend clk_scan scan_in[$chain] scan_out[$chain]
 }
 set clk_test_in [get_ports [concat {scan_en test_mode} [lsearch -all -inline $clk_scan scan_in*]]]
 set clk_test_out [get_ports [lsearch -all -inline $clk_scan scan_out*]]
-set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] $clk_test_in
+set_input_delay {*}$at_clk -max [expr {$test_share * $clk_period}] $clk_test_in
 set_input_delay {*}$at_clk -min 0 $clk_test_in
-set_output_delay {*}$at_clk -max [expr {0.40 * $clk_period}] $clk_test_out
+set_output_delay {*}$at_clk -max [expr {$test_share * $clk_period}] $clk_test_out
 set_output_delay {*}$at_clk -min 0 $clk_test_out
-set_input_delay {*}$at_pclk -max [expr {0.40 * $pclk_period}] [get_ports {scan_in[34]}]
+set_input_delay {*}$at_pclk -max [expr {$test_share * $pclk_period}] [get_ports {scan_in[34]}]
 set_input_delay {*}$at_pclk -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$at_pclk -max [expr {0.40 * $pclk_period}] [get_ports {scan_out[34]}]
+set_output_delay {*}$at_pclk -max [expr {$test_share * $pclk_period}] [get_ports {scan_out[34]}]
 set_output_delay {*}$at_pclk -min 0 [get_ports {scan_out[34]}]
 
 # Port resets

@@ -3,8 +3,8 @@ design = "designs/demap_layer.json"
 
 [files]
 synth = "build/synth/demap_layer/synth.v"
-def = "build/pnr/demap_layer/final.def"
-gds = "build/pnr/demap_layer/final.gds"
+def = "build/layer/6_final.def"
+gds = "build/layer/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -3,20 +3,28 @@ design = "design.json"
 
 [files]
 synth = "build/synth/demap_top/synth.v"
-def = "build/pnr/demap_top/final.def"
-gds = "build/pnr/demap_top/final.gds"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "demap_layer"
-lef = "build/pnr/demap_layer/demap_layer.lef"
-gds = "build/pnr/demap_layer/final.gds"
-lib = { slow = "build/pnr/demap_layer/demap_layer_slow.lib", typical = "build/pnr/demap_layer/demap_layer_typical.lib", fast = "build/pnr/demap_layer/demap_layer_fast.lib" }
+lef = "build/layer/demap_layer.lef"
+gds = "build/layer/6_final.gds"
+lib = { slow = "build/layer/demap_layer_slow.lib", typical = "build/layer/demap_layer_typical.lib", fast = "build/layer/demap_layer_fast.lib" }
 
-# Scan ports, test controls, and every port in shift mode, at 40% of their
-# clock outside; drivers and loads of every port
+# Scan data moves only in shift mode, so in func mode the test ports keep 10%
+# of their clock outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+# Every port in shift mode at 40% of its clock outside; drivers and loads of
+# every port
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 40]
