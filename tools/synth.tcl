@@ -39,6 +39,7 @@ write_netlist -flat -paths $out/synth.v
 
 # Reports
 report_results > $out/results.rpt
+report_estimate > $out/estimate.rpt
 report_cell_usage > $out/cells_by_unit.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 -group_path_count 5 -format full > $out/timing.rpt
