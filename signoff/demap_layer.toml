@@ -3,8 +3,8 @@ design = "designs/demap_layer.json"
 
 [files]
 synth = "build/synth/demap_layer/synth.v"
-def = "build/layer/6_final.def"
-gds = "build/layer/6_final.gds"
+def = "build/layer/final.def"
+gds = "build/layer/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

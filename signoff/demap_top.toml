@@ -3,17 +3,17 @@ design = "design.json"
 
 [files]
 synth = "build/synth/demap_top/synth.v"
-def = "build/top/6_final.def"
-gds = "build/top/6_final.gds"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "demap_layer"
-lef = "build/layer/demap_layer.lef"
-gds = "build/layer/6_final.gds"
-lib = { slow = "build/layer/demap_layer_slow.lib", typical = "build/layer/demap_layer_typical.lib", fast = "build/layer/demap_layer_fast.lib" }
+lef = "build/layer/views/demap_layer.lef"
+gds = "build/layer/final.gds"
+lib = { slow = "build/layer/views/demap_layer_slow.lib", typical = "build/layer/views/demap_layer_typical.lib", fast = "build/layer/views/demap_layer_fast.lib" }
 
 # Scan data moves only in shift mode, so in func mode the test ports keep 10%
 # of their clock outside
