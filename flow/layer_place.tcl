@@ -5,6 +5,30 @@ source [file join [file dirname [info script]] layer_settings.tcl]
 load_stage 4_scan_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# SRAMs back to back
+# The floorplan snaps every SRAM to the site grid, which leaves u_wt2 20 nm
+# clear of u_wt1. Their M4 obstructions then break the wide-metal spacing,
+# which the router reports and cannot mend, so the eastern one is slid west
+# to abut.
+set block [ord::get_db_block]
+set srams [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  list $inst [[$inst getBBox] xMin]
+}]]
+foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
+  set west [lindex $west 0]
+  set east [lindex $east 0]
+  set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+  if {$gap > 0 && $gap < [dbu $sram_abut_gap]} {
+    lassign [$east getLocation] x y
+    set status [$east getPlacementStatus]
+    $east setPlacementStatus PLACED
+    $east setLocation [expr {$x - $gap}] $y
+    $east setPlacementStatus $status
+    puts "[$east getName] moved [microns $gap] um west to abut [$west getName]"
+  }
+}
+
 # Global placement
 global_placement -timing_driven -skip_initial_place -density $place_density
 

@@ -44,3 +44,4 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set place_density 0.62
+set sram_abut_gap 0.1
