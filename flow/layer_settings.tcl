@@ -45,3 +45,25 @@ set max_routing_layer M6
 set min_clock_layer M4
 set place_density 0.62
 set sram_abut_gap 0.1
+
+# clock tree
+set sram_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_max_skew 30
+set clock_sram_buffer BUFx12f_ASAP7_75t_L
+# Hold is repaired to 10 ps, not to a few, because flat timing at the top
+# reads the partition's hold 4 to 6 ps worse than the partition alone.
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+
+# fill
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
