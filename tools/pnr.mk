@@ -2,7 +2,8 @@
 # openroad draws the pictures from DEF, since it cannot read laypnr's .odb.
 
 .PHONY: layer-floorplan layer-place layer-report layer-check layer-check-bad top-floorplan \
-        ci-layer-place ci-layer-check ci-layer-check-bad
+        ci-layer-place ci-layer-check ci-layer-check-bad \
+        layer-cts layer-route layer-finish layer-views layer-image
 
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -19,6 +20,14 @@ SC_LEF := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF := $(ASAP7)/lef/fakeram_256x64.lef
 
 # SLOW_LIBS comes from synth.mk, so both steps time against the same views.
+# The other corners take the same flavours, and the SRAM's one typical view.
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+                $(foreach group,INVBUF SIMPLE AO OA,$(firstword $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) \
+                $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(NLDM)/fakeram_256x64.lib
+FAST_LIBS = $(strip $(call corner_libs,FF))
+TYPICAL_LIBS = $(strip $(call corner_libs,TT))
+
 PNR_ENV = PLATFORM_DIR=$(ASAP7) \
   TECH_LEF=$(TECH_LEF) \
   SC_LEF="$(SC_LEF)" \
@@ -31,7 +40,11 @@ LAYER_ENV = $(PNR_ENV) \
   SYNTH_NETLIST_FILES=$(LAYER_NETLIST) \
   SDC_FILES="$(LAYER_SDC)" \
   RESULTS_DIR=$(LAYER_DIR) \
-  REPORTS_DIR=$(LAYER_DIR)/reports
+  REPORTS_DIR=$(LAYER_DIR)/reports \
+  SLOW_LIB_FILES="$(SLOW_LIBS)" \
+  FAST_LIB_FILES="$(FAST_LIBS)" \
+  RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+  PRE_CTS_TCL=tools/laypnr_pre_cts.tcl
 
 TOP_NETLIST := $(BUILD)/synth/demap_top/synth.v
 TOP_SDC := constraints/demap_top_io.sdc constraints/demap_top.sdc
@@ -115,6 +128,68 @@ top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
 $(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl flow/common.tcl $(TOP_NETLIST) $(TOP_SDC) $(LAYER_ABSTRACT)
 	$(call laypnr_run,flow/top_floorplan.tcl,1_floorplan,$(TOP_ENV),$(TOP_DIR))
+
+# Clock tree, routing and finish
+# The detailed route fails on any violation left, and the global route on
+# any overflow.
+layer-cts: $(LAYER_DIR)/6_cts.odb
+layer-route: $(LAYER_DIR)/8_route.odb
+layer-finish: $(LAYER_DIR)/final.gds
+layer-image: $(LAYER_DIR)/reports/demap_layer_routed.png
+
+$(LAYER_DIR)/6_cts.odb: flow/layer_cts.tcl tools/laypnr_pre_cts.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_place.odb
+	$(call laypnr_stage,flow/layer_cts.tcl,6_cts)
+
+$(LAYER_DIR)/7_global_route.odb: flow/layer_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb
+	$(call laypnr_run,flow/layer_route.tcl,7_global_route,$(LAYER_ENV) ROUTE_STEP=global,$(LAYER_DIR))
+
+$(LAYER_DIR)/8_route.odb: flow/layer_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/7_global_route.odb
+	$(call laypnr_run,flow/layer_route.tcl,8_route,$(LAYER_ENV) ROUTE_STEP=detailed,$(LAYER_DIR))
+
+$(LAYER_DIR)/final.def: flow/layer_finish.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb
+	$(call laypnr_stage,flow/layer_finish.tcl,9_finish)
+	@cat $(LAYER_DIR)/reports/final_timing.txt
+
+$(LAYER_DIR)/final.odb $(LAYER_DIR)/final.v $(LAYER_DIR)/final.spef: $(LAYER_DIR)/final.def
+
+# GDS from the final DEF with the platform's layer map, the cells kept as
+# instances of the kit's layouts. The SRAM has no layout and stays a black box.
+SC_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYER_DIR)/final.gds: flow/def_to_gds.py $(LAYER_DIR)/final.def
+	@echo "klayout flow/def_to_gds.py > $(LAYER_DIR)/logs/10_gds.log"
+	@timeout 1200 python3 flow/def_to_gds.py --tech $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --gds $(SC_GDS) --def $(LAYER_DIR)/final.def \
+	  --top demap_layer --black-box fakeram_256x64 --out $@ \
+	  > $(LAYER_DIR)/logs/10_gds.log 2>&1 || { rm -f $@; tail -20 $(LAYER_DIR)/logs/10_gds.log; exit 1; }
+	@tail -1 $(LAYER_DIR)/logs/10_gds.log
+
+$(LAYER_DIR)/reports/demap_layer_routed.png: flow/layer_finish.tcl $(LAYER_DIR)/final.def
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "openroad flow/layer_finish.tcl > $@"
+	@env $(LAYER_ENV) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
+	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit flow/layer_finish.tcl \
+	  > $(LAYER_DIR)/logs/9_image.log 2>&1 || { tail -20 $(LAYER_DIR)/logs/9_image.log; exit 1; }
+	@test -s $@ || { tail -20 $(LAYER_DIR)/logs/9_image.log; exit 1; }
+
+# Views for the top
+# The abstract, and a timing model of each corner written in a session of its
+# own, from the timing constraints alone: the port drivers of the other file
+# would count into every arc of the model.
+LAYER_VIEWS := $(LAYER_DIR)/views
+LIBS_slow = $(SLOW_LIBS)
+LIBS_typical = $(TYPICAL_LIBS)
+LIBS_fast = $(FAST_LIBS)
+
+layer-views: $(LAYER_VIEWS)/demap_layer.lef $(foreach corner,slow typical fast,$(LAYER_VIEWS)/demap_layer_$(corner).lib)
+
+$(LAYER_VIEWS)/demap_layer.lef: flow/layer_views.tcl $(LAYER_COMMON) $(LAYER_DIR)/final.def
+	$(call laypnr_run,flow/layer_views.tcl,10_view_lef,$(LAYER_ENV) VIEW=lef VIEWS_DIR=$(LAYER_VIEWS),$(LAYER_DIR))
+
+$(LAYER_VIEWS)/demap_layer_%.lib: flow/layer_views.tcl $(LAYER_COMMON) constraints/demap_layer.sdc $(LAYER_DIR)/final.def
+	$(call laypnr_run,flow/layer_views.tcl,10_view_$*,$(LAYER_ENV) VIEW=$* VIEWS_DIR=$(LAYER_VIEWS) \
+	  VIEW_LIB_FILES="$(LIBS_$*)" VIEW_SDC_FILES=constraints/demap_layer.sdc,$(LAYER_DIR))
 
 ci-layer-place: layer-place layer-report
 ci-layer-check: layer-check
