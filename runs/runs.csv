@@ -5,3 +5,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 004,2026-12-25,demap_top,floorplan,,,,,,,12475,c102a78,eight partitions from run 003's abstract; die 695.95 x 170.64 um (runs/004-top-floorplan.rst)
 005,2026-12-25,demap_layer,place,0.052,0.000,-0.007,,,3898,24235,9d62ce7,M5 straps at 2.7 um over the core and 1.08 um over the SRAMs; static drop 3.24 mV estimated (runs/005-grid-density.rst)
 006,2026-12-25,demap_layer,place,0.082,0.000,-0.007,,,3903,24295,6d5f7ac,chains of 1385 flops each start and end at the south edge; 14 mm of scan wire at a median hop of 1.6 um
+007,2026-12-25,demap_layer,synthesis,-0.069,-1.110,,,,3392,23024,78b916c,first full partition at STEP_COUNT 16; slack by ideal clocks before buffering; layout estimate met by 1 ps (runs/synthesis.rst)
+008,2026-12-25,demap_top,synthesis,0.047,0.000,,,,2347,12475,3889186,partitions as black boxes; layout estimate 21 ps short on the presetn path into u_apb.pready_q
+009,2026-12-25,demap_top,synthesis,-0.043,-0.048,,,,2358,12593,3399f18,same RTL with the scan ports' func budget; eg_ready drives 129 loads before any register (runs/synthesis.rst)
+010,2026-12-25,demap_layer,synthesis,-0.061,-1.218,,,,3384,22966,8c14023,STEP_COUNT 16; proved equal to the RTL; 19 steps would give 23859 cells (runs/synthesis.rst)
