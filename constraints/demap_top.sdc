@@ -23,6 +23,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The partitions' SRAMs have a typical view only, so they get twice the cell
+# derate. It acts only in flat timing, where the partitions are netlists.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Test controls
 # Functional mode holds scan_en and test_mode low and shift mode holds both
