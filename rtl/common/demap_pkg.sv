@@ -2,7 +2,7 @@
 package demap_pkg;
 
   // quantizer adaptation steps; the partition's default, used unchanged by the top
-  localparam int STEP_COUNT = 16;
+  localparam int STEP_COUNT = 19;
 
   // carrier geometry
   localparam int PRB_MAX          = 273;
