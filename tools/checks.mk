@@ -1,0 +1,152 @@
+# Own checks beside sign-off, in Poppy and laypnr's timer, and their bad inputs
+
+.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_DIR = $(BUILD)/checks
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_MODELS = $(CHECK_DIR)/cells/asap7_cells.v
+SRAM_MODEL = $(CHECK_PLATFORM)/verilog/fakeram_256x64.v
+CHECK_TIMEOUT ?= 1800
+
+# Final netlists and parasitics. The simulations take the synthesized top
+# until the top is routed.
+LAYER_FINAL_NETLIST ?= $(BUILD)/layer/final.v
+LAYER_FINAL_SPEF ?= $(BUILD)/layer/final.spef
+TOP_FINAL_NETLIST ?= $(BUILD)/top/final.v
+TOP_FINAL_SPEF ?= $(BUILD)/top/final.spef
+TOP_CHECK_NETLIST ?= $(BUILD)/synth/demap_top/synth.v
+
+$(CELL_MODELS): checks/cell_models.py
+	mkdir -p $(@D)
+	python3 checks/cell_models.py --stdcell $(CHECK_PLATFORM)/verilog/stdcell --output $@
+
+POPPY_CHECK = timeout $(CHECK_TIMEOUT) poppy sim -nospecify --seed 1
+LAYPNR_CHECK = timeout $(CHECK_TIMEOUT) laypnr -threads 4 -no_init -exit
+
+# logged (name, command, verdict, lines): runs the command into its own log,
+# prints the lines that carry results, and fails unless the command exits 0
+# and prints the verdict
+CHECK_NOISE = -e '^warning: ce_in' -e 'ifnone takes' -e 'more like \[row' -e '^\[INFO' -e '^read ' -e 'generated-by'
+define logged
+	@mkdir -p $(CHECK_DIR)/logs
+	@echo "== $(1)"
+	@status=0; ( $(2) ) > $(CHECK_DIR)/logs/$(1).log 2>&1 || status=$$?; \
+	grep -v $(CHECK_NOISE) $(CHECK_DIR)/logs/$(1).log | grep -E '$(4)' || true; \
+	if [ $$status -ne 0 ] || ! grep -q '$(3)' $(CHECK_DIR)/logs/$(1).log; then \
+	  echo "$(1): FAIL (exit $$status, log $(CHECK_DIR)/logs/$(1).log)"; exit 1; fi
+endef
+
+# rejected (name, command, message): the command must fail on its bad input
+# and print the message that names the fault
+define rejected
+	@mkdir -p $(CHECK_DIR)/bad
+	@if ( $(2) ) > $(CHECK_DIR)/bad/$(1).log 2>&1; then \
+	  echo "$(1): passed a bad input"; exit 1; fi; \
+	if ! grep -q -E '$(3)' $(CHECK_DIR)/bad/$(1).log; then \
+	  echo "$(1): failed without naming the fault"; tail -20 $(CHECK_DIR)/bad/$(1).log; exit 1; fi; \
+	echo "$(1): rejected, $$(grep -m1 -E '$(3)' $(CHECK_DIR)/bad/$(1).log)"
+endef
+
+# Scan shift
+# scan_run (folder, netlists, top, clocks, resets)
+scan_run = python3 checks/scan_chains.py --netlist $(2) --top $(3) --clock $(4) --reset $(5) \
+  --output $(CHECK_DIR)/$(1) && \
+  $(POPPY_CHECK) +incdir+$(CHECK_DIR)/$(1) checks/scan_shift_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODEL) --top scan_shift_tb
+SCAN_LINES = ^(chain|SCAN|[0-9]+ chains|.* flops without scan)
+
+check-scan-layer: $(CELL_MODELS)
+	$(call logged,scan_layer,$(call scan_run,scan_layer,$(LAYER_FINAL_NETLIST),demap_layer,clk,rst_n),^SCAN PASS,$(SCAN_LINES))
+
+check-scan-top: $(CELL_MODELS)
+	$(call logged,scan_top,$(call scan_run,scan_top,$(TOP_CHECK_NETLIST) $(LAYER_FINAL_NETLIST),demap_top,clk pclk,rst_n presetn),^SCAN PASS,$(SCAN_LINES))
+
+# Reset X check
+# xcheck_run (define, sources, plusargs)
+xcheck_run = $(POPPY_CHECK) $(1) checks/reset_xcheck_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODEL) --top reset_xcheck_tb $(3)
+XCHECK_LINES = unknown at|XCHECK
+
+check-xprop: $(CELL_MODELS)
+	$(call logged,xcheck_layer_rtl,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_RTL)),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,xcheck_top_rtl,$(call xcheck_run,,$(TOP_RTL)),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,xcheck_layer_netlist,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_FINAL_NETLIST)),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,xcheck_top_netlist,$(call xcheck_run,,$(TOP_CHECK_NETLIST) $(LAYER_FINAL_NETLIST)),^XCHECK PASS,$(XCHECK_LINES))
+
+# SLVT share
+SLVT_LAYER_DEF ?= $(BUILD)/layer/final.def
+SLVT_LINES = ^(flavour|RVT|LVT|SLVT|all|left out|.*: no standard)
+
+check-slvt:
+	$(call logged,slvt_layer_def,python3 checks/slvt_share.py --def $(SLVT_LAYER_DEF),^SLVT PASS,$(SLVT_LINES))
+	$(call logged,slvt_layer_synth,python3 checks/slvt_share.py --netlist $(BUILD)/synth/demap_layer/synth.v --top demap_layer,^SLVT PASS,$(SLVT_LINES))
+	$(call logged,slvt_top_synth,python3 checks/slvt_share.py --netlist $(BUILD)/synth/demap_top/synth.v --top demap_top,^SLVT PASS,$(SLVT_LINES))
+	$(call logged,slvt_chip,python3 checks/slvt_share.py --netlist $(TOP_CHECK_NETLIST) $(LAYER_FINAL_NETLIST) --top demap_top,^SLVT PASS,$(SLVT_LINES))
+
+# Timer inputs
+# SLOW_LIBS and FAST_LIBS come from the synthesis and layout rules.
+CHECK_LEFS = TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  SC_LEF="$(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)"
+
+# Clock report
+# One extraction serves both corners, since the kit has one set of RC rules.
+LAYER_CLOCK_DESIGN ?= $(BUILD)/layer/final.def
+TOP_CLOCK_DESIGN ?= $(BUILD)/top/final.def
+CLOCK_LINES = ^(parasitics|clock|clk|pclk|no |CLOCKS)
+
+clock_env = env $(CHECK_LEFS) PLATFORM_DIR=$(CHECK_PLATFORM) SIGNOFF_MODE=func
+
+check-clocks:
+	$(call logged,clocks_layer,$(clock_env) DESIGN_FILE=$(LAYER_CLOCK_DESIGN) \
+	  ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x64.lef \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	  SPEF_SLOW=$(LAYER_FINAL_SPEF) SPEF_FAST=$(LAYER_FINAL_SPEF) \
+	  SDC_FILES="constraints/demap_layer_io.sdc constraints/demap_layer.sdc" \
+	  $(LAYPNR_CHECK) checks/clock_report.tcl,^CLOCKS PASS,$(CLOCK_LINES))
+	$(call logged,clocks_top,$(clock_env) DESIGN_FILE=$(TOP_CLOCK_DESIGN) \
+	  ADDITIONAL_LEFS="$(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(LAYER_VIEWS)/demap_layer.lef" \
+	  SLOW_LIB_FILES="$(SLOW_LIBS) $(LAYER_VIEWS)/demap_layer_slow.lib" \
+	  FAST_LIB_FILES="$(FAST_LIBS) $(LAYER_VIEWS)/demap_layer_fast.lib" \
+	  SPEF_SLOW=$(TOP_FINAL_SPEF) SPEF_FAST=$(TOP_FINAL_SPEF) \
+	  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc" \
+	  $(LAYPNR_CHECK) checks/clock_report.tcl,^CLOCKS PASS,$(CLOCK_LINES))
+
+# Flat timing
+FLAT_LINES = ^(partition copies|mode|func|shift|FLAT|Found)
+
+flat_env = env $(CHECK_LEFS) ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x64.lef \
+  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+  DESIGN_NAME=demap_top BLOCK_NAME=demap_layer \
+  BLOCK_NETLIST=$(LAYER_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+  BLOCK_SPEF_SLOW=$(LAYER_FINAL_SPEF) BLOCK_SPEF_FAST=$(LAYER_FINAL_SPEF) \
+  TOP_SPEF_SLOW=$(TOP_FINAL_SPEF) TOP_SPEF_FAST=$(TOP_FINAL_SPEF) \
+  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc"
+
+check-flat:
+	$(call logged,flat_func,$(flat_env) SIGNOFF_MODE=func $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+	$(call logged,flat_shift,$(flat_env) SIGNOFF_MODE=shift $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+
+# Bad inputs
+# Every check must reject its case from tests/cases. The good scan case
+# must pass first, so the two faulty ones fail on their fault alone.
+CASES = tests/cases
+
+check-bad: $(CELL_MODELS)
+	$(call logged,bad_scan_good,$(call scan_run,bad/scan_good,$(CASES)/scan_good.v,scan_case,clk,rst_n),^SCAN PASS,^SCAN)
+	$(call rejected,scan_broken_link,$(call scan_run,bad/scan_broken_link,$(CASES)/scan_broken_link.v,scan_case,clk,rst_n),chain 0 breaks)
+	$(call rejected,scan_enable_open,$(call scan_run,bad/scan_enable_open,$(CASES)/scan_enable_open.v,scan_case,clk,rst_n),SCAN FAIL)
+	$(call rejected,xcheck_no_reset_edge,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_RTL),+core_reset_cycles=0),XCHECK FAIL)
+	$(call rejected,xcheck_unreset_drained,$(call xcheck_run,-DXCHECK_LAYER,$(CASES)/xcheck_unreset_drained.v),drained unknown)
+	$(call rejected,slvt_heavy,python3 checks/slvt_share.py --def $(CASES)/slvt_heavy.def,SLVT FAIL)
+	$(call rejected,clock_skew,env $(CHECK_LEFS) ADDITIONAL_LEFS= PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  DESIGN_FILE=$(CASES)/clock_skew.v DESIGN_NAME=clock_skew SDC_FILES=$(CASES)/clock_skew.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	  $(LAYPNR_CHECK) checks/clock_report.tcl,port registers .* FAIL)
+	$(call rejected,flat_negative_slack,env $(CHECK_LEFS) ADDITIONAL_LEFS= \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	  DESIGN_NAME=flat_top BLOCK_NAME=flat_block \
+	  BLOCK_NETLIST=$(CASES)/flat_block.v TOP_NETLIST=$(CASES)/flat_top.v \
+	  BLOCK_SPEF_SLOW=$(CASES)/flat_block.spef BLOCK_SPEF_FAST=$(CASES)/flat_block.spef \
+	  TOP_SPEF_SLOW=$(CASES)/flat_top.spef TOP_SPEF_FAST=$(CASES)/flat_top.spef \
+	  SDC_FILES=$(CASES)/flat_top.sdc SIGNOFF_MODE=func \
+	  $(LAYPNR_CHECK) checks/flat_timing.tcl,FLAT FAIL: negative slack)
+	@echo "check-bad: every check rejected its bad input"
