@@ -171,9 +171,10 @@ module reset_xcheck_tb;
     .pslverr   (pslverr)
   );
 
-  // Every output but the egress data and the APB read data
+  // Every output but the egress data, the APB read data and the scan outputs.
+  // In functional mode a scan output shows the last flop of its chain, which
+  // is a data flop with no reset, so it carries data, not control.
   task automatic check_outputs();
-    expect_known("scan_out", scan_out, 35);
     expect_known("bs_ready", bs_ready, 1);
     expect_known("wl_ready", wl_ready, 1);
     expect_known("eg_valid", eg_valid, 1);
