@@ -1,7 +1,7 @@
 # Layout of demap_layer and demap_top: laypnr runs the stages in flow/, and
 # openroad draws the pictures from DEF, since it cannot read laypnr's .odb.
 
-.PHONY: layer-floorplan layer-place layer-report layer-check layer-check-bad top-floorplan \
+.PHONY: layer-floorplan layer-place layer-report layer-check layer-check-bad \
         ci-layer-place ci-layer-check ci-layer-check-bad \
         layer-cts layer-route layer-finish layer-views layer-image
 
@@ -11,7 +11,6 @@ PNR_THREADS ?= 4
 PNR_TIMEOUT ?= 3600
 
 LAYER_DIR := $(BUILD)/layer
-TOP_DIR := $(BUILD)/top
 LAYER_NETLIST := $(BUILD)/synth/demap_layer/synth.v
 LAYER_SDC := constraints/demap_layer_io.sdc constraints/demap_layer.sdc
 
@@ -46,17 +45,7 @@ LAYER_ENV = $(PNR_ENV) \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
   PRE_CTS_TCL=tools/laypnr_pre_cts.tcl
 
-TOP_NETLIST := $(BUILD)/synth/demap_top/synth.v
-TOP_SDC := constraints/demap_top_io.sdc constraints/demap_top.sdc
 LAYER_ABSTRACT := $(LAYER_DIR)/demap_layer.lef
-
-TOP_ENV = $(PNR_ENV) \
-  DESIGN_NAME=demap_top \
-  ADDITIONAL_LEFS="$(SRAM_LEF) $(LAYER_ABSTRACT)" \
-  SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
-  SDC_FILES="$(TOP_SDC)" \
-  RESULTS_DIR=$(TOP_DIR) \
-  REPORTS_DIR=$(TOP_DIR)/reports
 
 # One stage: $(1) script, $(2) log name, $(3) environment, $(4) build folder
 define laypnr_run
@@ -122,12 +111,6 @@ layer-check-bad: $(LAYER_DIR)/5_place.def
 	if $(CHECK_FLOORPLAN) --def $(LAYER_DIR)/tests/pin_on_north_edge.def > $(LAYER_DIR)/tests/pin_on_north_edge.log 2>&1; then \
 	  echo "floorplan check passed a pin on the north edge"; exit 1; fi
 	grep -E '^FAIL pins' $(LAYER_DIR)/tests/pin_on_north_edge.log
-
-# Top floorplan from the placed partition's abstract
-top-floorplan: $(TOP_DIR)/1_floorplan.odb
-
-$(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl flow/common.tcl $(TOP_NETLIST) $(TOP_SDC) $(LAYER_ABSTRACT)
-	$(call laypnr_run,flow/top_floorplan.tcl,1_floorplan,$(TOP_ENV),$(TOP_DIR))
 
 # Clock tree, routing and finish
 # The detailed route fails on any violation left, and the global route on
