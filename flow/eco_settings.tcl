@@ -1,0 +1,16 @@
+# Profile-3 ECO settings (lengths in um)
+
+# registers whose next state the patch changes, or that it adds
+set eco_registers {
+  {u_back.u_quantizer.step\[*\]*}
+  {u_back.u_quantizer.history*}
+  {u_back.block_profile\[*\]*}
+}
+set eco_prefix eco_
+
+# placement
+set eco_anchor {u_back.u_quantizer.step\[*\]*}
+set eco_max_displacement 20
+# setup slack in ps that the repair of the new gates aims for
+set eco_setup_margin 150
+set eco_cell_limit 250
