@@ -1,7 +1,7 @@
 # Profile-3 ECO of demap_layer: patched RTL copy, gatesyn, Verilator bench,
 # laypnr on the routed partition, views, and eqcheck of the ECO netlist
 
-.PHONY: eco-rtl eco-synth eco-bench eco-bench-bad eco-dry-run eco-cones eco-layer eco-views eco-eqcheck eco-eqcheck-dry eco-eqcheck-bad eco-top eco
+.PHONY: eco-rtl eco-synth eco-bench eco-bench-4state eco-bench-bad eco-dry-run eco-cones eco-layer eco-views eco-eqcheck eco-eqcheck-dry eco-eqcheck-bad eco-top eco
 
 # This file is read ahead of synth.mk and pnr.mk, so their lists appear only
 # in recipes and in rules that use secondary expansion.
@@ -38,53 +38,64 @@ $(ECO_SYNTH): tools/synth.tcl constraints/demap_layer.sdc constraints/demap_laye
 
 # Bench
 # The bench's +eco switches its model to the profile-3 rule. Every run of
-# the bench goes through the patched RTL with it. A second build on the base
-# RTL serves the runs that must fail.
+# the bench goes through the patched RTL with it, in Verilator as sign-off
+# runs it and in Poppy. The runs that must fail take the base RTL too.
 ECO_BENCH_RUNS := workload mixed shared_sram reload disable reset registers framing thresholds
-ECO_BENCH := $(ECO_DIR)/sim/eco/demap_tb
-BASE_BENCH := $(ECO_DIR)/sim/base/demap_tb
+ECO_SIM := $(ECO_DIR)/sim
 BENCH_FILES = model/demap_model_pkg.sv $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
-# verilate (rtl sources, binary)
-define verilate
-	rm -rf $(dir $(2))
-	mkdir -p $(dir $(2))
-	printf '%s\n' $(1) $(BENCH_FILES) > $(dir $(2))bench.f
-	timeout $(ECO_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module demap_tb --Mdir $(dir $(2))obj -j 4 -o ../demap_tb -f $(dir $(2))bench.f \
-	  > $(dir $(2))build.log 2>&1 || { tail -40 $(dir $(2))build.log; exit 1; }
-endef
+$(ECO_SIM)/eco/bench.f: $(ECO_RTL_STAMP) $$(BENCH_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(call eco_rtl,$(TOP_RTL)) $(BENCH_FILES) > $@
 
-# bench_run (binary, plusargs, log): passes when the last line is BENCH PASS
+$(ECO_SIM)/base/bench.f: $$(TOP_RTL) $$(BENCH_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) $(BENCH_FILES) > $@
+
+$(ECO_SIM)/%/demap_tb: $(ECO_SIM)/%/bench.f
+	rm -rf $(@D)/obj
+	timeout $(ECO_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module demap_tb --Mdir $(@D)/obj -j 4 -o ../demap_tb -f $< \
+	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+verilator_run = timeout 600 $(ECO_SIM)/$(1)/demap_tb $(2) +period_ns=1
+four_state_run = timeout 600 poppy sim -f $(ECO_SIM)/$(1)/bench.f --top demap_tb --timescale 1ns/1ps \
+  --cache $(ECO_SIM)/$(1)/cache $(2) +period_ns=1
+
+# bench_judge (command, log): a run passes when its last line is BENCH PASS
 # and no line says BENCH FAIL
-define bench_run
-	timeout 600 $(1) $(2) +period_ns=1 > $(3) 2>&1; \
-	if grep -q 'BENCH FAIL' $(3) || [ "$$(grep -v '^- ' $(3) | tail -n 1)" != "BENCH PASS" ]; then \
-	  echo "FAIL $(2) ($$(grep -m1 'BENCH FAIL' $(3)))"; false; \
+define bench_judge
+$(1) > $(2) 2>&1; \
+	if grep -q 'BENCH FAIL' $(2) || [ "$$(grep -v '^- ' $(2) | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "FAIL $(notdir $(2)) ($$(grep -m1 'BENCH FAIL' $(2)))"; false; \
 	else \
-	  echo "pass $(2)"; \
+	  echo "pass $(notdir $(2))"; \
 	fi
 endef
 
-$(ECO_BENCH): $(ECO_RTL_STAMP) $$(BENCH_FILES)
-	$(call verilate,$(call eco_rtl,$(TOP_RTL)),$@)
-
-$(BASE_BENCH): $$(TOP_RTL) $$(BENCH_FILES)
-	$(call verilate,$(TOP_RTL),$@)
-
-eco-bench: $(ECO_BENCH)
+eco-bench: $(ECO_SIM)/eco/demap_tb
 	@failed=0; \
 	for run in $(ECO_BENCH_RUNS); do \
-	  $(call bench_run,$(ECO_BENCH),+test=$$run +eco,$(ECO_DIR)/sim/eco/$$run.log) || failed=$$((failed + 1)); \
+	  $(call bench_judge,$(call verilator_run,eco,+test=$$run +eco),$(ECO_SIM)/eco/$$run.log) || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
 
-# Each revision's bench must reject the other revision's RTL.
-eco-bench-bad: $(ECO_BENCH) $(BASE_BENCH)
-	@if $(call bench_run,$(BASE_BENCH),+test=mixed +eco,$(ECO_DIR)/sim/base/mixed_eco.log); then \
-	  echo "the ECO bench passed the base RTL"; exit 1; fi
-	@if $(call bench_run,$(ECO_BENCH),+test=mixed,$(ECO_DIR)/sim/eco/mixed_base.log); then \
-	  echo "the base bench passed the patched RTL"; exit 1; fi
+eco-bench-4state: $(ECO_SIM)/eco/bench.f
+	@failed=0; \
+	for run in $(ECO_BENCH_RUNS); do \
+	  $(call bench_judge,$(call four_state_run,eco,+test=$$run +eco),$(ECO_SIM)/eco/$$run.4state.log) || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Each revision's bench must reject the other revision's RTL on a block
+# word, not on anything else.
+eco-bench-bad: $(ECO_SIM)/eco/bench.f $(ECO_SIM)/base/bench.f
+	@for case in "base +eco" "eco "; do \
+	  set -- $$case; log=$(ECO_SIM)/$$1/mixed_other.4state.log; \
+	  if $(call bench_judge,$(call four_state_run,$$1,+test=mixed $$2),$$log); then \
+	    echo "the bench of the other revision passed the $$1 RTL"; exit 1; fi; \
+	  grep -m1 -E 'BENCH FAIL .* got [0-9a-f_]+, expected' $$log || { echo "$$1 RTL failed for another reason"; exit 1; }; \
+	done
 
 # Layout ECO
 # The cones are matched against the netlist of the base layout that they
