@@ -48,9 +48,8 @@ header, and without it they expect profile 2. No bench patch is needed.
 Layout
 ------
 
-No tool computes the functional change, so we synthesize the patched RTL
-with the base script and copy the changed registers' cones into the routed
-base database. ``eco_cones.tcl`` walks back from the D pin of each register
+We synthesize the patched RTL with the base script and copy the changed
+registers' cones into the routed base database. ``eco_cones.tcl`` walks back from the D pin of each register
 that ``eco_settings.tcl`` lists. A net whose structure (cell functions down to
 registers and ports, with sizes, flavours and buffers left out) already
 exists in the base netlist is taken from the base, and everything else is
@@ -63,8 +62,8 @@ copied under an ``eco_`` name. The history flop is the only new register.
 #. new cells placed near the step register, repaired with every base cell
    and net held, and legalized with every base cell locked;
 #. the history flop on the clock leaf and scan enable of the nearest step
-   flop, and into the nearest direct scan link (chain 3 then inverts once
-   more);
+   flop, and into the nearest direct scan link, so that chain inverts once
+   more;
 #. wires of every touched base net removed, global and detailed route of
    those nets and the new ones, antenna check, fill.
 
@@ -82,9 +81,10 @@ the base (``final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds`` and
      - Patched copy under ``build/eco/rtl/``
    * - ``eco-synth``
      - Synthesis of the copy under ``build/eco/synth/``
-   * - ``eco-bench``, ``eco-bench-bad``
-     - Every bench run of the copy with ``+eco``; each revision's bench
-       against the other revision's RTL, which must fail
+   * - ``eco-bench``, ``eco-bench-4state``, ``eco-bench-bad``
+     - Every bench run of the copy with ``+eco``, in the two-state and the
+       four-state simulator; each revision's bench against the other
+       revision's RTL, which must fail on a block word
    * - ``eco-dry-run``
      - The cone copy on the placed base, with timing before and after
    * - ``eco-layer``, ``eco-views``

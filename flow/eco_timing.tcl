@@ -27,9 +27,11 @@ if {[file exists $spef]} {
 }
 
 set step_pins {}
-foreach pin [get_pins -of_objects [get_cells $eco_anchor]] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
-    lappend step_pins $pin
+foreach pattern $eco_loop {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend step_pins $pin
+    }
   }
 }
 
