@@ -1,0 +1,161 @@
+Run 011: profile-3 ECO on the routed partition
+==============================================
+
+The late change adds the profile-3 rule to the quantizer (one history flop,
+a rise of two after two outer levels in a row, 3 in the header). We made it
+as a functional ECO on the routed partition, with the base RTL and layout
+scripts left as they are. The patch in ``eco/`` changes two files, and
+synthesis of the patched copy gives 23,852 cells and 5,769 registers, one
+more register than the base.
+
+Base used
+---------
+
+The partition's committed layout in ``build/layer/`` was routed at
+``STEP_COUNT`` 16 and had not been rebuilt since the step count went to 19,
+so its netlist has three step registers fewer than the patched RTL. We
+therefore routed a base of our own from the current synthesis netlist with
+the partition's own stages (floorplan to finish, under ``build/eco/``), and
+ran the dry run on its placement and the ECO on its routed database. The
+make rules take ``build/layer/`` by default, and the ECO has to be run again
+there once the partition is rebuilt.
+
+Cone copy
+---------
+
+The cone script matched every net of the new cones against the base layout
+by structure, down to registers and ports. It found the ``outer`` and
+``inner`` flags, the enable terms and the threshold compares already in the
+base, so only the step update, the history and the profile load were copied.
+
+.. code-block:: none
+
+   eco cones: 22 registers, 143 gates to copy, 1 new registers
+   u_back.u_quantizer.history$_DFFE_PP_: clock clknet_leaf_91__1647_ of u_back.u_quantizer.step\[7\]$_DFFE_PP_,
+     scan link u_back.u_thresholds.g_bank\[0\].g_row\[0\].g_column\[2\].value\[6\]$_SDFFE_PP0P_ -> u_back.u_quantizer.compare\[5\]$_DFFE_PP_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Dry run (placed)
+     - ECO (routed)
+   * - Cells added (gates, buffers, flop)
+     - 142 (141, 0, 1)
+     - 147 (143, 3, 1)
+   * - Cells removed (dead gates of the old cones)
+     - 104
+     - 104
+   * - Base cells moved
+     - 0
+     - 0
+   * - Base nets routed again
+     -
+     - 125
+   * - Router violations left
+     -
+     - 0
+   * - Antenna violations
+     -
+     - 0
+
+Net of the removed gates, the partition grew by 43 cells and 4.3 um2 of
+standard-cell area (4,231.9 to 4,236.2 um2), which fits the 40 gates that
+the plan set aside. Fillers are taken out and put back by the ECO, so 699
+fillers near the new cells went and 563 came back. The stage stops if added
+and moved cells together exceed 250. We saw it stop once, with the limit
+set to 100 in a scratch copy of the settings:
+
+.. code-block:: none
+
+   Error: eco_layer.tcl, 395 142 cells added and 0 moved, over the limit of 100
+
+Timing
+------
+
+The first routed try left the step loop at 60 ps. The copied gates carry
+the sizes that synthesis gave them, and the ``outer`` select drove 19 loads
+from an ``INVx1`` (163 ps slew). Repair with every base cell and net held
+only acts on a path that misses its margin, so we now ask it for 250 ps on
+the new gates. It resized 13 of them and added 3 buffers. That try also
+moved one base cell by one site, because repair legalizes around the cells
+that it resizes. The base cells are now locked before repair rather than
+only around legalization, and none moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps), extracted
+     - Base
+     - ECO, first try
+     - ECO
+   * - Step loop setup, slow
+     - 221
+     - 60
+     - 182
+   * - Step loop setup, fast
+     - 606
+     - 533
+     - 581
+   * - Step loop hold, fast
+     - 52
+     - 67
+     - 65
+   * - Worst setup, func, slow
+     - 22
+     - 22
+     - 22
+   * - Worst hold, func, fast
+     - 9
+     - 9
+     - 9
+   * - Worst hold, shift, fast
+     - 9
+     - 9
+     - 9
+
+The worst setup and hold paths of the partition are the base's own and did
+not move. The step loop (step and history registers) loses 39 ps at the
+slow corner. After the ``outer`` flag the base path has two gates to the step
+register and the ECO path five, for the choice among the two rises, the fall
+and the hold.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ECO netlist against the patched RTL (equivalence job)
+     - Equivalent, exit 0; the dry run's netlist too
+   * - Base placed netlist against the patched RTL
+     - Not equivalent, exit 1 (first difference on ``ew_data[16]``, the
+       header's profile bit), as it must be
+   * - Scan shift through every chain of the ECO netlist
+     - Pass; the history flop is the 1,443rd flop of chain 3, which now
+       inverts
+   * - Four-state reset check, patched RTL and ECO netlist
+     - Pass
+   * - Abstract of the ECO layout
+     - Same size and the same 239 pins as the base abstract
+   * - Bench, patched RTL with ``+eco``, four-state simulator
+     - 8 of 9 runs pass; ``reload`` fails in the bench's own set-up ("could
+       not hold the tail of a symbol in the input FIFO"), on the base RTL too
+   * - Bench of the other revision on each RTL (``mixed``)
+     - Both fail on the first block word of layer 3, as they must
+       (header ``...c01f0403`` against ``...c01e0403`` and other codes)
+
+Not done or failed
+------------------
+
+* The bench in Verilator, as sign-off runs it, fails every run on both
+  revisions before any block is coded ("weight words not taken after 100000
+  cycles"). The base binary of ``make sim`` fails the same way, so this is
+  not the ECO's doing, but the ECO has no passing Verilator run yet.
+* Sign-off's ``frozen``, timing, DRC and LVS checks of the ECO variant were
+  not run, because a whole sign-off of the partition was running throughout.
+  Whether its ``cells_added`` counts the refilled fillers is therefore not
+  known yet.
+* The top's ECO GDS was not built, because the top has no routed layout yet.
