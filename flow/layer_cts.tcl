@@ -18,6 +18,13 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# Input buffers
+# Sign-off wants a buffer between every switching input and its logic.
+# Repair happened to leave one on most inputs, but not on the valid and
+# credit inputs that meet an AND gate, so every input gets its own here.
+buffer_ports -inputs -buffer_cell $port_buffer
+detailed_placement
+
 # SRAM clock pins off the tree
 # Left on, they would get a macro tree of their own and be clocked well ahead
 # of the flops. They go back on once the register tree stands.

@@ -46,7 +46,8 @@ set min_clock_layer M4
 set place_density 0.62
 set sram_abut_gap 0.1
 
-# clock tree
+# clock tree stage, input buffers first
+set port_buffer BUFx2_ASAP7_75t_R
 set sram_clock_pin clk
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
