@@ -31,3 +31,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low; flops are swapped for scan flops and stitched into chains after placement"
+
+# Config words use at most bits 8:0 (thresholds, layer enable, N_PRB), so
+# synthesis drops the upper bits of the config register and leaves bits 15:9
+# of the port without a load.
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "config words carry at most 9 bits (cfg_data[8:0]); bits 15:9 are reserved on the port and have no reader"
