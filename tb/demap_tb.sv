@@ -1,0 +1,2072 @@
+// Self-checking top-level testbench of demap_top
+module demap_tb;
+
+  import demap_model_pkg::*;
+
+  localparam int LAYERS = 8;
+  localparam int SLOT_WORDS = 345;
+  localparam int GROUPS = 69;
+  localparam int BEATS_PER_PRB = 96;
+  localparam int STEPS = demap_pkg::STEP_COUNT;
+
+  // register map
+  localparam logic [11:0] ADDR_ID       = 12'h000;
+  localparam logic [11:0] ADDR_LAYER_EN = 12'h004;
+  localparam logic [11:0] ADDR_PROFILE  = 12'h008;
+  localparam logic [11:0] ADDR_N_PRB    = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS   = 12'h010;
+  localparam logic [11:0] ADDR_WL_ERR   = 12'h014;
+  localparam logic [11:0] ADDR_STEPS    = 12'h018;
+  localparam logic [11:0] ADDR_SOS_ERR  = 12'h040;
+  localparam logic [11:0] ADDR_THRESH   = 12'h400;
+  localparam logic [31:0] ID_VALUE      = 32'h444D_0100;
+
+  // run settings
+  string   test_name = "workload";
+  int      seed = 1;
+  int      max_errors = 1;
+  bit      eco = 1'b0;
+  real     clk_period_ns = 1.0;
+  realtime clk_half = 0.5ns;
+  longint  watchdog_cycles = 400000;
+  longint  trace_from = 0;
+  longint  trace_to = 0;
+
+  //--------------------------------------------------------------------------
+  // Clocks and ports
+  //--------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  logic        bs_valid = 1'b0;
+  logic [31:0] bs_data = '0;
+  logic        bs_sos = 1'b0;
+  logic        bs_wslot = 1'b0;
+  logic [7:0]  bs_tag = '0;
+  wire         bs_ready;
+
+  logic        wl_valid = 1'b0;
+  logic [63:0] wl_data = '0;
+  logic        wl_first = 1'b0;
+  logic        wl_last = 1'b0;
+  wire         wl_ready;
+
+  wire         eg_valid;
+  wire [127:0] eg_data;
+  wire [2:0]   eg_layer;
+  wire         eg_first;
+  wire         eg_last;
+  logic        eg_ready = 1'b0;
+
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [34:0] scan_in = '0;
+  wire  [34:0] scan_out;
+
+  demap_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .bs_valid  (bs_valid),
+    .bs_data   (bs_data),
+    .bs_sos    (bs_sos),
+    .bs_wslot  (bs_wslot),
+    .bs_tag    (bs_tag),
+    .bs_ready  (bs_ready),
+    .wl_valid  (wl_valid),
+    .wl_data   (wl_data),
+    .wl_first  (wl_first),
+    .wl_last   (wl_last),
+    .wl_ready  (wl_ready),
+    .eg_valid  (eg_valid),
+    .eg_data   (eg_data),
+    .eg_layer  (eg_layer),
+    .eg_first  (eg_first),
+    .eg_last   (eg_last),
+    .eg_ready  (eg_ready),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  initial begin : clocks
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.0;
+    clk_half = clk_period_ns * 1ns / 2.0;
+    fork
+      forever #(clk_half) clk = ~clk;
+      begin
+        // pclk edges fall between clk edges
+        #(2.3ns);
+        forever begin
+          pclk = ~pclk;
+          #(5ns);
+        end
+      end
+    join_none
+  end
+
+  //--------------------------------------------------------------------------
+  // Failure reporting
+  //--------------------------------------------------------------------------
+
+  longint cycle = 0;
+  int     errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= max_errors)
+      $finish;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Expected state of the registers
+  //--------------------------------------------------------------------------
+
+  logic [7:0]  layer_en = '0;
+  logic [15:0] profiles = '0;
+  int          n_prb = 273;
+  int          thresholds [STEPS][7];
+  int          wl_err_count = 0;
+  int          sos_err_count [LAYERS];
+
+  // slot of the last symbol a layer took: -1 none since drained or reset, -2 not known
+  int          last_slot [LAYERS];
+
+  function automatic int reset_threshold(int s, int k);
+    /*verilator no_inline_task*/
+    return (4 * (k + 1) * (s + 1) > 511) ? 511 : 4 * (k + 1) * (s + 1);
+  endfunction
+
+  function automatic void count_wl_error();
+    if (wl_err_count < 16'hFFFF)
+      wl_err_count++;
+  endfunction
+
+  function automatic void count_sos_error(int layer);
+    if (sos_err_count[layer] < 16'hFFFF)
+      sos_err_count[layer]++;
+  endfunction
+
+  function automatic logic [11:0] thresh_addr(int s, int k);
+    /*verilator no_inline_task*/
+    return ADDR_THRESH + 12'(32 * s + 4 * k);
+  endfunction
+
+  // The pure helpers below are kept out of line in Verilator, because inlined
+  // into every timed caller they made the bench's C++ too large to compile
+  // in reasonable time.
+
+  // pslverr that a lone access must give, outside reset
+  function automatic bit access_refused(bit write, logic [11:0] addr, logic [31:0] data);
+    /*verilator no_inline_task*/
+    if (addr[1:0] != 2'b00)
+      return 1'b1;
+    if (addr >= ADDR_THRESH) begin
+      int offset = int'(addr - ADDR_THRESH);
+      return !((offset / 32) < STEPS && (offset % 32) / 4 < 7);
+    end
+    if (addr >= ADDR_SOS_ERR && addr < ADDR_SOS_ERR + 12'h020)
+      return 1'b0;
+    case (addr)
+      ADDR_ID, ADDR_STATUS, ADDR_STEPS: return write;
+      ADDR_LAYER_EN, ADDR_PROFILE, ADDR_WL_ERR: return 1'b0;
+      ADDR_N_PRB: return write && (data[8:0] == 0 || data[8:0] > 273);
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // read value of every register but STATUS
+  function automatic logic [31:0] expected_read(logic [11:0] addr);
+    if (addr >= ADDR_THRESH) begin
+      int offset = int'(addr - ADDR_THRESH);
+      return 32'(thresholds[offset / 32][(offset % 32) / 4]);
+    end
+    if (addr >= ADDR_SOS_ERR && addr < ADDR_SOS_ERR + 12'h020)
+      return 32'(sos_err_count[(addr - ADDR_SOS_ERR) / 4]);
+    case (addr)
+      ADDR_ID:       return ID_VALUE;
+      ADDR_LAYER_EN: return {24'h0, layer_en};
+      ADDR_PROFILE:  return {16'h0, profiles};
+      ADDR_N_PRB:    return 32'(n_prb);
+      ADDR_WL_ERR:   return 32'(wl_err_count);
+      ADDR_STEPS:    return 32'(STEPS);
+      default:       return '0;
+    endcase
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Reference model of every layer
+  //--------------------------------------------------------------------------
+
+  class symbol_record;
+    int          layer;
+    int          prbs;
+    int          slot;
+    int          tag;
+    int          profile;
+    longint      start_cycle;
+    logic [31:0] beats [$];
+    word_t       weights [SLOT_WORDS];
+  endclass
+
+  class block_record;
+    int     tag;
+    int     index;
+    int     profile;
+    int     prbs;
+    int     start;
+    int     llr_count;
+    int     llrs [$];
+    int     steps [$];
+  endclass
+
+  typedef struct packed {
+    logic [63:0] word;
+    logic        header;
+    logic        last;
+  } expected_word_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         first;
+    logic         last;
+    longint       cycle;
+  } egress_beat_t;
+
+  layer_ref       models [LAYERS];
+  du_decoder      decoders [LAYERS];
+  symbol_record   current [LAYERS];
+  bit             after_symbol [LAYERS];
+  expected_word_t expected_words [LAYERS][$];
+  egress_beat_t   received [LAYERS][$];
+  block_record    expected_blocks [LAYERS][$];
+  word_t          block_words [LAYERS][$];
+  longint         block_end_cycle [LAYERS][$];
+  int             block_llrs [LAYERS][$];
+  int             symbols_taken [LAYERS];
+  int             blocks_checked [LAYERS];
+
+  // weight-load steering
+  bit     packet_open = 1'b0;
+  bit     packet_dropped = 1'b0;
+  bit     packet_clipped = 1'b0;
+  int     packet_layer = 0;
+  int     packet_slot = 0;
+  int     packet_group = 0;
+  int     packet_index = 0;
+  longint weight_words_accepted = 0;
+  longint last_weight_cycle = 0;
+  int     packet_words_accepted [int];
+
+  // weight tables as loaded; a word is unknown until written and after a reset caught it in flight
+  word_t          weights [LAYERS][2 * SLOT_WORDS];
+  bit             weight_known [LAYERS][2 * SLOT_WORDS];
+  longint         weight_cycle [LAYERS][2 * SLOT_WORDS];
+
+  function automatic void build_models();
+    for (int l = 0; l < LAYERS; l++) begin
+      models[l] = new(STEPS, eco);
+      decoders[l] = new(STEPS, eco);
+      current[l] = null;
+      after_symbol[l] = 1'b0;
+      sos_err_count[l] = 0;
+      last_slot[l] = -1;
+      symbols_taken[l] = 0;
+      blocks_checked[l] = 0;
+      for (int a = 0; a < 2 * SLOT_WORDS; a++) begin
+        weights[l][a] = '0;
+        weight_known[l][a] = 1'b0;
+        weight_cycle[l][a] = 0;
+      end
+    end
+    for (int s = 0; s < STEPS; s++)
+      for (int k = 0; k < 7; k++)
+        thresholds[s][k] = reset_threshold(s, k);
+  endfunction
+
+  function automatic void write_threshold(int s, int k, int value);
+    thresholds[s][k] = value & 'h1FF;
+    for (int l = 0; l < LAYERS; l++)
+      models[l].write_threshold(s, k, value);
+  endfunction
+
+  // Words that reached the port this close to a core reset may be lost in flight.
+  localparam int WEIGHT_FLIGHT_CYCLES = 100;
+
+  function automatic void core_reset_state();
+    layer_en = '0;
+    profiles = '0;
+    n_prb = 273;
+    wl_err_count = 0;
+    for (int s = 0; s < STEPS; s++)
+      for (int k = 0; k < 7; k++)
+        thresholds[s][k] = reset_threshold(s, k);
+    for (int l = 0; l < LAYERS; l++) begin
+      models[l].reset_thresholds();
+      current[l] = null;
+      after_symbol[l] = 1'b0;
+      expected_words[l].delete();
+      received[l].delete();
+      expected_blocks[l].delete();
+      block_words[l].delete();
+      sos_err_count[l] = 0;
+      last_slot[l] = -1;
+      for (int a = 0; a < 2 * SLOT_WORDS; a++)
+        if (weight_cycle[l][a] > cycle - WEIGHT_FLIGHT_CYCLES)
+          weight_known[l][a] = 1'b0;
+    end
+    packet_open = 1'b0;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Symbols through the model
+  //--------------------------------------------------------------------------
+
+  function automatic void start_symbol(int layer, logic [31:0] data, logic slot, logic [7:0] tag);
+    symbol_record symbol = new;
+    int groups = (n_prb + 3) / 4;
+    symbol.layer = layer;
+    symbol.prbs = n_prb;
+    symbol.slot = int'(slot);
+    symbol.tag = int'(tag);
+    symbol.profile = int'(profiles[2 * layer +: 2]);
+    symbol.start_cycle = cycle;
+    for (int i = 0; i < SLOT_WORDS; i++)
+      symbol.weights[i] = weights[layer][SLOT_WORDS * symbol.slot + i];
+    for (int i = 0; i < 5 * groups; i++)
+      if (!weight_known[layer][SLOT_WORDS * symbol.slot + i]) begin
+        fail($sformatf("bench: layer %0d symbol %02h uses slot %0d word %0d, which is not known",
+                       layer, tag, slot, i));
+        break;
+      end
+    symbol.beats.push_back(data);
+    current[layer] = symbol;
+    last_slot[layer] = symbol.slot;
+    symbols_taken[layer]++;
+  endfunction
+
+  function automatic int code_width_of(int profile);
+    /*verilator no_inline_task*/
+    return (profile == 0) ? 2 : (profile == 1) ? 3 : 4;
+  endfunction
+
+  function automatic void finish_symbol(int layer);
+    symbol_record symbol = current[layer];
+    layer_ref model = models[layer];
+    int position = 0;
+    int llr_position = 0;
+
+    for (int i = 0; i < SLOT_WORDS; i++)
+      model.wtab[SLOT_WORDS * symbol.slot + i] = symbol.weights[i];
+    model.encode_symbol(layer, symbol.prbs, symbol.slot, symbol.tag, symbol.profile, symbol.beats);
+    if (model.out_words.size() == 0)
+      fail($sformatf("bench: the model gave no words for layer %0d symbol %02h", layer, symbol.tag));
+
+    // split into blocks
+    while (position < model.out_words.size()) begin
+      word_t header = model.out_words[position];
+      block_record block = new;
+      int width;
+      int data_words;
+      int total;
+      block.tag = symbol.tag;
+      block.index = int'(header[15:11]);
+      block.profile = int'(header[17:16]);
+      block.prbs = int'(header[30:26]);
+      block.start = int'(header[35:31]);
+      block.llr_count = int'(header[46:36]);
+      width = code_width_of(block.profile);
+      data_words = (block.llr_count * width + 63) / 64;
+      total = 1 + data_words + ((data_words % 2 == 0) ? 1 : 0);
+      for (int i = 0; i < total; i++) begin
+        expected_word_t entry;
+        entry.word = model.out_words[position + i];
+        entry.header = (i == 0);
+        entry.last = (i == total - 1);
+        expected_words[layer].push_back(entry);
+      end
+      for (int i = 0; i < block.llr_count; i++) begin
+        block.llrs.push_back(model.out_llrs[llr_position + i]);
+        block.steps.push_back(model.out_steps[llr_position + i]);
+      end
+      expected_blocks[layer].push_back(block);
+      position += total;
+      llr_position += block.llr_count;
+    end
+
+    current[layer] = null;
+    after_symbol[layer] = 1'b1;
+    compare_layer(layer);
+  endfunction
+
+  // a beat that the port accepted, as each layer sees it
+  longint beats_accepted = 0;
+  longint last_sos_beat = 0;
+  longint last_sos_cycle = 0;
+
+  function automatic void accept_beat(logic [31:0] data, logic sos, logic slot, logic [7:0] tag);
+    beats_accepted++;
+    if (sos) begin
+      last_sos_beat = beats_accepted;
+      last_sos_cycle = cycle;
+    end
+    for (int l = 0; l < LAYERS; l++) begin
+      if (current[l] != null) begin
+        if (sos)
+          count_sos_error(l);
+        current[l].beats.push_back(data);
+        if (current[l].beats.size() == current[l].prbs * BEATS_PER_PRB)
+          finish_symbol(l);
+      end else begin
+        if (after_symbol[l] && !sos)
+          count_sos_error(l);
+        after_symbol[l] = 1'b0;
+        if (sos && layer_en[l])
+          start_symbol(l, data, slot, tag);
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Weight-load steering as the port sees it
+  //--------------------------------------------------------------------------
+
+  function automatic void store_weight(int layer, int address, word_t data);
+    weights[layer][address] = data;
+    weight_known[layer][address] = 1'b1;
+    weight_cycle[layer][address] = cycle;
+  endfunction
+
+  function automatic void accept_weight(logic [63:0] data, logic first, logic last, int packet);
+    weight_words_accepted++;
+    last_weight_cycle = cycle;
+    if (packet_words_accepted.exists(packet))
+      packet_words_accepted[packet]++;
+    else
+      packet_words_accepted[packet] = 1;
+
+    if (first) begin
+      if (packet_open)
+        count_wl_error();
+      packet_layer = int'(data[2:0]);
+      packet_slot = int'(data[3]);
+      packet_group = int'(data[10:4]);
+      packet_index = 0;
+      packet_clipped = 1'b0;
+      packet_dropped = (packet_group > GROUPS - 1);
+      if (packet_dropped)
+        count_wl_error();
+      packet_open = !last;
+    end else if (!packet_open) begin
+      count_wl_error();
+    end else begin
+      if (!packet_dropped) begin
+        int word = 5 * packet_group + packet_index;
+        if (word < SLOT_WORDS)
+          store_weight(packet_layer, SLOT_WORDS * packet_slot + word, data);
+        else if (!packet_clipped) begin
+          packet_clipped = 1'b1;
+          count_wl_error();
+        end
+      end
+      packet_index++;
+      if (last)
+        packet_open = 1'b0;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Egress checks
+  //--------------------------------------------------------------------------
+
+  longint egress_beats = 0;
+  longint last_egress_cycle = 0;
+
+  function automatic void egress_beat(logic [127:0] data, logic [2:0] layer, logic first, logic last);
+    egress_beat_t beat;
+    int l = int'(layer);
+    beat.data = data;
+    beat.first = first;
+    beat.last = last;
+    beat.cycle = cycle;
+    egress_beats++;
+    last_egress_cycle = cycle;
+    if (current[l] == null && expected_words[l].size() == 0) begin
+      fail($sformatf("egress beat for layer %0d, which has no symbol in progress or pending", l));
+      return;
+    end
+    received[l].push_back(beat);
+    compare_layer(l);
+  endfunction
+
+  function automatic void compare_layer(int layer);
+    while (received[layer].size() > 0 && expected_words[layer].size() >= 2) begin
+      egress_beat_t beat = received[layer].pop_front();
+      expected_word_t low = expected_words[layer].pop_front();
+      expected_word_t high = expected_words[layer].pop_front();
+      block_record block = expected_blocks[layer][0];
+
+      if (beat.data[63:0] !== low.word || beat.data[127:64] !== high.word)
+        fail($sformatf("layer %0d tag %02h block %0d word %0d: got %h_%h, expected %h_%h",
+                       layer, block.tag, block.index, block_words[layer].size(),
+                       beat.data[127:64], beat.data[63:0], high.word, low.word));
+      if (beat.first !== low.header)
+        fail($sformatf("layer %0d tag %02h block %0d word %0d: eg_first %b, expected %b",
+                       layer, block.tag, block.index, block_words[layer].size(), beat.first, low.header));
+      if (beat.last !== high.last)
+        fail($sformatf("layer %0d tag %02h block %0d word %0d: eg_last %b, expected %b",
+                       layer, block.tag, block.index, block_words[layer].size(), beat.last, high.last));
+
+      block_words[layer].push_back(beat.data[63:0]);
+      block_words[layer].push_back(beat.data[127:64]);
+      if (high.last) begin
+        check_decoded_block(layer, block);
+        void'(expected_blocks[layer].pop_front());
+        block_words[layer].delete();
+        block_end_cycle[layer].push_back(beat.cycle);
+        block_llrs[layer].push_back(block.llr_count);
+        blocks_checked[layer]++;
+      end
+    end
+  endfunction
+
+  // The DU's decoder replays the block from the words that left the port.
+  function automatic void check_decoded_block(int layer, block_record block);
+    du_decoder decoder = decoders[layer];
+    layer_ref model = models[layer];
+    for (int s = 0; s < STEPS; s++)
+      for (int k = 0; k < 7; k++)
+        decoder.thr[s][k] = model.thr[s][k];
+    if (!decoder.decode_block(block_words[layer])) begin
+      fail($sformatf("layer %0d tag %02h block %0d: the decoder finds the block malformed",
+                     layer, block.tag, block.index));
+      return;
+    end
+    if (decoder.hdr_layer != layer || decoder.hdr_tag != block.tag || decoder.hdr_block != block.index
+        || decoder.hdr_profile != block.profile || decoder.hdr_prbs != block.prbs
+        || decoder.hdr_start != block.start || decoder.hdr_llrs != block.llr_count)
+      fail($sformatf("layer %0d tag %02h block %0d: decoded header %0d/%02h/%0d/p%0d/%0d PRB/s%0d/%0d LLR",
+                     layer, block.tag, block.index, decoder.hdr_layer, decoder.hdr_tag, decoder.hdr_block,
+                     decoder.hdr_profile, decoder.hdr_prbs, decoder.hdr_start, decoder.hdr_llrs));
+    if (decoder.dec_step.size() != block.llr_count) begin
+      fail($sformatf("layer %0d tag %02h block %0d: decoder gave %0d LLRs of %0d",
+                     layer, block.tag, block.index, decoder.dec_step.size(), block.llr_count));
+      return;
+    end
+    for (int i = 0; i < block.llr_count; i++) begin
+      int llr = block.llrs[i];
+      int magnitude = (llr < 0) ? -llr : llr;
+      int level = model.level_of(block.steps[i], magnitude, block.profile);
+      if (decoder.dec_step[i] != block.steps[i] || decoder.dec_sign[i] != (llr < 0)
+          || decoder.dec_level[i] != level) begin
+        fail($sformatf("layer %0d tag %02h block %0d LLR %0d: decoded step %0d sign %0d level %0d, coded %0d %0d %0d",
+                       layer, block.tag, block.index, i, decoder.dec_step[i], decoder.dec_sign[i],
+                       decoder.dec_level[i], block.steps[i], llr < 0, level));
+        break;
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Stimulus queues
+  //--------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic        sos;
+    logic        slot;
+    logic [7:0]  tag;
+  } beam_beat_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        first;
+    logic        last;
+    int          packet;
+  } weight_word_t;
+
+  beam_beat_t   beam_queue [$];
+  weight_word_t weight_queue [$];
+  weight_word_t armed_packet [$];
+  int           packet_count = 0;
+  int           beam_gap_percent = 0;
+  int           weight_gap_percent = 0;
+  int           egress_ready_percent = 100;
+  bit           egress_hold = 1'b0;
+  bit           flush_streams = 1'b0;
+  int           current_packet = -1;
+
+  // checks switched on by the tests
+  bit           checking = 1'b0;
+  bit           expect_bs_ready = 1'b0;
+  longint       bs_ready_low_cycles = 0;
+
+  //--------------------------------------------------------------------------
+  // Port process: sample, check, then drive the next cycle
+  //--------------------------------------------------------------------------
+
+  bit           core_reset_seen = 1'b0;
+  bit           stall_pending = 1'b0;
+  logic [127:0] stall_data = '0;
+  logic [2:0]   stall_layer = '0;
+  logic         stall_first = 1'b0;
+  logic         stall_last = 1'b0;
+  bit           round_robin_armed = 1'b0;
+  int           round_robin_left = 0;
+  int           last_egress_layer = -1;
+
+  always @(posedge clk) begin : port_process
+    bit reset_now;
+    bit beam_moved;
+    bit weight_moved;
+    cycle++;
+    reset_now = !rst_n;
+
+    // reset behaviour
+    if (checking && reset_now) begin
+      if (bs_ready !== 1'b0)
+        fail("bs_ready is not low in core reset");
+      if (wl_ready !== 1'b0)
+        fail("wl_ready is not low in core reset");
+      if (core_reset_seen && eg_valid !== 1'b0)
+        fail("eg_valid is not low after the first clock edge in core reset");
+    end
+    if (checking && !reset_now) begin
+      if ($isunknown(bs_ready) || $isunknown(wl_ready) || $isunknown(eg_valid))
+        fail("a ready or valid output is unknown");
+    end
+
+    // egress beat held under back-pressure
+    if (checking && !reset_now && !core_reset_seen && stall_pending) begin
+      if (eg_valid !== 1'b1 || eg_data !== stall_data || eg_layer !== stall_layer
+          || eg_first !== stall_first || eg_last !== stall_last)
+        fail("egress beat changed or was withdrawn while eg_ready was low");
+    end
+    stall_pending = checking && !reset_now && eg_valid === 1'b1 && !eg_ready;
+    stall_data = eg_data;
+    stall_layer = eg_layer;
+    stall_first = eg_first;
+    stall_last = eg_last;
+
+    if (cycle >= trace_from && cycle < trace_to)
+      $display("%0d: rst %b bs %b%b sos %b | wl %b%b f%b l%b %h | eg %b%b L%0d f%b l%b | p %b%b%b%b",
+               cycle, rst_n, bs_valid, bs_ready, bs_sos, wl_valid, wl_ready, wl_first, wl_last, wl_data,
+               eg_valid, eg_ready, eg_layer, eg_first, eg_last, psel, penable, pready, pslverr);
+
+    // transfers
+    beam_moved = !reset_now && bs_valid && bs_ready === 1'b1;
+    weight_moved = !reset_now && wl_valid && wl_ready === 1'b1;
+    if (checking && beam_moved)
+      accept_beat(bs_data, bs_sos, bs_wslot, bs_tag);
+    if (checking && weight_moved)
+      accept_weight(wl_data, wl_first, wl_last, current_packet);
+    if (checking && !reset_now && eg_valid === 1'b1 && eg_ready) begin
+      if (round_robin_armed) begin
+        if (last_egress_layer >= 0 && int'(eg_layer) != (last_egress_layer + 1) % LAYERS)
+          fail($sformatf("egress after a long stall went from layer %0d to %0d, not round robin",
+                         last_egress_layer, eg_layer));
+        round_robin_left--;
+        if (round_robin_left == 0)
+          round_robin_armed = 1'b0;
+      end
+      last_egress_layer = int'(eg_layer);
+      egress_beat(eg_data, eg_layer, eg_first, eg_last);
+    end
+    if (checking && expect_bs_ready && !reset_now && bs_valid && bs_ready !== 1'b1) begin
+      bs_ready_low_cycles++;
+      fail("bs_ready fell with samples offered every cycle, the egress ready and no weight packet");
+    end
+    core_reset_seen = reset_now;
+
+    // next beam beat
+    if (flush_streams) begin
+      beam_queue.delete();
+      weight_queue.delete();
+      armed_packet.delete();
+      bs_valid <= 1'b0;
+      wl_valid <= 1'b0;
+      flush_streams = 1'b0;
+    end else begin
+      if (!bs_valid || beam_moved) begin
+        if (beam_queue.size() > 0 && !(beam_gap_percent > 0 && $urandom_range(99) < beam_gap_percent)) begin
+          beam_beat_t beat;
+          beat = beam_queue.pop_front();
+          bs_valid <= 1'b1;
+          bs_data <= beat.data;
+          bs_sos <= beat.sos;
+          bs_wslot <= beat.slot;
+          bs_tag <= beat.tag;
+        end else begin
+          bs_valid <= 1'b0;
+          bs_data <= 32'($urandom);
+          bs_sos <= 1'($urandom);
+        end
+      end
+
+      // a packet kept back until the cycle after a bs_sos is accepted
+      if (beam_moved && bs_sos && armed_packet.size() > 0) begin
+        while (armed_packet.size() > 0)
+          weight_queue.push_front(armed_packet.pop_back());
+      end
+
+      // next weight word
+      if (!wl_valid || weight_moved) begin
+        if (weight_queue.size() > 0
+            && !(weight_gap_percent > 0 && $urandom_range(99) < weight_gap_percent)) begin
+          weight_word_t word;
+          word = weight_queue.pop_front();
+          wl_valid <= 1'b1;
+          wl_data <= word.data;
+          wl_first <= word.first;
+          wl_last <= word.last;
+          current_packet = word.packet;
+        end else begin
+          wl_valid <= 1'b0;
+          wl_data <= {$urandom, $urandom};
+          wl_first <= 1'($urandom);
+          wl_last <= 1'($urandom);
+          current_packet = -1;
+        end
+      end
+    end
+
+    // egress ready
+    if (egress_hold)
+      eg_ready <= 1'b0;
+    else if (egress_ready_percent >= 100)
+      eg_ready <= 1'b1;
+    else
+      eg_ready <= ($urandom_range(99) < egress_ready_percent);
+  end
+
+  // pready stays low in APB reset
+  bit presetn_seen_low = 1'b0;
+
+  always @(posedge pclk) begin : apb_reset_check
+    if (checking && !presetn && presetn_seen_low && pready !== 1'b0)
+      fail("pready is not low in APB reset");
+    presetn_seen_low = !presetn;
+  end
+
+  //--------------------------------------------------------------------------
+  // APB master
+  //--------------------------------------------------------------------------
+
+  // access outcome
+  logic [31:0] apb_rdata = '0;
+  logic        apb_error = 1'b0;
+  bit          apb_aborted = 1'b0;
+  longint      apb_start_cycle = 0;
+  longint      apb_end_cycle = 0;
+  int          apb_wait_cycles = 0;
+
+  // One access. With now set, the setup phase starts at once rather than at the next pclk edge.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                            input bit now = 1'b0);
+    int waited = 0;
+    apb_aborted = 1'b0;
+    if (!now)
+      @(posedge pclk);
+    apb_start_cycle = cycle;
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= addr;
+    pwdata <= write ? data : 32'($urandom);
+    @(posedge pclk);
+    if (!presetn) begin
+      apb_aborted = 1'b1;
+    end else begin
+      penable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          apb_aborted = 1'b1;
+          break;
+        end
+        if (pready === 1'b1)
+          break;
+        if (pready !== 1'b0)
+          fail("pready is unknown during an access");
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("APB access to %03h never ended", addr));
+          break;
+        end
+      end
+    end
+    apb_wait_cycles = waited;
+    apb_end_cycle = cycle;
+    apb_rdata = prdata;
+    apb_error = pslverr;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwdata <= 32'($urandom);
+    if (!apb_aborted) begin
+      if ($isunknown(pslverr))
+        fail($sformatf("pslverr is unknown at the end of an access to %03h", addr));
+      if (!write && $isunknown(prdata))
+        fail($sformatf("prdata is unknown at the end of a read of %03h", addr));
+      if (!write && pslverr === 1'b1 && prdata !== 32'h0)
+        fail($sformatf("read of %03h ended with pslverr and data %h, not 0", addr, prdata));
+    end
+  endtask
+
+  function automatic void apply_write(logic [11:0] addr, logic [31:0] data);
+    if (addr >= ADDR_THRESH) begin
+      int offset = int'(addr - ADDR_THRESH);
+      write_threshold(offset / 32, (offset % 32) / 4, int'(data[8:0]));
+    end else if (addr >= ADDR_SOS_ERR && addr < ADDR_SOS_ERR + 12'h020) begin
+      sos_err_count[(addr - ADDR_SOS_ERR) / 4] = 0;
+    end else begin
+      case (addr)
+        ADDR_LAYER_EN: begin
+          for (int l = 0; l < LAYERS; l++)
+            if (data[l] && !layer_en[l] && last_slot[l] >= 0)
+              last_slot[l] = -2;
+          layer_en = data[7:0];
+        end
+        ADDR_PROFILE: profiles = data[15:0];
+        ADDR_N_PRB:   n_prb = int'(data[8:0]);
+        ADDR_WL_ERR:  wl_err_count = 0;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // access that must succeed or be refused as the register map says
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    bit refused = access_refused(1'b1, addr, data);
+    apb_access(1'b1, addr, data);
+    if (apb_aborted)
+      fail($sformatf("write of %03h was cut by an APB reset", addr));
+    else if (apb_error !== refused)
+      fail($sformatf("write of %h to %03h gave pslverr %b, expected %b", data, addr, apb_error, refused));
+    else if (!refused)
+      apply_write(addr, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit refused = access_refused(1'b0, addr, '0);
+    apb_access(1'b0, addr, '0);
+    data = apb_rdata;
+    if (apb_aborted)
+      fail($sformatf("read of %03h was cut by an APB reset", addr));
+    else if (apb_error !== refused)
+      fail($sformatf("read of %03h gave pslverr %b, expected %b", addr, apb_error, refused));
+  endtask
+
+  task automatic reg_check(logic [11:0] addr);
+    logic [31:0] data;
+    logic [31:0] expected;
+    reg_read(addr, data);
+    expected = access_refused(1'b0, addr, '0) ? 32'h0 : expected_read(addr);
+    if (data !== expected)
+      fail($sformatf("register %03h reads %h, expected %h", addr, data, expected));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Waiting
+  //--------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_beams_sent(int limit = 200000);
+    longint start = cycle;
+    while (beam_queue.size() > 0 || bs_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("beam samples not taken after %0d cycles (%0d left)", limit, beam_queue.size()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_weights_sent(int limit = 100000);
+    longint start = cycle;
+    while (weight_queue.size() > 0 || armed_packet.size() > 0 || wl_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("weight words not taken after %0d cycles (%0d left)", limit, weight_queue.size()));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit egress_settled();
+    for (int l = 0; l < LAYERS; l++)
+      if (current[l] != null || expected_words[l].size() > 0 || received[l].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every stream idle and every expected word out
+  task automatic wait_quiet(int limit = 200000);
+    longint start = cycle;
+    wait_beams_sent(limit);
+    wait_weights_sent(limit);
+    while (!egress_settled() || cycle - last_egress_cycle < 64) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        for (int l = 0; l < LAYERS; l++)
+          if (current[l] != null || expected_words[l].size() > 0 || received[l].size() > 0)
+            fail($sformatf("layer %0d not settled: symbol open %0d, %0d words expected, %0d beats unmatched",
+                           l, current[l] != null, expected_words[l].size(), received[l].size()));
+        fail($sformatf("egress did not settle within %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_status_quiet();
+    logic [31:0] status;
+    logic [31:0] expected = '0;
+    logic [31:0] mask = 32'h00FF_FFFF;
+    reg_read(ADDR_STATUS, status);
+    for (int l = 0; l < LAYERS; l++) begin
+      if (!layer_en[l]) begin
+        expected[l] = 1'b1;
+        last_slot[l] = -1;
+      end else if (last_slot[l] == -2) begin
+        mask[8 + l] = 1'b0;
+        mask[16 + l] = 1'b0;
+      end else if (last_slot[l] >= 0) begin
+        expected[8 + 8 * last_slot[l] + l] = 1'b1;
+      end
+    end
+    if ((status & mask) !== expected || (status & 32'hFF00_0000) !== 0)
+      fail($sformatf("STATUS reads %h, expected %h (mask %h)", status, expected, mask));
+  endtask
+
+  task automatic check_counters();
+    reg_check(ADDR_WL_ERR);
+    for (int l = 0; l < LAYERS; l++)
+      reg_check(ADDR_SOS_ERR + 12'(4 * l));
+  endtask
+
+  // poll STATUS until the layers in mask are drained; returns the cycles taken
+  task automatic wait_drained(logic [7:0] mask, int limit, output longint taken);
+    logic [31:0] status = '0;
+    longint start = cycle;
+    taken = -1;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if ((status[7:0] & mask) == mask) begin
+        taken = cycle - start;
+        for (int l = 0; l < LAYERS; l++)
+          if (mask[l]) begin
+            if (status[8 + l] || status[16 + l])
+              fail($sformatf("layer %0d is drained and disabled but STATUS %h shows a busy slot", l, status));
+            last_slot[l] = -1;
+          end
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("layers %b not drained after %0d cycles (STATUS %h)", mask, limit, status));
+        break;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  function automatic longint core_reset_cycles();
+    longint by_time = longint'($ceil(50.0 / clk_period_ns));
+    return (by_time > 50) ? by_time : 50;
+  endfunction
+
+  // Asserted a quarter period after a clk edge, so that exactly the minimum count of edges falls inside.
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    #(1ps);
+    if (bs_ready !== 1'b0 || wl_ready !== 1'b0)
+      fail("bs_ready or wl_ready still high just after rst_n fell");
+    core_reset_state();
+  endtask
+
+  task automatic pulse_core_reset(longint length = 0);
+    if (length == 0)
+      length = core_reset_cycles();
+    @(posedge clk);
+    #(clk_half / 2);
+    assert_core_reset();
+    repeat (length) @(posedge clk);
+    #(clk_half / 2);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(int length = 4);
+    @(posedge pclk);
+    #(1ns);
+    presetn = 1'b0;
+    repeat (length) @(posedge pclk);
+    #(1ns);
+    presetn = 1'b1;
+  endtask
+
+  // readies rise within six cycles of the core reset's end
+  task automatic check_ready_after_reset();
+    repeat (7) @(posedge clk);
+    #(1ps);
+    if (bs_ready !== 1'b1 || wl_ready !== 1'b1)
+      fail($sformatf("bs_ready %b wl_ready %b seven cycles after the core reset ended", bs_ready, wl_ready));
+  endtask
+
+  // The APB side sees the end of a core reset within four pclk cycles, and an access
+  // that starts before then may end with pslverr.
+  task automatic apb_settle();
+    wait (rst_n === 1'b1);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Stimulus
+  //--------------------------------------------------------------------------
+
+  function automatic logic [15:0] random_value(int bits);
+    /*verilator no_inline_task*/
+    int span = 1 << bits;
+    if (bits >= 16)
+      return 16'($urandom);
+    return 16'($urandom_range(span - 1) - span / 2);
+  endfunction
+
+  // record of one group: eight weights, then gain and modulation with junk in the ignored bits
+  function automatic void make_record(int modulation, int gain, int weight_bits, output word_t record [5]);
+    /*verilator no_inline_task*/
+    for (int w = 0; w < 4; w++)
+      record[w] = {random_value(weight_bits), random_value(weight_bits),
+                   random_value(weight_bits), random_value(weight_bits)};
+    record[4] = {$urandom, 32'($urandom)};
+    record[4][11:0] = 12'(gain);
+    record[4][17:16] = 2'(modulation);
+  endfunction
+
+  function automatic void queue_packet(int layer, int slot, int first_group, word_t words [$]);
+    weight_word_t entry;
+    entry.data = {$urandom, $urandom};
+    entry.data[2:0] = 3'(layer);
+    entry.data[3] = 1'(slot);
+    entry.data[10:4] = 7'(first_group);
+    entry.first = 1'b1;
+    entry.last = (words.size() == 0);
+    entry.packet = packet_count;
+    weight_queue.push_back(entry);
+    foreach (words[i]) begin
+      entry.data = words[i];
+      entry.first = 1'b0;
+      entry.last = (i == words.size() - 1);
+      weight_queue.push_back(entry);
+    end
+    packet_count++;
+  endfunction
+
+  // modulation 0 to 3, or -1 for a random one per group
+  function automatic void queue_groups(int layer, int slot, int first_group, int count, int modulation,
+                                       int gain_low, int gain_high, int weight_bits);
+    word_t words [$];
+    word_t record [5];
+    for (int g = 0; g < count; g++) begin
+      make_record((modulation < 0) ? $urandom_range(3) : modulation,
+                  $urandom_range(gain_high, gain_low), weight_bits, record);
+      for (int w = 0; w < 5; w++)
+        words.push_back(record[w]);
+    end
+    queue_packet(layer, slot, first_group, words);
+  endfunction
+
+  function automatic logic [31:0] random_sample(int bits);
+    /*verilator no_inline_task*/
+    return {random_value(bits), random_value(bits)};
+  endfunction
+
+  function automatic void queue_beats(int count, int bits);
+    beam_beat_t beat;
+    for (int i = 0; i < count; i++) begin
+      beat.data = random_sample(bits);
+      beat.sos = 1'b0;
+      beat.slot = 1'($urandom);
+      beat.tag = 8'($urandom);
+      beam_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_symbol(int prbs, int slot, int tag, int bits);
+    beam_beat_t beat;
+    beat.data = random_sample(bits);
+    beat.sos = 1'b1;
+    beat.slot = 1'(slot);
+    beat.tag = 8'(tag);
+    beam_queue.push_back(beat);
+    queue_beats(prbs * BEATS_PER_PRB - 1, bits);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Start and end of a run
+  //--------------------------------------------------------------------------
+
+  task automatic start_up();
+    // Both resets fall from a known high, so a random start state has an edge to act on.
+    #(1.3ns);
+    checking = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_state();
+    #(100ns);
+    presetn = 1'b1;
+    @(posedge clk);
+    #(clk_half / 2);
+    rst_n = 1'b1;
+    check_ready_after_reset();
+    apb_settle();
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STEPS);
+    check_status_quiet();
+  endtask
+
+  task automatic set_layers(logic [7:0] enables, logic [15:0] profile_bits);
+    reg_write(ADDR_PROFILE, {16'($urandom), profile_bits});
+    reg_write(ADDR_LAYER_EN, {24'($urandom), enables});
+  endtask
+
+  task automatic finish_run();
+    wait_quiet();
+    check_status_quiet();
+    check_counters();
+    for (int l = 0; l < LAYERS; l++)
+      $display("layer %0d: %0d symbols, %0d blocks checked", l, symbols_taken[l], blocks_checked[l]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+  //--------------------------------------------------------------------------
+
+  //--------------------------------------------------------------------------
+  // Helpers of the tests
+  //--------------------------------------------------------------------------
+
+  function automatic int groups_of(int prbs);
+    /*verilator no_inline_task*/
+    return (prbs + 3) / 4;
+  endfunction
+
+  // profile of layer l is (l + shift) mod 4
+  function automatic logic [15:0] rotated_profiles(int shift);
+    /*verilator no_inline_task*/
+    logic [15:0] bits = '0;
+    for (int l = 0; l < LAYERS; l++)
+      bits[2 * l +: 2] = 2'((l + shift) % 4);
+    return bits;
+  endfunction
+
+  function automatic logic [15:0] random_profiles();
+    /*verilator no_inline_task*/
+    return 16'($urandom);
+  endfunction
+
+  // disable every layer, wait for the drain, then set N_PRB and enable again
+  task automatic change_prbs(int prbs, logic [7:0] enables, logic [15:0] profile_bits);
+    longint taken;
+    wait_quiet();
+    reg_write(ADDR_LAYER_EN, 32'h0);
+    wait_drained(8'hFF, 20000, taken);
+    check_status_quiet();
+    reg_write(ADDR_N_PRB, prbs);
+    reg_check(ADDR_N_PRB);
+    set_layers(enables, profile_bits);
+  endtask
+
+  task automatic load_all_layers(int slot, int first_group, int count, int modulation,
+                                 int gain_low, int gain_high, int weight_bits);
+    for (int l = 0; l < LAYERS; l++)
+      queue_groups(l, slot, first_group, count, modulation, gain_low, gain_high, weight_bits);
+    wait_weights_sent();
+  endtask
+
+  // wait until the port has taken this many more beats
+  task automatic wait_beats(longint count, int limit = 200000);
+    longint target = beats_accepted + count;
+    longint start = cycle;
+    while (beats_accepted < target) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("port took no more beats for %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  // wait until the port has taken nothing for a while
+  task automatic wait_port_stalled(int idle, int limit = 100000);
+    longint seen = beats_accepted;
+    longint still = 0;
+    longint start = cycle;
+    while (still < idle) begin
+      @(posedge clk);
+      if (beats_accepted != seen) begin
+        seen = beats_accepted;
+        still = 0;
+      end else begin
+        still++;
+      end
+      if (cycle - start > limit) begin
+        fail("beam port did not stall");
+        break;
+      end
+    end
+  endtask
+
+  function automatic int throughput_of(int layer);
+    int count = block_end_cycle[layer].size();
+    longint llrs = 0;
+    if (count < 4)
+      return 0;
+    for (int b = 2; b < count; b++)
+      llrs += block_llrs[layer][b];
+    return int'(1000.0 * real'(llrs) / real'(block_end_cycle[layer][count - 1] - block_end_cycle[layer][1]));
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Sustained 256QAM on every layer
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int prbs = 64;
+    int lowest = 1 << 30;
+    start_up();
+    reg_write(ADDR_N_PRB, prbs);
+    load_all_layers(0, 0, groups_of(prbs), 3, 700, 1300, 14);
+    set_layers(8'hFF, rotated_profiles(0));
+    wait_cycles(40);
+
+    expect_bs_ready = 1'b1;
+    for (int s = 0; s < 3; s++)
+      queue_symbol(prbs, 0, 8'h40 + s, 13);
+    wait_beams_sent();
+    expect_bs_ready = 1'b0;
+    wait_quiet();
+
+    for (int l = 0; l < LAYERS; l++) begin
+      int rate = throughput_of(l);
+      $display("layer %0d: %0d LLRs per thousand cycles", l, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE llr_per_kcycle %0d", lowest);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Mixed modulation, gain and profile, every block decoded
+  //--------------------------------------------------------------------------
+
+  task automatic test_mixed();
+    int shapes [3] = '{37, 7, 1};
+    int tag = 8'h80;
+    start_up();
+    egress_ready_percent = 70;
+
+    foreach (shapes[p]) begin
+      int prbs = shapes[p];
+      if (p == 0) begin
+        reg_write(ADDR_N_PRB, prbs);
+        set_layers(8'hFF, rotated_profiles(0));
+      end else begin
+        change_prbs(prbs, 8'hFF, rotated_profiles(0));
+      end
+      for (int slot = 0; slot < 2; slot++)
+        for (int l = 0; l < LAYERS; l++)
+          queue_groups(l, slot, 0, groups_of(prbs), -1, 0, 4095, 12 + $urandom_range(4));
+      wait_weights_sent();
+
+      for (int s = 0; s < 4; s++) begin
+        int slot = s % 2;
+        reg_write(ADDR_PROFILE, {16'($urandom), rotated_profiles(s + p)});
+        queue_symbol(prbs, slot, tag, 10 + 2 * s);
+        tag = (tag + 37) % 256;
+        wait_beats(1);
+
+        // reload the other slot while this one is in use
+        if (s == 1) begin
+          for (int l = 0; l < LAYERS; l++)
+            queue_groups(l, 0, 0, groups_of(prbs), -1, 0, 4095, 16);
+        end
+        wait_beams_sent();
+        wait_weights_sent();
+      end
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Next-slot load into the SRAM that both slots share (R1)
+  //--------------------------------------------------------------------------
+
+  task automatic test_shared_sram();
+    int narrow = 32;
+    start_up();
+
+    // slot 1 groups 0 to 7 and slot 0 groups 0 to 50 first
+    reg_write(ADDR_N_PRB, narrow);
+    load_all_layers(1, 0, groups_of(narrow), -1, 200, 3000, 15);
+    load_all_layers(0, 0, 51, -1, 200, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+
+    // slot 0 groups 51 to 68 while the combiner reads slot 1 groups 0 to 7
+    queue_symbol(narrow, 1, 8'h11, 14);
+    wait_beats(1);
+    while (beam_queue.size() > 8 * 91) begin
+      for (int l = 0; l < LAYERS; l++)
+        queue_groups(l, 0, 51, 18, -1, 200, 3000, 15);
+      wait_weights_sent();
+    end
+    wait_beams_sent();
+
+    // slot 1 groups 0 to 33 while the combiner reads slot 0 groups 51 to 68
+    change_prbs(273, 8'hFF, random_profiles());
+    queue_symbol(273, 0, 8'h12, 14);
+    wait_beats(51 * 384);
+    while (beam_queue.size() > 8 * 171) begin
+      for (int l = 0; l < LAYERS; l++)
+        queue_groups(l, 1, 0, 34, -1, 200, 3000, 15);
+      wait_weights_sent();
+    end
+    wait_beams_sent();
+
+    // both loads in use
+    change_prbs(narrow, 8'hFF, random_profiles());
+    queue_symbol(narrow, 1, 8'h13, 14);
+    queue_symbol(narrow, 0, 8'h14, 14);
+    wait_beams_sent();
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Slot reload under egress back-pressure (R3)
+  //--------------------------------------------------------------------------
+
+  task automatic test_reload();
+    int prbs = 20;
+    int packet;
+    logic [31:0] status;
+    int length;
+    longint target;
+    longint base;
+    longint stall_at;
+    bit reached = 1'b0;
+    start_up();
+
+    // header offered in the cycle after the bs_sos that names its slot
+    reg_write(ADDR_N_PRB, prbs);
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    load_all_layers(1, 0, groups_of(prbs), -1, 300, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+    egress_ready_percent = 40;
+    for (int round = 0; round < 2; round++) begin
+      int layer = 3 + round;
+      packet = packet_count;
+      queue_groups(layer, 0, 0, groups_of(prbs), -1, 300, 3000, 15);
+      while (weight_queue.size() > 0)
+        armed_packet.push_back(weight_queue.pop_front());
+      queue_symbol(prbs, 0, 8'h20 + round, 14);
+      wait_beams_sent();
+      wait_cycles(20);
+      if (packet_words_accepted.exists(packet) && packet_words_accepted[packet] > 1)
+        fail($sformatf("%0d words of a packet for a busy slot were taken", packet_words_accepted[packet]));
+      reg_read(ADDR_STATUS, status);
+      if (status[15:8] !== 8'hFF)
+        fail($sformatf("STATUS %h: slot 0 not busy in every layer while its symbol runs", status));
+      queue_symbol(prbs, 1, 8'h30 + round, 14);
+      wait_beams_sent();
+      wait_weights_sent();
+      queue_symbol(prbs, 0, 8'h40 + round, 14);
+      wait_beams_sent();
+    end
+    wait_quiet();
+
+    // symbol tail held in the input FIFO while the next symbol's bs_sos is taken
+    egress_ready_percent = 100;
+    prbs = 48;
+    length = prbs * BEATS_PER_PRB;
+    change_prbs(prbs, 8'hFF, rotated_profiles(2));
+    load_all_layers(0, 0, groups_of(prbs), 3, 300, 3000, 15);
+    load_all_layers(1, 0, groups_of(prbs), 3, 300, 3000, 15);
+    // The stall point moves in steps as the hold moves, so we search for a hold that
+    // leaves the port just past the next bs_sos. Nothing moves while the port is
+    // stalled, so STATUS then shows whether the combiner is still short of it.
+    target = 2000;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      base = beats_accepted;
+      queue_symbol(prbs, 0, 8'h50 + attempt, 14);
+      queue_symbol(prbs, 1, 8'h60 + attempt, 14);
+      wait_beats(target);
+      egress_hold = 1'b1;
+      wait_port_stalled(300);
+      stall_at = beats_accepted - base;
+      reg_read(ADDR_STATUS, status);
+      $display("egress held at beat %0d, port stalled at beat %0d of %0d, STATUS %h",
+               target, stall_at, length, status);
+      if (stall_at <= length) begin
+        if (status[23:8] !== 16'h00FF)
+          fail($sformatf("STATUS %h in the slot-0 symbol, expected slot 0 busy alone", status));
+        target = target + length + 1 - stall_at;
+      end else begin
+        if (status[23:16] !== 8'hFF)
+          fail($sformatf("STATUS %h after the slot-1 bs_sos, expected slot 1 busy", status));
+        reached = (status[15:8] === 8'hFF);
+        packet = packet_count;
+        for (int l = 0; l < LAYERS; l++)
+          queue_groups(l, 0, 0, groups_of(prbs), 3, 300, 3000, 15);
+        wait_cycles(500);
+        if (reached && (!packet_words_accepted.exists(packet) || packet_words_accepted[packet] != 1))
+          fail($sformatf("%0d words of a packet for a busy slot were taken, expected the header alone",
+                         packet_words_accepted.exists(packet) ? packet_words_accepted[packet] : 0));
+      end
+      round_robin_armed = 1'b1;
+      round_robin_left = LAYERS;
+      last_egress_layer = -1;
+      egress_hold = 1'b0;
+      wait_beams_sent();
+      wait_weights_sent();
+      wait_quiet();
+      if (stall_at > length)
+        break;
+    end
+    $display("tail of the slot-0 symbol %s the input FIFO behind the slot-1 bs_sos",
+             reached ? "held in" : "not held in");
+    queue_symbol(prbs, 0, 8'h70, 14);
+    wait_beams_sent();
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Layer disabled and enabled again in mid-symbol (R2)
+  //--------------------------------------------------------------------------
+
+  task automatic test_disable();
+    int prbs = 24;
+    int layer = 5;
+    int words;
+    longint taken;
+    longint start;
+    start_up();
+    reg_write(ADDR_N_PRB, prbs);
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    load_all_layers(1, 0, groups_of(prbs), -1, 300, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+
+    // disable in mid-symbol under back-pressure
+    egress_ready_percent = 30;
+    queue_symbol(prbs, 0, 8'hA1, 14);
+    queue_symbol(prbs, 1, 8'hA2, 14);
+    wait_beats(prbs * BEATS_PER_PRB + 1000);
+    reg_write(ADDR_LAYER_EN, 32'hFF & ~(32'h1 << layer));
+    wait_beams_sent();
+
+    // drained with no further bs_sos
+    wait_drained(8'h1 << layer, 40000, taken);
+    $display("layer %0d drained %0d cycles after its bit was read back", layer, taken);
+
+    // weights for the disabled layer, both slots, then slot 0 of the others
+    egress_ready_percent = 100;
+    start = cycle;
+    words = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      queue_groups(layer, slot, 0, groups_of(prbs), -1, 300, 3000, 15);
+      words += 1 + 5 * groups_of(prbs);
+    end
+    for (int l = 0; l < LAYERS; l++)
+      if (l != layer) begin
+        queue_groups(l, 0, 0, groups_of(prbs), -1, 300, 3000, 15);
+        words += 1 + 5 * groups_of(prbs);
+      end
+    wait_weights_sent();
+    if (cycle - start > words + 64)
+      fail($sformatf("%0d weight words took %0d cycles with one layer disabled", words, cycle - start));
+
+    // the others go on at full rate
+    wait_cycles(64);
+    expect_bs_ready = 1'b1;
+    queue_symbol(prbs, 0, 8'hA3, 14);
+    queue_symbol(prbs, 1, 8'hA4, 14);
+    wait_beats(prbs * BEATS_PER_PRB + 700);
+    expect_bs_ready = 1'b0;
+    reg_write(ADDR_LAYER_EN, 32'hFF);
+    wait_beams_sent();
+
+    // matches again from its next symbol, under back-pressure
+    egress_ready_percent = 50;
+    queue_symbol(prbs, 1, 8'hA5, 14);
+    queue_symbol(prbs, 0, 8'hA6, 14);
+    wait_beams_sent();
+    if (symbols_taken[layer] != 4)
+      fail($sformatf("bench: layer %0d took %0d symbols, expected 4", layer, symbols_taken[layer]));
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets (R4, R7)
+  //--------------------------------------------------------------------------
+
+  // expected WL_ERR after a reset ends, as far as the bench can know it
+  task automatic strays(int count);
+    weight_word_t word;
+    for (int i = 0; i < count; i++) begin
+      word.data = {$urandom, $urandom};
+      word.first = 1'b0;
+      word.last = 1'($urandom);
+      word.packet = -1;
+      weight_queue.push_back(word);
+    end
+    wait_weights_sent();
+  endtask
+
+  // clk cycles of one APB access from its setup phase to pready
+  task automatic measure_access(output longint length, output int pclk_cycles);
+    reg_check(ADDR_N_PRB);
+    length = apb_end_cycle - apb_start_cycle;
+    pclk_cycles = apb_wait_cycles + 2;
+  endtask
+
+  // core reset in mid-traffic, with a packet streaming, and what follows it
+  task automatic core_reset_in_traffic(int prbs, int tag);
+    logic [31:0] value;
+    queue_symbol(prbs, 0, tag, 14);
+    queue_symbol(prbs, 1, tag + 1, 14);
+    wait_beats(prbs * BEATS_PER_PRB + 300);
+    queue_groups(2, 0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    wait_cycles(6);
+
+    @(posedge clk);
+    #(clk_half / 2);
+    assert_core_reset();
+    beam_queue.delete();
+    queue_beats(60, 14);
+    repeat (core_reset_cycles()) @(posedge clk);
+    #(clk_half / 2);
+    rst_n = 1'b1;
+
+    // an access in the first pclk cycle after the reset ends
+    fork
+      check_ready_after_reset();
+      apb_access(1'b1, ADDR_LAYER_EN, 32'h0000_00FF, 1'b1);
+    join
+    if (!apb_error)
+      apply_write(ADDR_LAYER_EN, 32'hFF);
+    apb_settle();
+    reg_check(ADDR_LAYER_EN);
+    queue_groups(2, 0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    wait_weights_sent();
+    wait_beams_sent();
+
+    // every register back at its reset value
+    reg_check(ADDR_PROFILE);
+    reg_check(ADDR_N_PRB);
+    reg_check(thresh_addr(0, 0));
+    reg_check(thresh_addr(STEPS - 1, 6));
+    check_counters();
+    wait_quiet();
+    check_status_quiet();
+    change_prbs(prbs, 8'hFF, random_profiles());
+  endtask
+
+  task automatic test_reset();
+    int prbs = 12;
+    longint access_length;
+    int access_cycles;
+    logic [31:0] value;
+    int outcomes [2];
+    start_up();
+    reg_write(ADDR_N_PRB, prbs);
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    load_all_layers(1, 0, groups_of(prbs), -1, 300, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+    egress_ready_percent = 70;
+
+    // rst_n alone in mid-traffic, then tags carried on after it
+    core_reset_in_traffic(prbs, 8'h01);
+    queue_symbol(prbs, 0, 8'hC5, 14);
+    queue_symbol(prbs, 1, 8'hC6, 14);
+    wait_beams_sent();
+    egress_ready_percent = 100;
+    core_reset_in_traffic(prbs, 8'h03);
+    queue_symbol(prbs, 1, 8'hD7, 14);
+    wait_beams_sent();
+
+    // presetn alone, swept over each pclk cycle of a write and a read, with traffic running
+    measure_access(access_length, access_cycles);
+    $display("an APB access takes %0d clk cycles, %0d pclk cycles", access_length, access_cycles);
+    egress_ready_percent = 60;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int phase = 0; phase <= access_cycles; phase++) begin
+        int count_before;
+        bit cleared;
+        bit cut;
+        queue_symbol(prbs, phase % 2, 8'h90 + phase, 14);
+        strays(3);
+        count_before = wl_err_count;
+        fork
+          apb_access(kind == 0, ADDR_WL_ERR, 32'($urandom));
+          begin
+            wait (psel === 1'b1);
+            repeat (phase) @(posedge pclk);
+            #(1ns);
+            presetn = 1'b0;
+            repeat (4) @(posedge pclk);
+            #(1ns);
+            presetn = 1'b1;
+          end
+        join
+        if (!apb_aborted && !apb_error && kind == 0)
+          apply_write(ADDR_WL_ERR, 0);
+        if (!apb_aborted && apb_error)
+          fail("access count_before an APB reset ended with pslverr");
+
+        // the first access after it, then a check that nothing is done twice
+        cleared = (kind == 0 && !apb_aborted);
+        cut = (kind == 0 && apb_aborted);
+        apb_access(1'b0, ADDR_WL_ERR, '0, 1'b1);
+        if (apb_aborted || apb_error)
+          fail($sformatf("first read after an APB reset failed (pslverr %b)", apb_error));
+        else if (apb_rdata == 0 && (cleared || cut))
+          wl_err_count = 0;
+        else if (apb_rdata != count_before || cleared)
+          fail($sformatf("WL_ERR reads %0d after an APB reset, expected %0d%s", apb_rdata,
+                         cleared ? 0 : count_before, cut ? " or 0" : ""));
+        strays(2);
+        reg_check(ADDR_WL_ERR);
+        wait_beams_sent();
+      end
+    end
+
+    // rst_n swept over each cycle of an APB read and write
+    wait_quiet();
+    egress_ready_percent = 100;
+    outcomes = '{0, 0};
+    for (int offset = 0; offset < access_length + 12; offset += 3) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        int value_before = 100 + offset;
+        bit access_done = 1'b0;
+        reg_write(ADDR_N_PRB, value_before);
+        fork
+          begin
+            apb_access(kind == 1, ADDR_N_PRB, 32'd200);
+            access_done = 1'b1;
+          end
+          begin
+            wait (psel === 1'b1);
+            repeat (offset) @(posedge clk);
+            #(clk_half / 2);
+            assert_core_reset();
+            repeat (core_reset_cycles()) @(posedge clk);
+            #(clk_half / 2);
+            rst_n = 1'b1;
+          end
+        join
+        if (apb_aborted)
+          fail("bench: APB access aborted without an APB reset");
+        if (kind == 0 && !apb_error && apb_rdata !== 32'(value_before))
+          fail($sformatf("read across a core reset at offset %0d gave %0d without pslverr, expected %0d",
+                         offset, apb_rdata, value_before));
+        outcomes[apb_error]++;
+
+        // first access after the reset: pslverr with no effect, or the reset value
+        apb_access(1'b0, ADDR_N_PRB, '0, 1'b1);
+        if (!apb_error && apb_rdata !== 32'd273)
+          fail($sformatf("N_PRB reads %0d just after a core reset at offset %0d", apb_rdata, offset));
+        apb_settle();
+        reg_check(ADDR_N_PRB);
+      end
+    end
+    $display("accesses across a core reset: %0d answered, %0d with pslverr", outcomes[0], outcomes[1]);
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail("the core-reset sweep did not reach both outcomes");
+
+    // accesses well inside a core reset end at once with pslverr
+    reg_write(ADDR_N_PRB, prbs);
+    @(posedge clk);
+    #(clk_half / 2);
+    assert_core_reset();
+    repeat (4) @(posedge pclk);
+    apb_access(1'b0, ADDR_N_PRB, '0);
+    if (!apb_error || apb_wait_cycles > 1)
+      fail($sformatf("read in core reset: pslverr %b after %0d wait cycles", apb_error, apb_wait_cycles));
+    apb_access(1'b1, ADDR_LAYER_EN, 32'hFF);
+    if (!apb_error || apb_wait_cycles > 1)
+      fail($sformatf("write in core reset: pslverr %b after %0d wait cycles", apb_error, apb_wait_cycles));
+    @(posedge clk);
+    #(clk_half / 2);
+    rst_n = 1'b1;
+    check_ready_after_reset();
+    apb_settle();
+    reg_check(ADDR_LAYER_EN);
+    reg_check(ADDR_N_PRB);
+
+    // both resets together, in mid-traffic and mid-access
+    change_prbs(prbs, 8'hFF, random_profiles());
+    egress_ready_percent = 70;
+    queue_symbol(prbs, 0, 8'hE1, 14);
+    wait_beats(600);
+    fork
+      apb_access(1'b1, ADDR_PROFILE, 32'h5555);
+      begin
+        wait (psel === 1'b1);
+        repeat (2) @(posedge pclk);
+        #(1ns);
+        presetn = 1'b0;
+        assert_core_reset();
+        beam_queue.delete();
+        queue_beats(40, 14);
+        fork
+          #(40ns - 1ps) presetn = 1'b1;
+          #(core_reset_cycles() * clk_period_ns * 1ns - 1ps) rst_n = 1'b1;
+        join
+      end
+    join
+    fork
+      check_ready_after_reset();
+      apb_access(1'b0, ADDR_PROFILE, '0, 1'b1);
+    join
+    if (!apb_error && apb_rdata !== 32'h0)
+      fail($sformatf("PROFILE reads %h after both resets", apb_rdata));
+    apb_settle();
+    reg_check(ADDR_PROFILE);
+    reg_check(ADDR_LAYER_EN);
+    wait_quiet();
+    check_counters();
+    check_status_quiet();
+
+    // still working after all that
+    change_prbs(prbs, 8'hFF, random_profiles());
+    queue_symbol(prbs, 0, 8'hF1, 14);
+    queue_symbol(prbs, 1, 8'hF2, 14);
+    wait_beams_sent();
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Registers and their error paths
+  //--------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [11:0] unmapped [] = '{12'h01C, 12'h020, 12'h024, 12'h03C, 12'h060, 12'h064, 12'h080,
+                                 12'h100, 12'h200, 12'h3FC, 12'h800, 12'hC00, 12'hFFC};
+    logic [11:0] misaligned [] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h007, 12'h00D,
+                                   12'h041, 12'h402, 12'h403, 12'h015};
+    logic [11:0] read_only [] = '{ADDR_ID, ADDR_STATUS, ADDR_STEPS};
+    int prbs_values [] = '{1, 273, 100, 0, 274, 300, 511, 37};
+    int outcomes [2];
+    longint access_length;
+    int access_cycles;
+    logic [31:0] value;
+    start_up();
+
+    // reset values
+    reg_check(ADDR_LAYER_EN);
+    reg_check(ADDR_PROFILE);
+    reg_check(ADDR_N_PRB);
+    check_counters();
+    for (int s = 0; s < STEPS; s++)
+      for (int k = 0; k < 7; k++)
+        reg_check(thresh_addr(s, k));
+
+    // read and write
+    foreach (prbs_values[i]) begin
+      reg_write(ADDR_N_PRB, prbs_values[i]);
+      reg_check(ADDR_N_PRB);
+    end
+    reg_write(ADDR_LAYER_EN, 32'hFFFF_FFFF);
+    reg_check(ADDR_LAYER_EN);
+    reg_write(ADDR_LAYER_EN, 32'h1234_565A);
+    reg_check(ADDR_LAYER_EN);
+    reg_write(ADDR_PROFILE, 32'hFFFF_FFFF);
+    reg_check(ADDR_PROFILE);
+    reg_write(ADDR_PROFILE, 32'h8765_B4C3);
+    reg_check(ADDR_PROFILE);
+    for (int i = 0; i < 24; i++) begin
+      int s = $urandom_range(STEPS - 1);
+      int k = $urandom_range(6);
+      reg_write(thresh_addr(s, k), $urandom);
+      reg_check(thresh_addr(s, k));
+    end
+    reg_write(thresh_addr(STEPS - 1, 6), 32'h0);
+    reg_write(thresh_addr(0, 0), 32'h1FF);
+    reg_check(thresh_addr(STEPS - 1, 6));
+    reg_check(thresh_addr(0, 0));
+
+    // refused accesses leave every register as it was
+    for (int s = STEPS; s < 32; s++) begin
+      reg_write(thresh_addr(s, s % 7), 32'h0AA);
+      reg_check(thresh_addr(s, s % 7));
+    end
+    for (int s = 0; s < STEPS; s += 5) begin
+      reg_write(thresh_addr(s, 7), 32'h0AA);
+      reg_check(thresh_addr(s, 7));
+    end
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'h0);
+      reg_write(read_only[i], 32'hFFFF_FFFF);
+    end
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STEPS);
+    check_status_quiet();
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    foreach (misaligned[i]) begin
+      reg_write(misaligned[i], 32'h0000_0077);
+      reg_check(misaligned[i]);
+    end
+    reg_check(ADDR_LAYER_EN);
+    reg_check(ADDR_PROFILE);
+    reg_check(ADDR_N_PRB);
+    reg_check(ADDR_WL_ERR);
+
+    // counters count, saturate and clear
+    strays(5);
+    reg_check(ADDR_WL_ERR);
+    reg_write(ADDR_WL_ERR, 32'h0);
+    reg_check(ADDR_WL_ERR);
+    reg_write(ADDR_N_PRB, 1);
+    reg_write(ADDR_LAYER_EN, 32'h0);
+    load_all_layers(0, 0, 1, -1, 300, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+    queue_symbol(1, 0, 8'h01, 14);
+    queue_beats(5, 14);
+    queue_symbol(1, 0, 8'h02, 14);
+    queue_beats(7, 14);
+    queue_symbol(1, 0, 8'h03, 14);
+    wait_beams_sent();
+    check_counters();
+    reg_write(ADDR_SOS_ERR + 12'h8, 32'hFFFF_FFFF);
+    check_counters();
+    for (int l = 0; l < LAYERS; l++)
+      reg_write(ADDR_SOS_ERR + 12'(4 * l), 32'($urandom));
+    check_counters();
+
+    // a clear against a counted event in the same cycle: 1 or 0, never more
+    measure_access(access_length, access_cycles);
+    outcomes = '{0, 0};
+    for (int offset = 0; offset < access_length + 10; offset++) begin
+      weight_word_t word;
+      reg_write(ADDR_WL_ERR, 32'h0);
+      word.data = '1;
+      word.first = 1'b0;
+      word.last = 1'b0;
+      word.packet = -1;
+      fork
+        apb_access(1'b1, ADDR_WL_ERR, 32'h0);
+        begin
+          wait (psel === 1'b1);
+          repeat (offset) @(posedge clk);
+          weight_queue.push_back(word);
+        end
+      join
+      wait_weights_sent();
+      if (apb_error)
+        fail("WL_ERR clear refused");
+      reg_read(ADDR_WL_ERR, value);
+      if (value > 1)
+        fail($sformatf("WL_ERR reads %0d after a clear and one error", value));
+      else
+        outcomes[value[0]]++;
+      wl_err_count = int'(value);
+    end
+    $display("clear against one error: %0d read 0, %0d read 1", outcomes[0], outcomes[1]);
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail("the clear sweep did not reach both outcomes");
+
+    // saturation
+    strays(65540);
+    reg_check(ADDR_WL_ERR);
+    reg_write(ADDR_WL_ERR, 32'h1);
+    reg_check(ADDR_WL_ERR);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Framing and weight-load errors
+  //--------------------------------------------------------------------------
+
+  function automatic void queue_custom_packet(int layer, int slot, int first_group, int count, bit close);
+    word_t words [$];
+    for (int i = 0; i < count; i++)
+      words.push_back({$urandom, $urandom});
+    queue_packet(layer, slot, first_group, words);
+    if (!close && count > 0)
+      weight_queue[weight_queue.size() - 1].last = 1'b0;
+  endfunction
+
+  task automatic test_framing();
+    int prbs = 6;
+    int length = prbs * BEATS_PER_PRB;
+    beam_beat_t beat;
+    longint taken;
+    start_up();
+    reg_write(ADDR_N_PRB, prbs);
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    load_all_layers(1, 0, groups_of(prbs), -1, 300, 3000, 15);
+    set_layers(8'h7F, random_profiles());
+    beam_gap_percent = 20;
+    egress_ready_percent = 60;
+
+    // a whole symbol, then one with an early bs_sos that the layer enabled meanwhile takes as its start
+    queue_symbol(prbs, 0, 8'h01, 14);
+    for (int i = 0; i < length; i++) begin
+      beat.data = random_sample(14);
+      beat.sos = (i == 0 || i == 100);
+      beat.slot = 1'b0;
+      beat.tag = (i == 0) ? 8'h02 : 8'hEE;
+      beam_queue.push_back(beat);
+      if (i == 99) begin
+        wait_beams_sent();
+        reg_write(ADDR_LAYER_EN, 32'hFF);
+      end
+    end
+
+    // beats with no bs_sos after the end of a symbol, then more symbols
+    queue_beats(40, 14);
+    queue_symbol(prbs, 1, 8'h03, 14);
+    queue_symbol(prbs, 0, 8'h04, 14);
+    queue_beats(1, 14);
+    queue_symbol(prbs, 1, 8'h05, 14);
+    wait_beams_sent();
+    wait_quiet();
+    check_counters();
+
+    // weight-load errors, with every slot free
+    reg_write(ADDR_LAYER_EN, 32'h0);
+    wait_drained(8'hFF, 20000, taken);
+    queue_custom_packet(1, 0, 66, 30, 1'b1);
+    queue_custom_packet(1, 1, 68, 10, 1'b1);
+    queue_custom_packet(4, 0, 69, 10, 1'b1);
+    queue_custom_packet(4, 1, 127, 5, 1'b1);
+    queue_custom_packet(0, 0, 0, 5, 1'b1);
+    wait_weights_sent();
+    strays(3);
+    queue_custom_packet(6, 1, 0, 3, 1'b0);
+    queue_custom_packet(6, 1, 1, 5, 1'b1);
+    queue_custom_packet(3, 1, 0, 0, 1'b1);
+    wait_weights_sent();
+    check_counters();
+
+    // the tables hold exactly what was taken
+    set_layers(8'hFF, random_profiles());
+    beam_gap_percent = 0;
+    queue_symbol(prbs, 1, 8'h06, 14);
+    queue_symbol(prbs, 0, 8'h07, 14);
+    wait_beams_sent();
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Thresholds rewritten while drained
+  //--------------------------------------------------------------------------
+
+  task automatic test_thresholds();
+    int prbs = 10;
+    longint taken;
+    start_up();
+    reg_write(ADDR_N_PRB, prbs);
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 4095, 15);
+    load_all_layers(1, 0, groups_of(prbs), -1, 300, 4095, 15);
+    set_layers(8'hFF, rotated_profiles(0));
+    egress_ready_percent = 80;
+    queue_symbol(prbs, 0, 8'h01, 13);
+    queue_symbol(prbs, 1, 8'h02, 16);
+    wait_beams_sent();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_quiet();
+      reg_write(ADDR_LAYER_EN, 32'h0);
+      wait_drained(8'hFF, 20000, taken);
+      for (int s = 0; s < STEPS; s++) begin
+        int row [7];
+        for (int k = 0; k < 7; k++)
+          row[k] = (pass == 0) ? $urandom_range(511) : $urandom_range(40 + 8 * s);
+        if (pass == 1)
+          row.sort();
+        for (int k = 0; k < 7; k++)
+          reg_write(thresh_addr(s, k), {$urandom_range(255, 0), 23'h0, 9'(row[k])});
+      end
+      for (int s = 0; s < STEPS; s++)
+        for (int k = 0; k < 7; k++)
+          if (pass == 0 || (s + k) % 5 == 0)
+            reg_check(thresh_addr(s, k));
+      set_layers(8'hFF, rotated_profiles(pass + 1));
+      queue_symbol(prbs, 0, 8'h10 + pass, 11);
+      queue_symbol(prbs, 1, 8'h20 + pass, 14);
+      queue_symbol(prbs, 0, 8'h30 + pass, 16);
+      wait_beams_sent();
+    end
+    finish_run();
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    if ($test$plusargs("eco"))
+      eco = 1'b1;
+    void'($urandom(seed));
+    build_models();
+    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "mixed":      test_mixed();
+      "shared_sram": test_shared_sram();
+      "reload":     test_reload();
+      "disable":    test_disable();
+      "reset":      test_reset();
+      "registers":  test_registers();
+      "framing":    test_framing();
+      "thresholds": test_thresholds();
+      default: begin
+        fail($sformatf("no test named %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+  initial begin : watchdog
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    $finish;
+  end
+
+endmodule
