@@ -1,0 +1,58 @@
+# Testbench runs of demap_top in Verilator and Poppy
+
+SIM_DIR := $(BUILD)/sim
+
+# one run for each entry; the sign-off configuration lists the same ones
+SIM_RUNS := workload mixed shared_sram reload disable reset registers framing thresholds
+
+SIM_SOURCES := rtl/common/demap_pkg.sv \
+               $(filter-out rtl/common/demap_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+               $(sort $(wildcard rtl/layer/*.sv)) \
+               $(sort $(wildcard rtl/top/*.sv)) \
+               model/demap_model_pkg.sv \
+               $(sort $(wildcard tb/*.sv)) \
+               $(sort $(wildcard tb/models/*.sv))
+
+SIM_BINARY := $(SIM_DIR)/verilator/demap_tb
+
+.PHONY: sim sim-build sim-poppy
+
+$(SIM_DIR)/bench.f: $(SIM_SOURCES) tb/sim.mk
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(SIM_SOURCES) > $@
+
+$(SIM_BINARY): $(SIM_DIR)/bench.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module demap_tb --Mdir $(SIM_DIR)/verilator -j 4 -o demap_tb -f $(SIM_DIR)/bench.f \
+	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -40 $(SIM_DIR)/verilator_build.log; exit 1; }
+
+sim-build: $(SIM_BINARY)
+
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+define sim_judge
+  if grep -q 'BENCH FAIL' $(1) || [ "$$(grep -v '^- ' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
+    echo "FAIL $(2) ($$(grep -m1 'BENCH FAIL' $(1)))"; failed=$$((failed + 1)); \
+  else \
+    echo "pass $(2)"; \
+  fi
+endef
+
+sim: $(SIM_BINARY)
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BINARY) +test=$$run +period_ns=1 > $(SIM_DIR)/$$run.log 2>&1; \
+	  echo "$$run: $$(echo "$$(date +%s.%N) - $$start" | bc) s" >> $(SIM_DIR)/times.txt; \
+	  $(call sim_judge,$(SIM_DIR)/$$run.log,$$run); \
+	done; \
+	[ $$failed -eq 0 ]
+
+sim-poppy: $(SIM_DIR)/bench.f
+	@failed=0; \
+	mkdir -p $(SIM_DIR)/poppy; \
+	for run in $(SIM_RUNS); do \
+	  poppy sim -f $(SIM_DIR)/bench.f --top demap_tb --timescale 1ns/1ps --cache $(SIM_DIR)/poppy \
+	    +test=$$run +period_ns=1 > $(SIM_DIR)/$$run.poppy.log 2>&1; \
+	  $(call sim_judge,$(SIM_DIR)/$$run.poppy.log,$$run); \
+	done; \
+	[ $$failed -eq 0 ]
