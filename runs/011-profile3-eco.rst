@@ -11,14 +11,13 @@ more register than the base.
 Base used
 ---------
 
-The partition's committed layout in ``build/layer/`` was routed at
-``STEP_COUNT`` 16 and had not been rebuilt since the step count went to 19,
-so its netlist has three step registers fewer than the patched RTL. We
-therefore routed a base of our own from the current synthesis netlist with
-the partition's own stages (floorplan to finish, under ``build/eco/``), and
-ran the dry run on its placement and the ECO on its routed database. The
-make rules take ``build/layer/`` by default, and the ECO has to be run again
-there once the partition is rebuilt.
+The ECO was written against a routing of the current netlist that we made
+under ``build/eco/`` with the partition's own stages, because the partition
+in ``build/layer/`` was still at ``STEP_COUNT`` 16 at first. Once the
+partition was rebuilt at 19 (commit 91ec804), the ECO ran on its routed
+database as the make rules have it. The base gave the same timing as our
+routing (22 ps setup, 26 and 9 ps hold) and the ECO the same figures, so the
+numbers below hold for both.
 
 Cone copy
 ---------
@@ -140,9 +139,12 @@ Checks
      - Pass
    * - Abstract of the ECO layout
      - Same size and the same 239 pins as the base abstract
+   * - Bench, patched RTL with ``+eco``, Verilator
+     - All 9 runs pass; ``FIGURE llr_per_kcycle 1000``
    * - Bench, patched RTL with ``+eco``, four-state simulator
-     - 8 of 9 runs pass; ``reload`` fails in the bench's own set-up ("could
-       not hold the tail of a symbol in the input FIFO"), on the base RTL too
+     - All 9 runs pass
+   * - Bench, base RTL without ``+eco``, four-state simulator
+     - All 9 runs pass
    * - Bench of the other revision on each RTL (``mixed``)
      - Both fail on the first block word of layer 3, as they must
        (header ``...c01f0403`` against ``...c01e0403`` and other codes)
@@ -150,12 +152,16 @@ Checks
 Not done or failed
 ------------------
 
-* The bench in Verilator, as sign-off runs it, fails every run on both
-  revisions before any block is coded ("weight words not taken after 100000
-  cycles"). The base binary of ``make sim`` fails the same way, so this is
-  not the ECO's doing, but the ECO has no passing Verilator run yet.
+* The bench was still being changed while we worked. On its earlier
+  versions every Verilator run of both revisions stopped at the weight load,
+  and ``reload`` failed on both in the four-state simulator. The results
+  above are those of the version in the tree at 02:40, and the ECO's bench
+  runs have to be repeated when it changes again.
+* A second run of the equivalence job on the base placement against the
+  patched RTL ended INCONCLUSIVE (exit 2) instead of NOT-EQUIVALENT. That
+  still fails the job, since only exit 0 passes.
 * Sign-off's ``frozen``, timing, DRC and LVS checks of the ECO variant were
-  not run, because a whole sign-off of the partition was running throughout.
-  Whether its ``cells_added`` counts the refilled fillers is therefore not
-  known yet.
+  not run, because whole sign-off runs of the partition were going on
+  throughout. Whether its ``cells_added`` counts the refilled fillers is
+  therefore not known yet. The DRC count above is the router's.
 * The top's ECO GDS was not built, because the top has no routed layout yet.

@@ -10,4 +10,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 009,2026-12-25,demap_top,synthesis,-0.043,-0.048,,,,2358,12593,3399f18,same RTL with the scan ports' func budget; eg_ready drives 129 loads before any register (runs/synthesis.rst)
 010,2026-12-25,demap_layer,synthesis,-0.061,-1.218,,,,3384,22966,8c14023,STEP_COUNT 16; proved equal to the RTL; 19 steps would give 23859 cells (runs/synthesis.rst)
 011,2026-12-25,demap_layer-eco,eco dry run,0.085,0.000,-0.010,,,4066,25262,454a921,profile-3 cone copy on a placement of the STEP_COUNT 19 netlist; 142 cells added; 104 removed; 0 moved; step loop 239 to 249 ps by estimate; cells without taps and fillers (runs/011-profile3-eco.rst)
-012,2026-12-25,demap_layer-eco,eco route,0.022,0.000,0.009,,0,4236,27134,454a921,profile-3 ECO on a routing of the STEP_COUNT 19 netlist made for it; 147 cells added; 104 removed; 0 moved; 125 nets routed again; step loop 221 to 182 ps; proved equal to the patched RTL
+012,2026-12-25,demap_layer-eco,eco route,0.022,0.000,0.009,,0,4236,27134,454a921,profile-3 ECO on the partition routed at 91ec804; 147 cells added; 104 removed; 0 moved; 125 nets routed again; step loop 221 to 182 ps; proved equal to the patched RTL
