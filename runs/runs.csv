@@ -11,3 +11,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 010,2026-12-25,demap_layer,synthesis,-0.061,-1.218,,,,3384,22966,8c14023,STEP_COUNT 16; proved equal to the RTL; 19 steps would give 23859 cells (runs/synthesis.rst)
 011,2026-12-25,demap_layer-eco,eco dry run,0.085,0.000,-0.010,,,4066,25262,454a921,profile-3 cone copy on a placement of the STEP_COUNT 19 netlist; 142 cells added; 104 removed; 0 moved; step loop 239 to 249 ps by estimate; cells without taps and fillers (runs/011-profile3-eco.rst)
 012,2026-12-25,demap_layer-eco,eco route,0.022,0.000,0.009,,0,4236,27134,454a921,profile-3 ECO on the partition routed at 91ec804; 147 cells added; 104 removed; 0 moved; 125 nets routed again; step loop 221 to 182 ps; proved equal to the patched RTL
+011,2026-12-25,demap_layer,signoff,0.038,0.000,0.009,0,0,4046,25885,4e701ff,first routed partition (STEP_COUNT 16); SIGNOFF FAIL on port buffers, unread cfg_data bits, the bench workload and the missing record (runs/011-partition-route.rst)
+012,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,0,0,4232,27091,fe7895b,STEP_COUNT 19 with every input buffered; SIGNOFF FAIL on mutants alone (66.7% of 85%); figures recorded
+013,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,0,0,4232,27091,4094fa2,same layout with mutants in signoff/pending; SIGNOFF OPEN
