@@ -27,7 +27,9 @@ TOP_ENV = $(PNR_ENV) \
   RESULTS_DIR=$(TOP_DIR) \
   REPORTS_DIR=$(TOP_DIR)/reports \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
-  PRE_CTS_TCL=tools/laypnr_pre_cts.tcl
+  PRE_CTS_TCL=tools/laypnr_pre_cts.tcl \
+  PRE_REPAIR_TCL=tools/laypnr_pre_repair.tcl \
+  POST_ROUTE_TCL=tools/laypnr_post_route.tcl
 
 top_stage = $(call laypnr_run,$(1),$(2),$(TOP_ENV) $(3),$(TOP_DIR))
 
@@ -52,7 +54,7 @@ $(TOP_DIR)/3_pdn.odb: flow/top_pdn.tcl $(TOP_COMMON) $(TOP_DIR)/2_scan_swap.odb
 $(TOP_DIR)/4_scan_stitch.odb: flow/top_scan_stitch.tcl $(TOP_COMMON) $(TOP_DIR)/3_pdn.odb
 	$(call top_stage,flow/top_scan_stitch.tcl,4_scan_stitch)
 
-$(TOP_DIR)/5_place.odb: flow/top_place.tcl $(TOP_COMMON) $(TOP_DIR)/4_scan_stitch.odb
+$(TOP_DIR)/5_place.odb: flow/top_place.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/4_scan_stitch.odb
 	$(call top_stage,flow/top_place.tcl,5_place)
 
 # A constraint that matches nothing is only a warning to the timer, so the
@@ -63,13 +65,13 @@ $(TOP_DIR)/reports/summary.txt: flow/top_report.tcl $(TOP_COMMON) $(TOP_DIR)/5_p
 	  rm -f $@; echo "constraints that match nothing"; exit 1; fi
 	@cat $@
 
-$(TOP_DIR)/6_cts.odb: flow/top_cts.tcl tools/laypnr_pre_cts.tcl $(TOP_COMMON) $(TOP_DIR)/5_place.odb
+$(TOP_DIR)/6_cts.odb: flow/top_cts.tcl tools/laypnr_pre_cts.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/5_place.odb
 	$(call top_stage,flow/top_cts.tcl,6_cts)
 
-$(TOP_DIR)/7_global_route.odb: flow/top_route.tcl $(TOP_COMMON) $(TOP_DIR)/6_cts.odb
+$(TOP_DIR)/7_global_route.odb: flow/top_route.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/6_cts.odb
 	$(call top_stage,flow/top_route.tcl,7_global_route,ROUTE_STEP=global)
 
-$(TOP_DIR)/8_route.odb: flow/top_route.tcl $(TOP_COMMON) $(TOP_DIR)/7_global_route.odb
+$(TOP_DIR)/8_route.odb: flow/top_route.tcl tools/laypnr_post_route.tcl $(TOP_COMMON) $(TOP_DIR)/7_global_route.odb
 	$(call top_stage,flow/top_route.tcl,8_route,ROUTE_STEP=detailed)
 
 $(TOP_DIR)/final.def: flow/top_finish.tcl $(TOP_COMMON) $(TOP_DIR)/8_route.odb
