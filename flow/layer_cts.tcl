@@ -39,10 +39,9 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# The root and trunk take BUFx12f, the leaves the smaller buffers of the
-# list, and the wires are priced as M5, where the tree is routed. Both clock
-# gates of the datapath and the threshold banks stay in the tree and are
-# balanced with the ungated branches.
+# Clock wires are priced as M5, because the platform's default of 51 ohm/um
+# is well above any layer that the clock uses. The datapath and
+# threshold-bank clock gates stay inside the tree.
 set_wire_rc -clock -layer $clock_wire_layer
 set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
