@@ -1,5 +1,6 @@
 # demap_top floorplan: eight partitions around the spine, and the top's pins
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] top_settings.tcl]
 
 read_physical
 read_libraries
@@ -12,22 +13,30 @@ set block [ord::get_db_block]
 
 # Outline
 # Two rows of four partitions with plain channels between them, and the
-# spine between the rows. The spine height is a first figure, to be set from
-# the count of buses that stay in it once the top is routed.
-set partition_master demap_layer
+# spine between the rows. The spine height comes from the count of buses
+# that stay in it, as the integration notes derive it.
 set partition [$db findMaster $partition_master]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set core_margin 1.08
-set channel 4.32
-set spine_height 12.96
 
-set die_width [expr {2 * $core_margin + 4 * $partition_width + 3 * $channel}]
-set die_height [expr {2 * $core_margin + 2 * $partition_height + $spine_height}]
-puts [format "outline: partition %.2f x %.2f um, die %.2f x %.2f um, channels %.2f um, spine %.2f um" \
-  $partition_width $partition_height $die_width $die_height $channel $spine_height]
-
+# The partitions' pins lie on their own M5 tracks, so each column starts on
+# a multiple of the M5 pitch, the next one up from its nominal place, and
+# the channels come out a track or so narrower or wider than planned.
+set pin_pitch [[[$db getTech] findLayer M5] getPitch]
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [dbu [expr {$core_margin + $column * ($partition_width + $channel)}]]
+  lappend columns [microns [expr {int(ceil($x / double($pin_pitch))) * $pin_pitch}]]
+}
+# The core ends on a whole site past the last column.
 set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
+set core_width [dbu [expr {[lindex $columns end] + $partition_width - $core_margin}]]
+set core_width [microns [expr {int(ceil($core_width / double([$site getWidth]))) * [$site getWidth]}]]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {2 * $core_margin + 2 * $partition_height + $spine_height}]
+puts [format "outline: partition %.3f x %.2f um, die %.3f x %.2f um, spine %.2f um, columns at %s um" \
+  $partition_width $partition_height $die_width $die_height $spine_height [join $columns {, }]]
+
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -48,7 +57,7 @@ if {[llength $partitions] != 8} {
 }
 foreach name $partitions {
   regexp {(\d+)$} $name -> layer
-  set x [expr {$core_margin + ($layer % 4) * ($partition_width + $channel)}]
+  set x [lindex $columns [expr {$layer % 4}]]
   if {$layer < 4} {
     place_macro -macro_name $name -location [list $x $spine_top] -orientation R0 -exact
   } else {
@@ -56,25 +65,50 @@ foreach name $partitions {
   }
 }
 
-# Channels
-# The channels are too narrow for tapped rows, so they take no cells. The
-# top's logic stays in the spine.
-for {set column 1} {$column < 4} {incr column} {
-  set left [expr {$core_margin + $column * $partition_width + ($column - 1) * $channel}]
-  set right [expr {$left + $channel}]
-  create_blockage -region [list $left $core_margin $right $spine_bottom]
-  create_blockage -region [list $left $spine_top $right [expr {$die_height - $core_margin}]]
+# Rows in the spine only
+# The channels are too narrow for tapped rows, so they take no cells, and
+# the top's logic stays in the spine. Rows under the partitions and in the
+# channels are removed.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [dbu $spine_bottom] || [$box yMax] > [dbu $spine_top]} {
+    odb::dbRow_destroy $row
+  }
 }
+puts "rows: [llength [$block getRows]] in the spine"
 
 # Pins
 # Beam samples and weight load enter the spine from the west and egress
 # leaves it to the east. APB, clocks, resets and test are on the south edge,
-# the core clock at its middle, and rise to the spine on M7.
+# the core clock at its middle, and rise to the spine on M7. The APB pins
+# keep to the middle of that edge, near the register file.
 set center [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {bs_* wl_*}] -region left:$spine_bottom-$spine_top
-set_io_pin_constraint -pin_names [get_ports {eg_*}] -region right:$spine_bottom-$spine_top
-set_io_pin_constraint -pin_names [get_ports {clk}] -region bottom:[expr {$center - 0.5}]-[expr {$center + 0.5}]
-set_io_pin_constraint -pin_names [get_ports {p* rst_n scan_* test_mode}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names [get_ports $clock_port] -region bottom:[expr {$center - 0.5}]-[expr {$center + 0.5}]
+set_io_pin_constraint -pin_names [get_ports $pins_apb] \
+  -region bottom:[expr {$center - $apb_span / 2}]-[expr {$center + $apb_span / 2}]
+
+# The partitions' chains run by RTL to the scan ports 0 to 31, which go
+# where the wire is shortest. The top's own chains are stitched after
+# placement, west to east, and nothing joins their ports yet, so each port
+# is held near the end of the spine where its chain will start or stop.
+set south_pins {pclk presetn rst_n scan_en test_mode}
+for {set chain 0} {$chain < [lindex [dict keys $top_chains] 0]} {incr chain} {
+  lappend south_pins ${scan_in_port}\[$chain\] ${scan_out_port}\[$chain\]
+}
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
+
+set quarter [expr {$die_width / 4}]
+set top_scan_regions [list \
+  32 [list 10 $quarter] [list [expr {$center - $quarter}] [expr {$center - 10}]] \
+  33 [list [expr {$center + 10}] [expr {$center + $quarter}]] [list [expr {$die_width - $quarter}] [expr {$die_width - 10}]] \
+  34 [list [expr {$center - $apb_span / 2}] $center] [list $center [expr {$center + $apb_span / 2}]]]
+foreach {chain in_span out_span} $top_scan_regions {
+  set_io_pin_constraint -pin_names [get_ports ${scan_in_port}\[$chain\]] -region bottom:[join $in_span -]
+  set_io_pin_constraint -pin_names [get_ports ${scan_out_port}\[$chain\]] -region bottom:[join $out_span -]
+}
+
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 1 -min_distance_in_tracks -corner_avoidance 10 \
   -exclude top:*
 

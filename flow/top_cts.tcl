@@ -1,0 +1,93 @@
+# demap_top clock tree, then setup and hold repair at both corners
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] top_settings.tcl]
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/5_place.odb
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Repair settings of the router
+if {[info exists ::env(PRE_REPAIR_TCL)]} {
+  source $::env(PRE_REPAIR_TCL)
+}
+
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Tree
+# The partitions' clock pins are sinks whose own latency the timing views
+# carry (max_clock_tree_path), so the tree reaches them earlier than the
+# spine's registers by about that much.
+set_wire_rc -clock -layer $clock_wire_layer
+set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+if {[info exists ::env(PRE_CTS_TCL)]} {
+  source $::env(PRE_CTS_TCL)
+}
+clock_tree_synthesis {*}$cts_args
+detailed_placement
+
+# Constraints again, now against the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner -digits 1 > $reports/cts_skew_$corner.rpt
+  report_clock_latency -corner $corner -digits 1 > $reports/cts_latency_$corner.rpt
+}
+
+# Test controls free
+# Case analysis hides the scan_en and test_mode nets from repair and the
+# scan paths from hold repair, so both are lifted for those steps. Setup is
+# repaired with them held, since shift runs at a tenth of the speed.
+proc with_test_controls_free {script} {
+  set held {}
+  foreach port [get_ports [list $::scan_enable_port $::test_mode_port]] {
+    lappend held $port [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    unset_case_analysis $port
+  }
+  uplevel 1 $script
+  foreach {port value} $held {
+    set_case_analysis $value $port
+  }
+}
+
+# Repair
+with_test_controls_free {
+  repair_design
+}
+repair_timing -setup
+with_test_controls_free {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner -digits 1 >> $reports/cts_skew_$corner.rpt
+  report_clock_latency -corner $corner -digits 1 >> $reports/cts_latency_$corner.rpt
+}
+set summary [open $reports/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s setup_ns %.3f hold_ns %.3f tns_ns %.3f" $corner \
+    [expr {[sta::worst_slack -max -corner $corner] / 1000.0}] \
+    [expr {[sta::worst_slack -min -corner $corner] / 1000.0}] \
+    [expr {[sta::total_negative_slack -max -corner $corner] / 1000.0}]]
+}
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
+report_net -corner slow $scan_enable_port > $reports/cts_scan_enable.rpt
+
+global_connect
+save_stage 6_cts

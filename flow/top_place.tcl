@@ -1,0 +1,126 @@
+# demap_top placement of the spine with ideal clocks
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] top_settings.tcl]
+
+load_stage 4_scan_stitch
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+
+# Repair settings of the router
+if {[info exists ::env(PRE_REPAIR_TCL)]} {
+  source $::env(PRE_REPAIR_TCL)
+}
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Global placement
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Buses across the spine
+# Counted before repair splits the nets. Each cut is a vertical line through
+# a channel or through the middle of a partition column, and a net crosses
+# it when its pins lie on both sides. The egress merge's nets (its own cells
+# or a partition's egress pins) are meant for the free M6 bands over the
+# rows, and the rest stay in the spine.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+}
+set columns [lsort -unique -integer -index 0 $columns]
+set cuts {}
+foreach column $columns next [lrange $columns 1 end] {
+  lassign $column left right
+  lappend cuts [expr {($left + $right) / 2}]
+  if {$next ne ""} {
+    lappend cuts [expr {($right + [lindex $next 0]) / 2}]
+  }
+}
+
+# Nets on partition pins are grouped by the pin's bus, others by the unit
+# of a cell they touch.
+set pin_groups {ew_* egress bs_* broadcast wq_* weight cfg_* config scan_* test test_mode test rst_n reset}
+set unit_groups {u_egress egress u_bcast broadcast u_wl_steer weight u_cfg config u_regs registers u_apb registers}
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set xs {}
+  set group ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set pin [[$iterm getMTerm] getName]
+      set group status
+      foreach {pattern name} $pin_groups {
+        if {[string match $pattern $pin]} {
+          set group $name
+          break
+        }
+      }
+    } elseif {$group eq "" && [regexp {^\\?(u_[a-z_]+)\.} [$inst getName] -> unit] && [dict exists $unit_groups $unit]} {
+      set group [dict get $unit_groups $unit]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+    }
+  }
+  if {[llength $xs] > 1} {
+    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [expr {$group eq "" ? "local" : $group}]]
+  }
+}
+
+set groups [lsort -unique [lmap span $spans { lindex $span 2 }]]
+set report [open $reports/spine_cuts.rpt w]
+puts $report [format "%-8s %6s %6s  %s" cut_x_um spine egress [join $groups " "]]
+foreach cut $cuts {
+  set counts [dict create]
+  foreach group $groups {
+    dict set counts $group 0
+  }
+  foreach span $spans {
+    lassign $span low high group
+    if {$low < $cut && $cut < $high} {
+      dict incr counts $group
+    }
+  }
+  set egress [dict get $counts egress]
+  set spine [expr {[tcl::mathop::+ {*}[dict values $counts]] - $egress}]
+  puts $report [format "%-8.1f %6d %6d  %s" [microns $cut] $spine $egress [join [dict values $counts] " "]]
+}
+close $report
+puts [exec cat $reports/spine_cuts.rpt]
+
+# Electrical repair
+# Case analysis on the test controls hides their fanout from repair, so it
+# is lifted while repair runs and scan_en gets its buffer tree.
+estimate_parasitics -placement
+set held {}
+foreach port [get_ports [list $scan_enable_port $test_mode_port]] {
+  lappend held $port [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  unset_case_analysis $port
+}
+repair_design
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+
+# Legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+
+global_connect
+save_stage 5_place
+write_verilog $::env(RESULTS_DIR)/5_place.v

@@ -1,0 +1,88 @@
+# demap_top layout settings, by stage (lengths in um)
+
+# floorplan
+set partition_master demap_layer
+set core_margin 1.08
+set channel 4.32
+set spine_height 15.12
+set pins_west {bs_* wl_*}
+set pins_east {eg_*}
+set pins_apb {psel penable pwrite paddr* pwdata* prdata* pready pslverr}
+set apb_span 200.0
+set clock_port clk
+
+# power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set pin_edge_rows 4
+set tap_distance 25
+set rail_width 0.018
+set m7_strap_width 0.544
+set m7_strap_spacing 0.48
+set m7_strap_pitch 10.8
+set spine_strap_pitch 4.32
+set m8_strap_width 1.6
+set m8_strap_spacing 1.0
+set m8_strap_pitch 8.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.0
+set m9_strap_pitch 8.0
+# V6 and V7 cuts of the default arrays stand 34 nm apart, and the rules
+# want 45, so the arrays are spread to these pitches.
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+# The platform gives M8 and M9 no resistance, and the drop analysis stops
+# without one, so they take the extraction rules' values.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# assumed bumps: a checkerboard of VDD and VSS, centred on the die
+set bump_pitch 40.0
+set bump_size 16.0
+set bump_columns 17
+set bump_rows 4
+set supply_volts 0.7
+set ir_budget_pct 2.0
+# Power of one partition until its own sign-off run gives one: its placed
+# estimate at the timer's default activity with each SRAM at 2.5 mW.
+set partition_power_mw 20.0
+
+# scan
+# Chains 0 to 31 belong to the partitions. The top adds two on clk and one
+# on pclk.
+set scan_enable_port scan_en
+set test_mode_port test_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+set top_chains {32 clk 33 clk 34 pclk}
+set sync_first_stage {*_sync.meta*}
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set place_density 0.45
+set egress_port_width 40.0
+set egress_port_cells {u_egress.eg_*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_max_skew 30
+set hold_margin 10
+
+# routing
+# The spine's buses run on M4 and M6, where only a little room is kept back
+# for the detailed router, since pin access happens below.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.1 M5 0.1 M6 0 M7 0}
+set route_repair_rounds 4
+
+# fill
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
