@@ -1,16 +1,16 @@
 # Continuous-integration steps that call the sign-off command, the
 # equivalence checker and the layout's outputs
 
-.PHONY: ci-bench-layer ci-bench-top ci-layer-eqcheck ci-early-layer ci-early-top
+.PHONY: ci-bench-layer ci-bench-top ci-layer-equiv ci-early-layer ci-early-top
 
 SIGNOFF_JOBS ?= 8
 
 # sign-off's fast groups; each run gets its own folder, which it empties
 ci-bench-layer:
-	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_layer_bench
+	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_layer_bench
 
 ci-bench-top:
-	signoff run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_bench
 
 ci-early-layer: layer-place
 	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/layer/5_place.def --out $(BUILD)/signoff/ci_layer_early
@@ -20,7 +20,7 @@ ci-early-top: $(BUILD)/synth/demap_top/synth.v
 
 # The placed netlist against the RTL. Scan is held off, and the scan outputs,
 # which the RTL ties low, are taken off both sides.
-ci-layer-eqcheck: layer-place $(BUILD)/synth/demap_layer/synth.v
+ci-layer-equiv: layer-place $(BUILD)/synth/demap_layer/synth.v
 	rm -rf $(EQ_DIR)/demap_layer_placed
 	mkdir -p $(EQ_DIR)/demap_layer_placed/in
 	timeout 1800 gatesyn ref --top demap_layer --ignore-assertions $(addprefix --lib ,$(SLOW_LIBS)) \
