@@ -43,9 +43,8 @@ set bump_columns 17
 set bump_rows 4
 set supply_volts 0.7
 set ir_budget_pct 2.0
-# Power of one partition until its own sign-off run gives one: its placed
-# estimate at the timer's default activity with each SRAM at 2.5 mW.
-set partition_power_mw 20.0
+# Power of one partition, from its own sign-off run on the workload.
+set partition_power_mw 31.9
 
 # scan
 # Chains 0 to 31 belong to the partitions. The top adds two on clk and one
@@ -58,7 +57,9 @@ set top_chains {32 clk 33 clk 34 pclk}
 set sync_first_stage {*_sync.meta*}
 
 # placement
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
+# Repair also reaches for the clock inverters (CKINVDC), which the scan
+# chain trace does not follow, so they are left to clock nets.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR* CKINVDC*}
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
@@ -78,7 +79,7 @@ set hold_margin 10
 # routing
 # The spine's buses run on M4 and M6, where only a little room is kept back
 # for the detailed router, since pin access happens below.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.1 M5 0.1 M6 0 M7 0}
+set route_adjustments {M2 0.2 M3 0.25 M4 0.05 M5 0.1 M6 0 M7 0}
 set route_repair_rounds 4
 
 # fill
