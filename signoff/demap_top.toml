@@ -6,6 +6,84 @@ synth = "build/synth/demap_top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# Assumed bumps: a checkerboard of VDD and VSS at 40 um, 17 columns by 4 rows
+# centred on the die, each pad 16 um wide. A pad feeds the two M9 straps of
+# its net under it, each at three points. The points are written by the
+# layout's report stage (power_sources.toml) from the grid as built.
+[power]
+sources.VDD = [
+  ["M9", 29.680, 21.067], ["M9", 29.680, 26.400], ["M9", 29.680, 31.733], ["M9", 37.680, 21.067], ["M9", 37.680, 26.400], ["M9", 37.680, 31.733],
+  ["M9", 29.680, 101.067], ["M9", 29.680, 106.400], ["M9", 29.680, 111.733], ["M9", 37.680, 101.067], ["M9", 37.680, 106.400], ["M9", 37.680, 111.733],
+  ["M9", 69.680, 61.067], ["M9", 69.680, 66.400], ["M9", 69.680, 71.733], ["M9", 77.680, 61.067], ["M9", 77.680, 66.400], ["M9", 77.680, 71.733],
+  ["M9", 69.680, 141.067], ["M9", 69.680, 146.400], ["M9", 69.680, 151.733], ["M9", 77.680, 141.067], ["M9", 77.680, 146.400], ["M9", 77.680, 151.733],
+  ["M9", 109.680, 21.067], ["M9", 109.680, 26.400], ["M9", 109.680, 31.733], ["M9", 117.680, 21.067], ["M9", 117.680, 26.400], ["M9", 117.680, 31.733],
+  ["M9", 109.680, 101.067], ["M9", 109.680, 106.400], ["M9", 109.680, 111.733], ["M9", 117.680, 101.067], ["M9", 117.680, 106.400], ["M9", 117.680, 111.733],
+  ["M9", 149.680, 61.067], ["M9", 149.680, 66.400], ["M9", 149.680, 71.733], ["M9", 157.680, 61.067], ["M9", 157.680, 66.400], ["M9", 157.680, 71.733],
+  ["M9", 149.680, 141.067], ["M9", 149.680, 146.400], ["M9", 149.680, 151.733], ["M9", 157.680, 141.067], ["M9", 157.680, 146.400], ["M9", 157.680, 151.733],
+  ["M9", 189.680, 21.067], ["M9", 189.680, 26.400], ["M9", 189.680, 31.733], ["M9", 197.680, 21.067], ["M9", 197.680, 26.400], ["M9", 197.680, 31.733],
+  ["M9", 189.680, 101.067], ["M9", 189.680, 106.400], ["M9", 189.680, 111.733], ["M9", 197.680, 101.067], ["M9", 197.680, 106.400], ["M9", 197.680, 111.733],
+  ["M9", 229.680, 61.067], ["M9", 229.680, 66.400], ["M9", 229.680, 71.733], ["M9", 237.680, 61.067], ["M9", 237.680, 66.400], ["M9", 237.680, 71.733],
+  ["M9", 229.680, 141.067], ["M9", 229.680, 146.400], ["M9", 229.680, 151.733], ["M9", 237.680, 141.067], ["M9", 237.680, 146.400], ["M9", 237.680, 151.733],
+  ["M9", 269.680, 21.067], ["M9", 269.680, 26.400], ["M9", 269.680, 31.733], ["M9", 277.680, 21.067], ["M9", 277.680, 26.400], ["M9", 277.680, 31.733],
+  ["M9", 269.680, 101.067], ["M9", 269.680, 106.400], ["M9", 269.680, 111.733], ["M9", 277.680, 101.067], ["M9", 277.680, 106.400], ["M9", 277.680, 111.733],
+  ["M9", 309.680, 61.067], ["M9", 309.680, 66.400], ["M9", 309.680, 71.733], ["M9", 317.680, 61.067], ["M9", 317.680, 66.400], ["M9", 317.680, 71.733],
+  ["M9", 309.680, 141.067], ["M9", 309.680, 146.400], ["M9", 309.680, 151.733], ["M9", 317.680, 141.067], ["M9", 317.680, 146.400], ["M9", 317.680, 151.733],
+  ["M9", 349.680, 21.067], ["M9", 349.680, 26.400], ["M9", 349.680, 31.733], ["M9", 357.680, 21.067], ["M9", 357.680, 26.400], ["M9", 357.680, 31.733],
+  ["M9", 349.680, 101.067], ["M9", 349.680, 106.400], ["M9", 349.680, 111.733], ["M9", 357.680, 101.067], ["M9", 357.680, 106.400], ["M9", 357.680, 111.733],
+  ["M9", 389.680, 61.067], ["M9", 389.680, 66.400], ["M9", 389.680, 71.733], ["M9", 397.680, 61.067], ["M9", 397.680, 66.400], ["M9", 397.680, 71.733],
+  ["M9", 389.680, 141.067], ["M9", 389.680, 146.400], ["M9", 389.680, 151.733], ["M9", 397.680, 141.067], ["M9", 397.680, 146.400], ["M9", 397.680, 151.733],
+  ["M9", 429.680, 21.067], ["M9", 429.680, 26.400], ["M9", 429.680, 31.733], ["M9", 437.680, 21.067], ["M9", 437.680, 26.400], ["M9", 437.680, 31.733],
+  ["M9", 429.680, 101.067], ["M9", 429.680, 106.400], ["M9", 429.680, 111.733], ["M9", 437.680, 101.067], ["M9", 437.680, 106.400], ["M9", 437.680, 111.733],
+  ["M9", 469.680, 61.067], ["M9", 469.680, 66.400], ["M9", 469.680, 71.733], ["M9", 477.680, 61.067], ["M9", 477.680, 66.400], ["M9", 477.680, 71.733],
+  ["M9", 469.680, 141.067], ["M9", 469.680, 146.400], ["M9", 469.680, 151.733], ["M9", 477.680, 141.067], ["M9", 477.680, 146.400], ["M9", 477.680, 151.733],
+  ["M9", 509.680, 21.067], ["M9", 509.680, 26.400], ["M9", 509.680, 31.733], ["M9", 517.680, 21.067], ["M9", 517.680, 26.400], ["M9", 517.680, 31.733],
+  ["M9", 509.680, 101.067], ["M9", 509.680, 106.400], ["M9", 509.680, 111.733], ["M9", 517.680, 101.067], ["M9", 517.680, 106.400], ["M9", 517.680, 111.733],
+  ["M9", 549.680, 61.067], ["M9", 549.680, 66.400], ["M9", 549.680, 71.733], ["M9", 557.680, 61.067], ["M9", 557.680, 66.400], ["M9", 557.680, 71.733],
+  ["M9", 549.680, 141.067], ["M9", 549.680, 146.400], ["M9", 549.680, 151.733], ["M9", 557.680, 141.067], ["M9", 557.680, 146.400], ["M9", 557.680, 151.733],
+  ["M9", 589.680, 21.067], ["M9", 589.680, 26.400], ["M9", 589.680, 31.733], ["M9", 597.680, 21.067], ["M9", 597.680, 26.400], ["M9", 597.680, 31.733],
+  ["M9", 589.680, 101.067], ["M9", 589.680, 106.400], ["M9", 589.680, 111.733], ["M9", 597.680, 101.067], ["M9", 597.680, 106.400], ["M9", 597.680, 111.733],
+  ["M9", 629.680, 61.067], ["M9", 629.680, 66.400], ["M9", 629.680, 71.733], ["M9", 637.680, 61.067], ["M9", 637.680, 66.400], ["M9", 637.680, 71.733],
+  ["M9", 629.680, 141.067], ["M9", 629.680, 146.400], ["M9", 629.680, 151.733], ["M9", 637.680, 141.067], ["M9", 637.680, 146.400], ["M9", 637.680, 151.733],
+  ["M9", 669.680, 21.067], ["M9", 669.680, 26.400], ["M9", 669.680, 31.733], ["M9", 677.680, 21.067], ["M9", 677.680, 26.400], ["M9", 677.680, 31.733],
+  ["M9", 669.680, 101.067], ["M9", 669.680, 106.400], ["M9", 669.680, 111.733], ["M9", 677.680, 101.067], ["M9", 677.680, 106.400], ["M9", 677.680, 111.733],
+]
+sources.VSS = [
+  ["M9", 27.080, 61.067], ["M9", 27.080, 66.400], ["M9", 27.080, 71.733], ["M9", 35.080, 61.067], ["M9", 35.080, 66.400], ["M9", 35.080, 71.733],
+  ["M9", 27.080, 141.067], ["M9", 27.080, 146.400], ["M9", 27.080, 151.733], ["M9", 35.080, 141.067], ["M9", 35.080, 146.400], ["M9", 35.080, 151.733],
+  ["M9", 67.080, 21.067], ["M9", 67.080, 26.400], ["M9", 67.080, 31.733], ["M9", 75.080, 21.067], ["M9", 75.080, 26.400], ["M9", 75.080, 31.733],
+  ["M9", 67.080, 101.067], ["M9", 67.080, 106.400], ["M9", 67.080, 111.733], ["M9", 75.080, 101.067], ["M9", 75.080, 106.400], ["M9", 75.080, 111.733],
+  ["M9", 107.080, 61.067], ["M9", 107.080, 66.400], ["M9", 107.080, 71.733], ["M9", 115.080, 61.067], ["M9", 115.080, 66.400], ["M9", 115.080, 71.733],
+  ["M9", 107.080, 141.067], ["M9", 107.080, 146.400], ["M9", 107.080, 151.733], ["M9", 115.080, 141.067], ["M9", 115.080, 146.400], ["M9", 115.080, 151.733],
+  ["M9", 147.080, 21.067], ["M9", 147.080, 26.400], ["M9", 147.080, 31.733], ["M9", 155.080, 21.067], ["M9", 155.080, 26.400], ["M9", 155.080, 31.733],
+  ["M9", 147.080, 101.067], ["M9", 147.080, 106.400], ["M9", 147.080, 111.733], ["M9", 155.080, 101.067], ["M9", 155.080, 106.400], ["M9", 155.080, 111.733],
+  ["M9", 187.080, 61.067], ["M9", 187.080, 66.400], ["M9", 187.080, 71.733], ["M9", 195.080, 61.067], ["M9", 195.080, 66.400], ["M9", 195.080, 71.733],
+  ["M9", 187.080, 141.067], ["M9", 187.080, 146.400], ["M9", 187.080, 151.733], ["M9", 195.080, 141.067], ["M9", 195.080, 146.400], ["M9", 195.080, 151.733],
+  ["M9", 227.080, 21.067], ["M9", 227.080, 26.400], ["M9", 227.080, 31.733], ["M9", 235.080, 21.067], ["M9", 235.080, 26.400], ["M9", 235.080, 31.733],
+  ["M9", 227.080, 101.067], ["M9", 227.080, 106.400], ["M9", 227.080, 111.733], ["M9", 235.080, 101.067], ["M9", 235.080, 106.400], ["M9", 235.080, 111.733],
+  ["M9", 267.080, 61.067], ["M9", 267.080, 66.400], ["M9", 267.080, 71.733], ["M9", 275.080, 61.067], ["M9", 275.080, 66.400], ["M9", 275.080, 71.733],
+  ["M9", 267.080, 141.067], ["M9", 267.080, 146.400], ["M9", 267.080, 151.733], ["M9", 275.080, 141.067], ["M9", 275.080, 146.400], ["M9", 275.080, 151.733],
+  ["M9", 307.080, 21.067], ["M9", 307.080, 26.400], ["M9", 307.080, 31.733], ["M9", 315.080, 21.067], ["M9", 315.080, 26.400], ["M9", 315.080, 31.733],
+  ["M9", 307.080, 101.067], ["M9", 307.080, 106.400], ["M9", 307.080, 111.733], ["M9", 315.080, 101.067], ["M9", 315.080, 106.400], ["M9", 315.080, 111.733],
+  ["M9", 347.080, 61.067], ["M9", 347.080, 66.400], ["M9", 347.080, 71.733], ["M9", 355.080, 61.067], ["M9", 355.080, 66.400], ["M9", 355.080, 71.733],
+  ["M9", 347.080, 141.067], ["M9", 347.080, 146.400], ["M9", 347.080, 151.733], ["M9", 355.080, 141.067], ["M9", 355.080, 146.400], ["M9", 355.080, 151.733],
+  ["M9", 387.080, 21.067], ["M9", 387.080, 26.400], ["M9", 387.080, 31.733], ["M9", 395.080, 21.067], ["M9", 395.080, 26.400], ["M9", 395.080, 31.733],
+  ["M9", 387.080, 101.067], ["M9", 387.080, 106.400], ["M9", 387.080, 111.733], ["M9", 395.080, 101.067], ["M9", 395.080, 106.400], ["M9", 395.080, 111.733],
+  ["M9", 427.080, 61.067], ["M9", 427.080, 66.400], ["M9", 427.080, 71.733], ["M9", 435.080, 61.067], ["M9", 435.080, 66.400], ["M9", 435.080, 71.733],
+  ["M9", 427.080, 141.067], ["M9", 427.080, 146.400], ["M9", 427.080, 151.733], ["M9", 435.080, 141.067], ["M9", 435.080, 146.400], ["M9", 435.080, 151.733],
+  ["M9", 467.080, 21.067], ["M9", 467.080, 26.400], ["M9", 467.080, 31.733], ["M9", 475.080, 21.067], ["M9", 475.080, 26.400], ["M9", 475.080, 31.733],
+  ["M9", 467.080, 101.067], ["M9", 467.080, 106.400], ["M9", 467.080, 111.733], ["M9", 475.080, 101.067], ["M9", 475.080, 106.400], ["M9", 475.080, 111.733],
+  ["M9", 507.080, 61.067], ["M9", 507.080, 66.400], ["M9", 507.080, 71.733], ["M9", 515.080, 61.067], ["M9", 515.080, 66.400], ["M9", 515.080, 71.733],
+  ["M9", 507.080, 141.067], ["M9", 507.080, 146.400], ["M9", 507.080, 151.733], ["M9", 515.080, 141.067], ["M9", 515.080, 146.400], ["M9", 515.080, 151.733],
+  ["M9", 547.080, 21.067], ["M9", 547.080, 26.400], ["M9", 547.080, 31.733], ["M9", 555.080, 21.067], ["M9", 555.080, 26.400], ["M9", 555.080, 31.733],
+  ["M9", 547.080, 101.067], ["M9", 547.080, 106.400], ["M9", 547.080, 111.733], ["M9", 555.080, 101.067], ["M9", 555.080, 106.400], ["M9", 555.080, 111.733],
+  ["M9", 587.080, 61.067], ["M9", 587.080, 66.400], ["M9", 587.080, 71.733], ["M9", 595.080, 61.067], ["M9", 595.080, 66.400], ["M9", 595.080, 71.733],
+  ["M9", 587.080, 141.067], ["M9", 587.080, 146.400], ["M9", 587.080, 151.733], ["M9", 595.080, 141.067], ["M9", 595.080, 146.400], ["M9", 595.080, 151.733],
+  ["M9", 627.080, 21.067], ["M9", 627.080, 26.400], ["M9", 627.080, 31.733], ["M9", 635.080, 21.067], ["M9", 635.080, 26.400], ["M9", 635.080, 31.733],
+  ["M9", 627.080, 101.067], ["M9", 627.080, 106.400], ["M9", 627.080, 111.733], ["M9", 635.080, 101.067], ["M9", 635.080, 106.400], ["M9", 635.080, 111.733],
+  ["M9", 667.080, 61.067], ["M9", 667.080, 66.400], ["M9", 667.080, 71.733], ["M9", 675.080, 61.067], ["M9", 675.080, 66.400], ["M9", 675.080, 71.733],
+  ["M9", 667.080, 141.067], ["M9", 667.080, 146.400], ["M9", 667.080, 151.733], ["M9", 675.080, 141.067], ["M9", 675.080, 146.400], ["M9", 675.080, 151.733],
+]
+
 [[macro]]
 name = "fakeram_256x64"
 
