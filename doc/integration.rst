@@ -148,7 +148,7 @@ of the die the designed count is:
      - spine
 
 That is 190 bus wires in the spine against 551 horizontal tracks on M4 and M6
-in 15.12 um (315 and 236). The placed netlist has 298 spine nets and 349
+in 15.12 um (315 and 236). The placed netlist has 296 spine nets and 353
 egress nets across that cut, so the top's local logic about doubles the bus
 count. A spine of 12.96 um fitted the buses but overflowed in global routing
 once the partition pins were reached on their tracks, and 15.12 um routes
