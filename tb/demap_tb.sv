@@ -2034,6 +2034,63 @@ module demap_tb;
     finish_run();
   endtask
 
+  //--------------------------------------------------------------------------
+  // Random traffic, back-pressure and settings
+  //--------------------------------------------------------------------------
+
+  task automatic test_random();
+    int ready_choices [4] = '{100, 80, 50, 30};
+    int gap_choices [3] = '{0, 10, 40};
+    int tag = 0;
+    longint taken;
+    start_up();
+    egress_ready_percent = 100;
+    for (int slot = 0; slot < 2; slot++)
+      load_all_layers(slot, 0, 10, -1, 0, 4095, 12 + $urandom_range(4));
+
+    for (int phase = 0; phase < 6; phase++) begin
+      int prbs = (phase == 0) ? 40 : $urandom_range(40, 1);
+      logic [7:0] enables = 8'($urandom_range(255, 1));
+
+      // thresholds and N_PRB only while every layer is drained
+      wait_quiet();
+      reg_write(ADDR_LAYER_EN, 32'h0);
+      wait_drained(8'hFF, 40000, taken);
+      if (phase % 2 == 1)
+        for (int i = 0; i < 24; i++)
+          reg_write(thresh_addr($urandom_range(STEPS - 1), $urandom_range(6)), $urandom);
+      reg_write(ADDR_N_PRB, prbs);
+      set_layers(enables, random_profiles());
+      egress_ready_percent = ready_choices[$urandom_range(3)];
+      beam_gap_percent = gap_choices[$urandom_range(2)];
+      $display("phase %0d: %0d PRBs, layers %b, egress ready %0d%%, beam gaps %0d%%",
+               phase, prbs, enables, egress_ready_percent, beam_gap_percent);
+
+      for (int symbol = 0; symbol < 5; symbol++) begin
+        int slot = $urandom_range(1);
+
+        // settings change between symbols, and take effect at the next bs_sos
+        if ($urandom_range(2) == 0)
+          reg_write(ADDR_PROFILE, $urandom);
+        if ($urandom_range(3) == 0)
+          reg_write(ADDR_LAYER_EN, $urandom);
+        queue_symbol(prbs, slot, tag, $urandom_range(16, 8));
+        tag = (tag + 1 + $urandom_range(40)) % 256;
+        wait_beats(1);
+
+        // reload the other slot of layers whose last symbol named this one
+        for (int l = 0; l < LAYERS; l++)
+          if (last_slot[l] == slot && $urandom_range(1)) begin
+            int first = $urandom_range(9);
+            queue_groups(l, 1 - slot, first, $urandom_range(10 - first, 1), -1, 0, 4095, 12 + $urandom_range(4));
+          end
+        wait_beams_sent();
+        wait_weights_sent();
+      end
+    end
+    finish_run();
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2055,6 +2112,7 @@ module demap_tb;
       "registers":  test_registers();
       "framing":    test_framing();
       "thresholds": test_thresholds();
+      "random":     test_random();
       default: begin
         fail($sformatf("no test named %s", test_name));
         $finish;
