@@ -3,7 +3,7 @@
 SIM_DIR := $(BUILD)/sim
 
 # one run for each entry; the sign-off configuration lists the same ones
-SIM_RUNS := workload mixed shared_sram reload disable reset registers framing thresholds
+SIM_RUNS := workload mixed shared_sram reload disable reset registers framing thresholds random
 
 SIM_SOURCES := rtl/common/demap_pkg.sv \
                $(filter-out rtl/common/demap_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -39,10 +39,12 @@ endef
 
 sim: $(SIM_BINARY)
 	@failed=0; \
+	rm -f $(SIM_DIR)/times.txt; \
 	for run in $(SIM_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  $(SIM_BINARY) +test=$$run +period_ns=1 > $(SIM_DIR)/$$run.log 2>&1; \
-	  echo "$$run: $$(echo "$$(date +%s.%N) - $$start" | bc) s" >> $(SIM_DIR)/times.txt; \
+	  awk -v run=$$run -v start=$$start -v end=$$(date +%s.%N) \
+	    'BEGIN { printf "%s %.2f s\n", run, end - start }' >> $(SIM_DIR)/times.txt; \
 	  $(call sim_judge,$(SIM_DIR)/$$run.log,$$run); \
 	done; \
 	[ $$failed -eq 0 ]
