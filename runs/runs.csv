@@ -15,3 +15,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 012,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,0,0,4232,27091,fe7895b,STEP_COUNT 19 with every input buffered; SIGNOFF FAIL on mutants alone (66.7% of 85%); figures recorded
 013,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,0,0,4232,27091,4094fa2,same layout with mutants in signoff/pending; SIGNOFF OPEN
 014,2026-12-25,demap_top,route,0.071,0.000,0.012,0,0,3478,21034,5cdce1d,die 709.83 x 172.80 um; spine 15.12 um; first routed top on the partition views of fe7895b; static drop 1.81% estimated (runs/014-top-layout.rst)
+013,2026-12-25,demap_layer-eco,sign-off groups,0.028,0.000,0.010,,0,4236,27134,20d118a,frozen goals design structure equiv placement routing slack electrical clocks drc lvs pass on the ECO variant; bench gatesim coverage mutants rtl crossings grid ir power not run (runs/011-profile3-eco.rst)
