@@ -1,4 +1,4 @@
-Run 011: profile-3 ECO on the routed partition
+Run 015: profile-3 ECO on the routed partition
 ==============================================
 
 The late change adds the profile-3 rule to the quantizer (one history flop,
