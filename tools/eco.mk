@@ -40,7 +40,7 @@ $(ECO_SYNTH): tools/synth.tcl constraints/demap_layer.sdc constraints/demap_laye
 # The bench's +eco switches its model to the profile-3 rule. Every run of
 # the bench goes through the patched RTL with it, in Verilator as sign-off
 # runs it and in Poppy. The runs that must fail take the base RTL too.
-ECO_BENCH_RUNS := workload mixed shared_sram reload disable reset registers framing thresholds
+ECO_BENCH_RUNS = $(SIM_RUNS)
 ECO_SIM := $(ECO_DIR)/sim
 BENCH_FILES = model/demap_model_pkg.sv $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
@@ -195,18 +195,23 @@ eco-eqcheck-bad: $(ECO_SYNTH) $(ECO_DRY_BASE).v
 	@grep -m1 'Verdict' $(ECO_EQ_DIR)/bad/run.log
 
 # Top with the ECO partition
-# The top's layout stays as it is, and its GDS takes the ECO partition's
-# layout in place of the base one.
+# The top's layout stays as it is. Its DEF is copied for the ECO revision,
+# so that sign-off can hold it against the base, and its GDS takes the ECO
+# partition's layout in place of the base one.
 ECO_TOP_DIR := $(ECO_DIR)/top
 
 eco-top: $(ECO_TOP_DIR)/final.gds
 
-$(ECO_TOP_DIR)/final.gds: flow/def_to_gds.py $$(TOP_DIR)/final.def $(ECO_LAYER_DIR)/final.gds $(ECO_VIEWS)/demap_layer.lef
+$(ECO_TOP_DIR)/final.def: $$(TOP_DIR)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_DIR)/final.gds: flow/def_to_gds.py $(ECO_TOP_DIR)/final.def $(ECO_LAYER_DIR)/final.gds $(ECO_VIEWS)/demap_layer.lef
 	@mkdir -p $(@D)/logs
 	@echo "klayout flow/def_to_gds.py > $(@D)/logs/gds.log"
 	@timeout 1800 python3 flow/def_to_gds.py --tech $(ASAP7)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(ECO_VIEWS)/demap_layer.lef --gds $(SC_GDS) $(ECO_LAYER_DIR)/final.gds \
-	  --def $(TOP_DIR)/final.def --top demap_top --black-box fakeram_256x64 --out $@ \
+	  --def $(ECO_TOP_DIR)/final.def --top demap_top --black-box fakeram_256x64 --out $@ \
 	  > $(@D)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(@D)/logs/gds.log; exit 1; }
 	@tail -1 $(@D)/logs/gds.log
 
