@@ -4,7 +4,7 @@ design = "design_eco.json"
 
 [files]
 synth = "build/synth/demap_top/synth.v"
-def = "build/top/final.def"
+def = "build/eco/top/final.def"
 gds = "build/eco/top/final.gds"
 
 [[macro]]
@@ -16,4 +16,4 @@ lib = { slow = "build/eco/layer/views/demap_layer_slow.lib", typical = "build/ec
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "The top is frozen for the ECO. Its netlist, clock tree, cells and wires are those of the base revision, and only the partitions' own layout and views change."
+reason = "The top is frozen for the ECO. Its layout is a copy of the base one, and only the partitions inside it change."
