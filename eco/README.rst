@@ -49,8 +49,8 @@ Layout
 ------
 
 We synthesize the patched RTL with the base script and copy the changed
-registers' cones into the routed base database. ``eco_cones.tcl`` walks back from the D pin of each register
-that ``eco_settings.tcl`` lists. A net whose structure (cell functions down to
+registers' cones into the routed base database. ``eco_cones.tcl`` walks back
+from the D pin of each register that ``eco_settings.tcl`` lists. A net whose structure (cell functions down to
 registers and ports, with sizes, flavours and buffers left out) already
 exists in the base netlist is taken from the base, and everything else is
 copied under an ``eco_`` name. The history flop is the only new register.
@@ -94,6 +94,7 @@ the base (``final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds`` and
      - The ECO netlist proved equal to the patched RTL; the base netlist
        against the patched RTL, which must fail
    * - ``eco-top``
-     - GDS of the frozen top with the ECO partition in it
+     - A copy of the frozen top's DEF, and its GDS with the ECO partition in
+       it
 
 Results are recorded in the run table and in the run record of the ECO.
