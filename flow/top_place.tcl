@@ -102,6 +102,13 @@ foreach cut $cuts {
 close $report
 puts [exec cat $reports/spine_cuts.rpt]
 
+# Port buffers
+# Every port that switches gets a buffer of its own, also where it meets a
+# partition pin or a gate straight away (the reset clamps on the ready
+# outputs, for one). The test controls under case analysis get theirs from
+# the repair below.
+buffer_ports -inputs -outputs
+
 # Electrical repair
 # Case analysis on the test controls hides their fanout from repair, so it
 # is lifted while repair runs and scan_en gets its buffer tree.
