@@ -28,7 +28,7 @@ First review
      - Each group's record is copied into registers once (5 reads every 384
        cycles). A 16-word write queue in each partition returns a registered
        credit to the top.
-     - Bench run ``test=wload``: full-rate load of the shared SRAM while the
+     - Bench run ``test=shared_sram``: full-rate load of the shared SRAM while the
        combiner reads it, every later element checked.
    * - R2
      - ``bs_ready`` was the AND of eight readies, so a layer gated off with
@@ -55,7 +55,7 @@ First review
        once. The core reset is synchronized into ``pclk``, where accesses end
        with ``pslverr``, and the core side takes a request only after it has
        seen the request low.
-     - Bench run ``test=resets``.
+     - Bench run ``test=reset``.
    * - R5
      - The base revision wrote 3 in the header of a block coded with
        profile 2's rule.
@@ -74,7 +74,7 @@ First review
      - medium
      - New input ``bs_tag``, sampled with ``bs_sos`` and copied into every
        header of that symbol.
-     - Bench run ``test=resets`` checks the tag after a core reset.
+     - Bench run ``test=reset`` checks the tag after a core reset.
    * - R8
      - Two 32-bit symbols fill the 64-bit buffer word, leaving no room for
        gain and modulation.
@@ -137,7 +137,7 @@ Second review
      - ``STATUS`` has a drained bit for each layer, and a disabled layer
        drains after the last element of its symbol without another
        ``bs_sos``.
-     - Bench runs ``test=disable`` and ``test=thresh``.
+     - Bench runs ``test=disable`` and ``test=thresholds``.
    * - S5
      - Profile 3's history at a block start and in runs of outer levels was
        open, so RTL, model and DU could disagree.
@@ -151,4 +151,4 @@ Second review
      - medium
      - The answer registers are not reset and change only when the core side
        takes a new request.
-     - Bench run ``test=resets`` sweeps the reset over every cycle of a read.
+     - Bench run ``test=reset`` sweeps the reset over every cycle of a read.
