@@ -1,4 +1,4 @@
-# Testbench runs of demap_top in Verilator and Poppy
+# Testbench runs of demap_top in Verilator and in the four-state simulator
 
 SIM_DIR := $(BUILD)/sim
 
@@ -15,7 +15,7 @@ SIM_SOURCES := rtl/common/demap_pkg.sv \
 
 SIM_BINARY := $(SIM_DIR)/verilator/demap_tb
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build sim-4state
 
 $(SIM_DIR)/bench.f: $(SIM_SOURCES) tb/sim.mk
 	mkdir -p $(SIM_DIR)
@@ -49,12 +49,12 @@ sim: $(SIM_BINARY)
 	done; \
 	[ $$failed -eq 0 ]
 
-sim-poppy: $(SIM_DIR)/bench.f
+sim-4state: $(SIM_DIR)/bench.f
 	@failed=0; \
-	mkdir -p $(SIM_DIR)/poppy; \
+	mkdir -p $(SIM_DIR)/4state; \
 	for run in $(SIM_RUNS); do \
-	  poppy sim -f $(SIM_DIR)/bench.f --top demap_tb --timescale 1ns/1ps --cache $(SIM_DIR)/poppy \
-	    +test=$$run +period_ns=1 > $(SIM_DIR)/$$run.poppy.log 2>&1; \
-	  $(call sim_judge,$(SIM_DIR)/$$run.poppy.log,$$run); \
+	  $(call four_state_bench,$(SIM_DIR)/bench.f,demap_tb,$(SIM_DIR)/4state) \
+	    +test=$$run +period_ns=1 > $(SIM_DIR)/$$run.4state.log 2>&1; \
+	  $(call sim_judge,$(SIM_DIR)/$$run.4state.log,$$run); \
 	done; \
 	[ $$failed -eq 0 ]
