@@ -15,9 +15,10 @@ The ECO was written against a routing of the current netlist that we made
 under ``build/eco/`` with the partition's own stages, because the partition
 in ``build/layer/`` was still at ``STEP_COUNT`` 16 at first. Once the
 partition was rebuilt at 19 (commit 91ec804), the ECO ran on its routed
-database as the make rules have it. The base gave the same timing as our
-routing (22 ps setup, 26 and 9 ps hold) and the ECO the same figures, so the
-numbers below hold for both.
+database as the make rules have it, and again after the partition's next
+rebuild. Each base gave the same timing as our routing (22 ps setup,
+26 and 9 ps hold) and the ECO the same figures, so the numbers below hold for
+all of them.
 
 Cone copy
 ---------
@@ -140,11 +141,11 @@ Checks
    * - Abstract of the ECO layout
      - Same size and the same 239 pins as the base abstract
    * - Bench, patched RTL with ``+eco``, Verilator
-     - All 9 runs pass; ``FIGURE llr_per_kcycle 1000``
+     - All 10 runs pass; ``FIGURE llr_per_kcycle 1000``
    * - Bench, patched RTL with ``+eco``, four-state simulator
-     - All 9 runs pass
-   * - Bench, base RTL without ``+eco``, four-state simulator
-     - All 9 runs pass
+     - All 10 runs pass
+   * - Bench, base RTL without ``+eco``, Verilator and four-state simulator
+     - All 10 runs pass in both
    * - Bench of the other revision on each RTL (``mixed``)
      - Both fail on the first block word of layer 3, as they must
        (header ``...c01f0403`` against ``...c01e0403`` and other codes)
@@ -188,12 +189,10 @@ does not select variants yet).
 Not done or failed
 ------------------
 
-* The bench was still being changed while we worked. On its earlier
+* The bench changed several times while we worked. On its earlier
   versions every Verilator run of both revisions stopped at the weight load,
-  and ``reload`` failed on both in the four-state simulator. On the version
-  of 03:13 the patched RTL passes all nine runs in both simulators and the
-  base RTL all nine in the four-state simulator. The ECO's bench runs have to
-  be repeated when it changes again.
+  and ``reload`` failed on both in the four-state simulator. The results
+  above are those of the committed bench (commit c1a2a35, ten runs).
 * A second run of the equivalence job on the base placement against the
   patched RTL ended INCONCLUSIVE (exit 2) instead of NOT-EQUIVALENT. That
   still fails the job, since only exit 0 passes.
