@@ -3,11 +3,43 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
+SIGNOFF_CORES ?= 8
 
-.PHONY: all help
+.PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks
 all: help
 help:
-	@echo "make sim | sim-poppy | model-test | synth-layer | synth-top | layer-place | check | signoff"
+	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | signoff"
+
+# Every level from the RTL to GDS, then the sign-off command one level at a
+# time and the project's own checks. A failing level stops nothing after it,
+# so one run shows every miss; the target fails if any step failed.
+signoff:
+	@failed=0; \
+	for step in signoff-layer signoff-top signoff-eco signoff-checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
+
+signoff-layer: layer-finish layer-views
+	signoff run signoff/demap_layer.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer
+
+signoff-top: layer-finish layer-views top-gds
+	signoff run signoff/demap_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top
+
+# The profile-3 ECO: its layout on the routed base, then its own
+# configurations, written from the base ones and the variant files
+signoff-eco: layer-finish layer-views top-gds
+	$(MAKE) --no-print-directory eco eco-top
+	mkdir -p $(BUILD)/signoff-configs
+	python3 scripts/variant_config.py signoff/demap_layer.toml signoff/demap_layer_eco.toml \
+	  demap_layer demap_layer-eco $(BUILD)/signoff-configs/demap_layer_eco.toml
+	python3 scripts/variant_config.py signoff/demap_top.toml signoff/demap_top_eco.toml \
+	  demap_top demap_top-eco $(BUILD)/signoff-configs/demap_top_eco.toml
+	signoff run $(BUILD)/signoff-configs/demap_layer_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer_eco
+	signoff run $(BUILD)/signoff-configs/demap_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top_eco
+
+signoff-checks: layer-finish top-gds
+	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad
 
 -include tools/*.mk
 -include model/model.mk
