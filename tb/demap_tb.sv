@@ -878,7 +878,17 @@ module demap_tb;
       fail($sformatf("read of %03h was cut by an APB reset", addr));
     else if (apb_error !== refused)
       fail($sformatf("read of %03h gave pslverr %b, expected %b", addr, apb_error, refused));
+    else if (addr == ADDR_STATUS)
+      check_drained_bits(data);
   endtask
+
+  // A layer shown drained has no symbol open and every word of its blocks out.
+  function automatic void check_drained_bits(logic [31:0] status);
+    for (int l = 0; l < LAYERS; l++)
+      if (status[l] === 1'b1 && (current[l] != null || expected_words[l].size() > 0))
+        fail($sformatf("STATUS %h shows layer %0d drained with %s", status, l,
+                       (current[l] != null) ? "a symbol still open" : "words still to leave"));
+  endfunction
 
   task automatic reg_check(logic [11:0] addr);
     logic [31:0] data;
@@ -1313,7 +1323,7 @@ module demap_tb;
       for (int s = 0; s < 4; s++) begin
         int slot = s % 2;
         reg_write(ADDR_PROFILE, {16'($urandom), rotated_profiles(s + p)});
-        queue_symbol(prbs, slot, tag, 10 + 2 * s);
+        queue_symbol(prbs, slot, tag, (s == 0) ? 4 : 9 + 2 * s);
         tag = (tag + 37) % 256;
         wait_beats(1);
 
@@ -1337,9 +1347,10 @@ module demap_tb;
     int narrow = 32;
     start_up();
 
-    // slot 1 groups 0 to 7 and slot 0 groups 0 to 50 first
+    // slot 1 groups 0 to 7 and 34 to 68, slot 0 groups 0 to 50 first
     reg_write(ADDR_N_PRB, narrow);
     load_all_layers(1, 0, groups_of(narrow), -1, 200, 3000, 15);
+    load_all_layers(1, 34, 35, -1, 200, 3000, 15);
     load_all_layers(0, 0, 51, -1, 200, 3000, 15);
     set_layers(8'hFF, random_profiles());
 
@@ -1364,10 +1375,10 @@ module demap_tb;
     end
     wait_beams_sent();
 
-    // both loads in use
-    change_prbs(narrow, 8'hFF, random_profiles());
-    queue_symbol(narrow, 1, 8'h13, 14);
-    queue_symbol(narrow, 0, 8'h14, 14);
+    // the slot-1 load in use, over all three weight SRAMs
+    wait_weights_sent();
+    reg_write(ADDR_PROFILE, random_profiles());
+    queue_symbol(273, 1, 8'h13, 14);
     wait_beams_sent();
     finish_run();
   endtask
@@ -1748,6 +1759,7 @@ module demap_tb;
         assert_core_reset();
         beam_queue.delete();
         queue_beats(40, 14);
+        queue_groups(1, 1, 0, groups_of(prbs), -1, 300, 3000, 15);
         fork
           #(40ns - 1ps) presetn = 1'b1;
           #(core_reset_cycles() * clk_period_ns * 1ns - 1ps) rst_n = 1'b1;
@@ -2008,15 +2020,48 @@ module demap_tb;
     queue_symbol(prbs, 1, 8'h02, 16);
     wait_beams_sent();
 
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 3; pass++) begin
+      beam_beat_t coming [$];
+      int magnitudes [$];
       wait_quiet();
       reg_write(ADDR_LAYER_EN, 32'h0);
       wait_drained(8'hFF, 20000, taken);
+
+      // The last pass places each row on the LLR magnitudes of the coming symbol,
+      // scaled by a factor of its own, so that inner and outer levels are about
+      // as likely and the step wanders over every row.
+      if (pass == 2) begin
+        layer_ref scratch = new(STEPS, eco);
+        logic [31:0] samples [$];
+        queue_symbol(prbs, 0, 8'h40, 14);
+        coming = beam_queue;
+        beam_queue.delete();
+        foreach (coming[i])
+          samples.push_back(coming[i].data);
+        for (int i = 0; i < SLOT_WORDS; i++)
+          scratch.wtab[i] = weights[0][i];
+        scratch.encode_symbol(0, prbs, 0, 0, 2, samples);
+        foreach (scratch.out_llrs[i])
+          magnitudes.push_back((scratch.out_llrs[i] < 0) ? -scratch.out_llrs[i] : scratch.out_llrs[i]);
+        magnitudes.sort();
+      end
       for (int s = 0; s < STEPS; s++) begin
         int row [7];
-        for (int k = 0; k < 7; k++)
-          row[k] = (pass == 0) ? $urandom_range(511) : $urandom_range(40 + 8 * s);
-        if (pass == 1)
+        real scale = 0.7 + 0.6 * real'($urandom_range(1000)) / 1000.0;
+        for (int k = 0; k < 7; k++) begin
+          if (pass == 0)
+            row[k] = $urandom_range(511);
+          else if (pass == 1)
+            row[k] = $urandom_range(40 + 8 * s);
+          else begin
+            int rank = int'((0.3 + 0.4 * k / 6.0) * real'(magnitudes.size() - 1));
+            int magnitude = magnitudes[rank];
+            row[k] = int'(scale * real'(magnitude));
+          end
+          if (row[k] > 511)
+            row[k] = 511;
+        end
+        if (pass > 0)
           row.sort();
         for (int k = 0; k < 7; k++)
           reg_write(thresh_addr(s, k), {$urandom_range(255, 0), 23'h0, 9'(row[k])});
@@ -2025,10 +2070,19 @@ module demap_tb;
         for (int k = 0; k < 7; k++)
           if (pass == 0 || (s + k) % 5 == 0)
             reg_check(thresh_addr(s, k));
-      set_layers(8'hFF, rotated_profiles(pass + 1));
-      queue_symbol(prbs, 0, 8'h10 + pass, 11);
-      queue_symbol(prbs, 1, 8'h20 + pass, 14);
-      queue_symbol(prbs, 0, 8'h30 + pass, 16);
+      if (pass == 2) begin
+        set_layers(8'hFF, 16'hAAAA);
+        foreach (coming[i])
+          beam_queue.push_back(coming[i]);
+        wait_beams_sent();
+        reg_write(ADDR_PROFILE, rotated_profiles(0));
+        queue_symbol(prbs, 0, 8'h41, 14);
+      end else begin
+        set_layers(8'hFF, rotated_profiles(pass + 1));
+        queue_symbol(prbs, 0, 8'h10 + pass, 11);
+        queue_symbol(prbs, 1, 8'h20 + pass, 14);
+        queue_symbol(prbs, 0, 8'h30 + pass, 16);
+      end
       wait_beams_sent();
     end
     finish_run();
@@ -2066,17 +2120,17 @@ module demap_tb;
       $display("phase %0d: %0d PRBs, layers %b, egress ready %0d%%, beam gaps %0d%%",
                phase, prbs, enables, egress_ready_percent, beam_gap_percent);
 
+      // Settings written inside a symbol take effect at the next bs_sos, which
+      // follows at once unless the writes take longer than the symbol.
       for (int symbol = 0; symbol < 5; symbol++) begin
         int slot = $urandom_range(1);
-
-        // settings change between symbols, and take effect at the next bs_sos
-        if ($urandom_range(2) == 0)
+        queue_symbol(prbs, slot, tag, $urandom_range(16, 3));
+        tag = (tag + 1 + $urandom_range(40)) % 256;
+        wait_beats(1);
+        if ($urandom_range(1) == 0)
           reg_write(ADDR_PROFILE, $urandom);
         if ($urandom_range(3) == 0)
           reg_write(ADDR_LAYER_EN, $urandom);
-        queue_symbol(prbs, slot, tag, $urandom_range(16, 8));
-        tag = (tag + 1 + $urandom_range(40)) % 256;
-        wait_beats(1);
 
         // reload the other slot of layers whose last symbol named this one
         for (int l = 0; l < LAYERS; l++)
@@ -2084,9 +2138,9 @@ module demap_tb;
             int first = $urandom_range(9);
             queue_groups(l, 1 - slot, first, $urandom_range(10 - first, 1), -1, 0, 4095, 12 + $urandom_range(4));
           end
-        wait_beams_sent();
         wait_weights_sent();
       end
+      wait_beams_sent();
     end
     finish_run();
   endtask
