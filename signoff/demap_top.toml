@@ -118,6 +118,14 @@ sdc = ["constraints/demap_top_io.sdc", "constraints/demap_top.sdc"]
 name = "shift"
 sdc = ["constraints/demap_top_io.sdc", "constraints/demap_top.sdc"]
 
+# APB inputs that the RTL leaves unread
+[[allow]]
+what = "unread_input"
+names = ["penable", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]",
+  "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]",
+  "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the slave starts an access on psel and holds 16-bit registers, so penable and pwdata[31:16] are unread by design"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
