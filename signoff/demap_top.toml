@@ -1,4 +1,5 @@
 include = "signoff/demap_top.limits.toml"
+patience = 4
 design = "design.json"
 
 [files]
