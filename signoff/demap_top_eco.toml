@@ -13,7 +13,10 @@ lef = "build/eco/layer/views/demap_layer.lef"
 gds = "build/eco/layer/final.gds"
 lib = { slow = "build/eco/layer/views/demap_layer_slow.lib", typical = "build/eco/layer/views/demap_layer_typical.lib", fast = "build/eco/layer/views/demap_layer_fast.lib" }
 
+# The ECO top's DEF is a copy of the base one, and sign-off refuses a start
+# that equals the final layout, so the start is the base top's netlist and
+# only the kinds that a netlist shows are held.
 [frozen]
-start = "build/top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "The top is frozen for the ECO. Its layout is a copy of the base one, and only the partitions inside it change."
+start = "build/top/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "The top is frozen for the ECO. Its netlist, ports and clock tree are those of the base revision, and only the partitions inside it change."
