@@ -200,5 +200,11 @@ Not done or failed
   cells. Sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``,
   ``rtl``, ``crossings``, ``grid``, ``ir`` and ``power`` were not run on the
   variant.
-* The top's ECO GDS and the top variant were not built or run, because the
-  top has no routed layout yet.
+* The top variant ran only ``design``, ``macros`` and ``frozen``, on the
+  routed top and a GDS merged with the ECO partition. ``frozen`` passes with
+  the base top's netlist as its start (0 changes in ports, netlist, clock
+  tree and logic). Sign-off refuses the base top DEF as the start, because
+  the ECO top's DEF is a copy of it, so placement and pins of the top are not
+  held by the check. A stale copy of an earlier top routing failed it on
+  every kind, as it should. The top's DRC, LVS, timing and ``levels`` were
+  not run with the ECO partition.
