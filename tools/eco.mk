@@ -1,7 +1,7 @@
 # Profile-3 ECO of demap_layer: patched RTL copy, gatesyn, Verilator bench,
 # laypnr on the routed partition, views, and eqcheck of the ECO netlist
 
-.PHONY: eco-rtl eco-synth eco-bench eco-bench-4state eco-bench-bad eco-dry-run eco-cones eco-layer eco-views eco-eqcheck eco-eqcheck-dry eco-eqcheck-bad eco-top eco
+.PHONY: eco-rtl eco-synth eco-bench eco-bench-4state eco-bench-bad eco-dry-run eco-cones eco-layer eco-views eco-equiv eco-equiv-dry eco-equiv-bad eco-top eco
 
 # This file is read ahead of synth.mk and pnr.mk, so their lists appear only
 # in recipes and in rules that use secondary expansion.
@@ -179,16 +179,16 @@ define eco_eqcheck_inputs
 endef
 eco_eqcheck_run = cd $(ECO_EQ_DIR)/$(1) && timeout 7500 eqcheck --config job.yaml
 
-eco-eqcheck: $(ECO_LAYER_DIR)/final.v $(ECO_SYNTH)
+eco-equiv: $(ECO_LAYER_DIR)/final.v $(ECO_SYNTH)
 	$(call eco_eqcheck_inputs,layer,$(ECO_LAYER_DIR)/final.v)
 	$(call eco_eqcheck_run,layer)
 
-eco-eqcheck-dry: $(ECO_SYNTH)
+eco-equiv-dry: $(ECO_SYNTH)
 	$(call eco_eqcheck_inputs,dry,$(ECO_DRY_DIR)/eco_place.v)
 	$(call eco_eqcheck_run,dry)
 
 # The base placement against the patched RTL must fail.
-eco-eqcheck-bad: $(ECO_SYNTH) $(ECO_DRY_BASE).v
+eco-equiv-bad: $(ECO_SYNTH) $(ECO_DRY_BASE).v
 	$(call eco_eqcheck_inputs,bad,$(ECO_DRY_BASE).v)
 	@if ( $(call eco_eqcheck_run,bad) ) > $(ECO_EQ_DIR)/bad/run.log 2>&1; then \
 	  echo "the equivalence job passed the base netlist against the patched RTL"; exit 1; fi
@@ -216,4 +216,4 @@ $(ECO_TOP_DIR)/final.gds: flow/def_to_gds.py $(ECO_TOP_DIR)/final.def $(ECO_LAYE
 	@tail -1 $(@D)/logs/gds.log
 
 # Everything of the ECO revision that the layout gives
-eco: eco-layer eco-views eco-eqcheck
+eco: eco-layer eco-views eco-equiv
