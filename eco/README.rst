@@ -90,7 +90,7 @@ the base (``final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds`` and
    * - ``eco-layer``, ``eco-views``
      - ECO layout with its timing before and after, GDS, abstract and timing
        views
-   * - ``eco-eqcheck``, ``eco-eqcheck-bad``
+   * - ``eco-equiv``, ``eco-equiv-bad``
      - The ECO netlist proved equal to the patched RTL; the base netlist
        against the patched RTL, which must fail
    * - ``eco-top``
