@@ -9,7 +9,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 008,2026-12-25,demap_top,synthesis,0.047,0.000,,,,2347,12475,3889186,partitions as black boxes; layout estimate 21 ps short on the presetn path into u_apb.pready_q
 009,2026-12-25,demap_top,synthesis,-0.043,-0.048,,,,2358,12593,3399f18,same RTL with the scan ports' func budget; eg_ready drives 129 loads before any register (runs/synthesis.rst)
 010,2026-12-25,demap_layer,synthesis,-0.061,-1.218,,,,3384,22966,8c14023,STEP_COUNT 16; proved equal to the RTL; 19 steps would give 23859 cells (runs/synthesis.rst)
-011,2026-12-25,demap_layer,signoff,0.038,0.000,0.009,0,0,4046,25885,4e701ff,first routed partition (STEP_COUNT 16); SIGNOFF FAIL on port buffers, unread cfg_data bits, the bench workload and the missing record (runs/011-partition-route.rst)
+011,2026-12-25,demap_layer,signoff,0.038,0.000,0.009,0,0,4046,25885,4e701ff,"first routed partition (STEP_COUNT 16); SIGNOFF FAIL on port buffers, unread cfg_data bits, the bench workload and the missing record (runs/011-partition-route.rst)"
 012,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,0,0,4232,27091,fe7895b,STEP_COUNT 19 with every input buffered; SIGNOFF FAIL on mutants alone (66.7% of 85%); figures recorded
 013,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,0,0,4232,27091,4094fa2,same layout with mutants in signoff/pending; SIGNOFF OPEN
 014,2026-12-25,demap_top,route,0.071,0.000,0.012,0,0,3478,21034,5cdce1d,die 709.83 x 172.80 um; spine 15.12 um; first routed top on the partition views of fe7895b; static drop 1.81% estimated (runs/014-top-layout.rst)
