@@ -62,7 +62,8 @@ First review
      - medium
      - The base revision codes profile 3 as profile 2 and writes 2. The ECO
        switches the header field with the loop.
-     - Bench run ``test=mixed`` (base). ECO run planned.
+     - Bench run ``test=mixed`` on the base RTL, and with ``+eco`` on the
+       ECO's patched RTL.
    * - R6
      - One modulation field per block cannot describe four groups of
        different modulation.
@@ -86,7 +87,7 @@ First review
      - medium
      - East-west buses that do not fit in the spine run on the free M6 bands
        over the partition rows. M7 serves drops and the south pins only.
-     - Top global route with no overflow (planned). The floorplan check holds
+     - Top global route with no overflow (run 014). The floorplan check holds
        the free M6 bands.
 
 Second review
@@ -144,7 +145,8 @@ Second review
      - medium
      - The history clears at every block start and follows every LLR, so
        three outer levels in a row raise the step by 1, 2 and 2.
-     - Model self-test vectors. The ECO's bench run is planned.
+     - Model self-test vectors, and the bench runs with ``+eco`` on the
+       ECO's patched RTL.
    * - S6
      - A core reset after the acknowledge had crossed cleared the read data,
        and the APB side completed with cleared data and no error.

@@ -31,7 +31,7 @@ the kit's typical-only SRAM model, derated by 10%, so they are estimates.
 | Port-register skew | within 5% of the period or 30 ps of the mean | 7.9 ps, partition | sign-off 013 (4094fa2) |
 | Partition DRC and LVS | no class of error beyond a stock block's | pass | sign-off 013 (4094fa2) |
 | Coverage | 90% of lines and branches | pass, partition | coverage run at 9c674b7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | all: partition 66.7%, top 60%; control logic: pass at both | sign-off 013; CI run at 0ebf9cb |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition pass; top 60% of all (control logic passes) | mutant run at 2f4751d; CI run at 0ebf9cb |
 | Profile-3 ECO | at most 250 cells added or moved | 147 added, 104 removed, 0 moved; step loop slack 182 ps | ECO 016 (454a921) |
 
 ## Status
@@ -39,17 +39,26 @@ the kit's typical-only SRAM model, derated by 10%, so they are estimates.
 The partition `demap_layer` has been taken from RTL to GDS and through a
 whole sign-off run (run 013), which ends SIGNOFF OPEN: every check passes
 but the mutant score. The top `demap_top` is routed with all eight
-partitions in place (run 014), and its first whole sign-off run is
-still running. The design is not signed off.
+partitions in place (run 014). Its first whole sign-off run, started before
+the last fixes of the top and the bench had landed, ends SIGNOFF FAIL. Setup
+and hold at both corners, DRC, LVS, routing, placement, clocks, the grid and
+coverage pass there. It fails on gate-level simulation, power and IR drop
+(the synthesized top it read was older than the `STEP_COUNT` change, so the
+`STEPS` register read 16), on the RTL comparison of 30 APB and config
+registers, on 107 ports without a buffer and 17 unread APB inputs (both
+mended since, in 14f9a66 and 2f4751d), on the reset crossing into the APB
+read-data registers, on `levels` (no partition run has judged the GDS that
+the top read) and on the missing `record` row. The design is not signed off.
 
 Open items, each with its figure in `signoff/pending` where the sign-off
 command measures it:
 
-- Mutants at both levels (66.7% and 60% of 85%): the bench does not yet
-  observe every threshold-table write, some quantizer row flags and a few
-  control registers.
-- The top's whole sign-off, flat timing across the hierarchy and the top's
-  clock report have not passed yet.
+- Mutants at the top (60% of 85% in the last measured draw): the bench does
+  not yet observe a few register-read decodes, the APB reset synchronizer's
+  first stage and a clock gate's test enable. The partition's draw now
+  passes with the current bench.
+- The top's whole sign-off (above), flat timing across the hierarchy and the
+  top's clock report have not passed yet.
 - The profile-3 ECO is routed and proved equal to its patched RTL, and
   several sign-off groups pass on it (run 017). Its whole sign-off at both
   levels has not run.
