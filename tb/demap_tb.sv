@@ -142,6 +142,64 @@ module demap_tb;
       $finish;
   endfunction
 
+  // Pure helpers as static methods: the simulator compiles class methods once,
+  // where it would copy a module function into every process that calls it.
+  class bench_util;
+
+    // pslverr that a lone access must give, outside reset
+    static function bit access_refused(bit write, logic [11:0] addr, logic [31:0] data);
+      if (addr[1:0] != 2'b00)
+        return 1'b1;
+      if (addr >= ADDR_THRESH) begin
+        int offset = int'(addr - ADDR_THRESH);
+        return !((offset / 32) < STEPS && (offset % 32) / 4 < 7);
+      end
+      if (addr >= ADDR_SOS_ERR && addr < ADDR_SOS_ERR + 12'h020)
+        return 1'b0;
+      case (addr)
+        ADDR_ID, ADDR_STATUS, ADDR_STEPS: return write;
+        ADDR_LAYER_EN, ADDR_PROFILE, ADDR_WL_ERR: return 1'b0;
+        ADDR_N_PRB: return write && (data[8:0] == 0 || data[8:0] > 273);
+        default: return 1'b1;
+      endcase
+    endfunction
+
+    static function logic [15:0] random_value(int bits);
+      int span = 1 << bits;
+      if (bits >= 16)
+        return 16'($urandom);
+      return 16'($urandom_range(span - 1) - span / 2);
+    endfunction
+
+    static function logic [31:0] random_sample(int bits);
+      return {random_value(bits), random_value(bits)};
+    endfunction
+
+    // records of count groups: eight weights, then gain and modulation with junk in
+    // the ignored bits; modulation 0 to 3, or -1 for a random one per group
+    static function void group_words(int count, int modulation, int gain_low, int gain_high,
+                                     int weight_bits, output word_t words [$]);
+      words.delete();
+      for (int g = 0; g < count; g++) begin
+        word_t side;
+        for (int w = 0; w < 4; w++)
+          words.push_back({random_value(weight_bits), random_value(weight_bits),
+                           random_value(weight_bits), random_value(weight_bits)});
+        side = {$urandom, 32'($urandom)};
+        side[11:0] = 12'($urandom_range(gain_high, gain_low));
+        side[17:16] = 2'((modulation < 0) ? $urandom_range(3) : modulation);
+        words.push_back(side);
+      end
+    endfunction
+
+    static function void samples(int count, int bits, output logic [31:0] values [$]);
+      values.delete();
+      for (int i = 0; i < count; i++)
+        values.push_back(random_sample(bits));
+    endfunction
+
+  endclass
+
   //--------------------------------------------------------------------------
   // Expected state of the registers
   //--------------------------------------------------------------------------
@@ -157,7 +215,6 @@ module demap_tb;
   int          last_slot [LAYERS];
 
   function automatic int reset_threshold(int s, int k);
-    /*verilator no_inline_task*/
     return (4 * (k + 1) * (s + 1) > 511) ? 511 : 4 * (k + 1) * (s + 1);
   endfunction
 
@@ -172,32 +229,12 @@ module demap_tb;
   endfunction
 
   function automatic logic [11:0] thresh_addr(int s, int k);
-    /*verilator no_inline_task*/
     return ADDR_THRESH + 12'(32 * s + 4 * k);
   endfunction
 
   // The pure helpers below are kept out of line in Verilator, because inlined
   // into every timed caller they made the bench's C++ too large to compile
   // in reasonable time.
-
-  // pslverr that a lone access must give, outside reset
-  function automatic bit access_refused(bit write, logic [11:0] addr, logic [31:0] data);
-    /*verilator no_inline_task*/
-    if (addr[1:0] != 2'b00)
-      return 1'b1;
-    if (addr >= ADDR_THRESH) begin
-      int offset = int'(addr - ADDR_THRESH);
-      return !((offset / 32) < STEPS && (offset % 32) / 4 < 7);
-    end
-    if (addr >= ADDR_SOS_ERR && addr < ADDR_SOS_ERR + 12'h020)
-      return 1'b0;
-    case (addr)
-      ADDR_ID, ADDR_STATUS, ADDR_STEPS: return write;
-      ADDR_LAYER_EN, ADDR_PROFILE, ADDR_WL_ERR: return 1'b0;
-      ADDR_N_PRB: return write && (data[8:0] == 0 || data[8:0] > 273);
-      default: return 1'b1;
-    endcase
-  endfunction
 
   // read value of every register but STATUS
   function automatic logic [31:0] expected_read(logic [11:0] addr);
@@ -229,6 +266,7 @@ module demap_tb;
     int          tag;
     int          profile;
     longint      start_cycle;
+    bit          tentative;
     logic [31:0] beats [$];
     word_t       weights [SLOT_WORDS];
   endclass
@@ -270,6 +308,11 @@ module demap_tb;
   int             symbols_taken [LAYERS];
   int             blocks_checked [LAYERS];
 
+  // A bs_sos accepted while a LAYER_EN write is under way may or may not be taken.
+  // The layer's blocks settle it: they appear, or the layer stays silent.
+  bit             take_unknown [LAYERS];
+  bit             tentative_pending [LAYERS];
+
   // weight-load steering
   bit     packet_open = 1'b0;
   bit     packet_dropped = 1'b0;
@@ -297,6 +340,8 @@ module demap_tb;
       last_slot[l] = -1;
       symbols_taken[l] = 0;
       blocks_checked[l] = 0;
+      take_unknown[l] = 1'b0;
+      tentative_pending[l] = 1'b0;
       for (int a = 0; a < 2 * SLOT_WORDS; a++) begin
         weights[l][a] = '0;
         weight_known[l][a] = 1'b0;
@@ -333,6 +378,7 @@ module demap_tb;
       received[l].delete();
       expected_blocks[l].delete();
       block_words[l].delete();
+      tentative_pending[l] = 1'b0;
       sos_err_count[l] = 0;
       last_slot[l] = -1;
       for (int a = 0; a < 2 * SLOT_WORDS; a++)
@@ -355,6 +401,7 @@ module demap_tb;
     symbol.tag = int'(tag);
     symbol.profile = int'(profiles[2 * layer +: 2]);
     symbol.start_cycle = cycle;
+    symbol.tentative = take_unknown[layer];
     for (int i = 0; i < SLOT_WORDS; i++)
       symbol.weights[i] = weights[layer][SLOT_WORDS * symbol.slot + i];
     for (int i = 0; i < 5 * groups; i++)
@@ -370,7 +417,6 @@ module demap_tb;
   endfunction
 
   function automatic int code_width_of(int profile);
-    /*verilator no_inline_task*/
     return (profile == 0) ? 2 : (profile == 1) ? 3 : 4;
   endfunction
 
@@ -418,6 +464,7 @@ module demap_tb;
       llr_position += block.llr_count;
     end
 
+    tentative_pending[layer] = symbol.tentative;
     current[layer] = null;
     after_symbol[layer] = 1'b1;
     compare_layer(layer);
@@ -445,7 +492,7 @@ module demap_tb;
         if (after_symbol[l] && !sos)
           count_sos_error(l);
         after_symbol[l] = 1'b0;
-        if (sos && layer_en[l])
+        if (sos && (layer_en[l] || take_unknown[l]))
           start_symbol(l, data, slot, tag);
       end
     end
@@ -519,6 +566,9 @@ module demap_tb;
       fail($sformatf("egress beat for layer %0d, which has no symbol in progress or pending", l));
       return;
     end
+    if (current[l] != null)
+      current[l].tentative = 1'b0;
+    tentative_pending[l] = 1'b0;
     received[l].push_back(beat);
     compare_layer(l);
   endfunction
@@ -784,57 +834,82 @@ module demap_tb;
   longint      apb_end_cycle = 0;
   int          apb_wait_cycles = 0;
 
+  // The tests hand each access to one process that runs it, which keeps every
+  // call of apb_access small after Verilator inlines the tasks into the tests.
+  bit          apb_request = 1'b0;
+  bit          apb_done = 1'b0;
+  bit          request_write = 1'b0;
+  logic [11:0] request_addr = '0;
+  logic [31:0] request_data = '0;
+  bit          request_now = 1'b0;
+
   // One access. With now set, the setup phase starts at once rather than at the next pclk edge.
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                             input bit now = 1'b0);
-    int waited = 0;
-    apb_aborted = 1'b0;
-    if (!now)
-      @(posedge pclk);
-    apb_start_cycle = cycle;
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= write;
-    paddr <= addr;
-    pwdata <= write ? data : 32'($urandom);
-    @(posedge pclk);
-    if (!presetn) begin
-      apb_aborted = 1'b1;
-    end else begin
-      penable <= 1'b1;
-      forever begin
+    request_write = write;
+    request_addr = addr;
+    request_data = data;
+    request_now = now;
+    apb_done = 1'b0;
+    apb_request = 1'b1;
+    wait (apb_done);
+    apb_request = 1'b0;
+  endtask
+
+  initial begin : apb_master
+    forever begin
+      int waited;
+      wait (apb_request && !apb_done);
+      waited = 0;
+      apb_aborted = 1'b0;
+      if (!request_now)
         @(posedge pclk);
-        if (!presetn) begin
-          apb_aborted = 1'b1;
-          break;
-        end
-        if (pready === 1'b1)
-          break;
-        if (pready !== 1'b0)
-          fail("pready is unknown during an access");
-        waited++;
-        if (waited > 400) begin
-          fail($sformatf("APB access to %03h never ended", addr));
-          break;
+      apb_start_cycle = cycle;
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= request_write;
+      paddr <= request_addr;
+      pwdata <= request_write ? request_data : 32'($urandom);
+      @(posedge pclk);
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+      end else begin
+        penable <= 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) begin
+            apb_aborted = 1'b1;
+            break;
+          end
+          if (pready === 1'b1)
+            break;
+          if (pready !== 1'b0)
+            fail("pready is unknown during an access");
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("APB access to %03h never ended", request_addr));
+            break;
+          end
         end
       end
+      apb_wait_cycles = waited;
+      apb_end_cycle = cycle;
+      apb_rdata = prdata;
+      apb_error = pslverr;
+      psel <= 1'b0;
+      penable <= 1'b0;
+      pwdata <= 32'($urandom);
+      if (!apb_aborted) begin
+        if ($isunknown(pslverr))
+          fail($sformatf("pslverr is unknown at the end of an access to %03h", request_addr));
+        if (!request_write && $isunknown(prdata))
+          fail($sformatf("prdata is unknown at the end of a read of %03h", request_addr));
+        if (!request_write && pslverr === 1'b1 && prdata !== 32'h0)
+          fail($sformatf("read of %03h ended with pslverr and data %h, not 0", request_addr, prdata));
+      end
+      apb_done = 1'b1;
     end
-    apb_wait_cycles = waited;
-    apb_end_cycle = cycle;
-    apb_rdata = prdata;
-    apb_error = pslverr;
-    psel <= 1'b0;
-    penable <= 1'b0;
-    pwdata <= 32'($urandom);
-    if (!apb_aborted) begin
-      if ($isunknown(pslverr))
-        fail($sformatf("pslverr is unknown at the end of an access to %03h", addr));
-      if (!write && $isunknown(prdata))
-        fail($sformatf("prdata is unknown at the end of a read of %03h", addr));
-      if (!write && pslverr === 1'b1 && prdata !== 32'h0)
-        fail($sformatf("read of %03h ended with pslverr and data %h, not 0", addr, prdata));
-    end
-  endtask
+  end
 
   function automatic void apply_write(logic [11:0] addr, logic [31:0] data);
     if (addr >= ADDR_THRESH) begin
@@ -859,106 +934,221 @@ module demap_tb;
   endfunction
 
   // access that must succeed or be refused as the register map says
-  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
-    bit refused = access_refused(1'b1, addr, data);
-    apb_access(1'b1, addr, data);
+  // Tasks are compiled inline wherever they are called, so the tasks below only
+  // wait and leave the checking to functions.
+  function automatic void after_write(logic [11:0] addr, logic [31:0] data);
+    bit refused = bench_util::access_refused(1'b1, addr, data);
     if (apb_aborted)
       fail($sformatf("write of %03h was cut by an APB reset", addr));
     else if (apb_error !== refused)
       fail($sformatf("write of %h to %03h gave pslverr %b, expected %b", data, addr, apb_error, refused));
     else if (!refused)
       apply_write(addr, data);
-  endtask
+  endfunction
 
-  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
-    bit refused = access_refused(1'b0, addr, '0);
-    apb_access(1'b0, addr, '0);
-    data = apb_rdata;
+  function automatic logic [31:0] after_read(logic [11:0] addr);
+    bit refused = bench_util::access_refused(1'b0, addr, '0);
     if (apb_aborted)
       fail($sformatf("read of %03h was cut by an APB reset", addr));
     else if (apb_error !== refused)
       fail($sformatf("read of %03h gave pslverr %b, expected %b", addr, apb_error, refused));
     else if (addr == ADDR_STATUS)
-      check_drained_bits(data);
-  endtask
+      check_drained_bits(apb_rdata);
+    return apb_rdata;
+  endfunction
+
+  function automatic void after_check(logic [11:0] addr);
+    logic [31:0] data = after_read(addr);
+    logic [31:0] expected = bench_util::access_refused(1'b0, addr, '0) ? 32'h0 : expected_read(addr);
+    if (data !== expected)
+      fail($sformatf("register %03h reads %h, expected %h", addr, data, expected));
+  endfunction
 
   // A layer shown drained has no symbol open and every word of its blocks out.
   function automatic void check_drained_bits(logic [31:0] status);
     for (int l = 0; l < LAYERS; l++)
-      if (status[l] === 1'b1 && (current[l] != null || expected_words[l].size() > 0))
+      if (status[l] === 1'b1 && !tentative_pending[l] && !(current[l] != null && current[l].tentative)
+          && (current[l] != null || expected_words[l].size() > 0))
         fail($sformatf("STATUS %h shows layer %0d drained with %s", status, l,
                        (current[l] != null) ? "a symbol still open" : "words still to leave"));
   endfunction
 
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    apb_access(1'b1, addr, data);
+    after_write(addr, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    apb_access(1'b0, addr, '0);
+    data = after_read(addr);
+  endtask
+
   task automatic reg_check(logic [11:0] addr);
-    logic [31:0] data;
-    logic [31:0] expected;
-    reg_read(addr, data);
-    expected = access_refused(1'b0, addr, '0) ? 32'h0 : expected_read(addr);
-    if (data !== expected)
-      fail($sformatf("register %03h reads %h, expected %h", addr, data, expected));
+    apb_access(1'b0, addr, '0);
+    after_check(addr);
   endtask
 
   //--------------------------------------------------------------------------
   // Waiting
   //--------------------------------------------------------------------------
 
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
+  typedef enum int {
+    UNTIL_CYCLE,
+    UNTIL_BEAMS_SENT,
+    UNTIL_WEIGHTS_SENT,
+    UNTIL_SETTLED,
+    UNTIL_BEATS,
+    UNTIL_PORT_STALLED,
+    UNTIL_SOS_TAKEN
+  } wait_kind_t;
 
-  task automatic wait_beams_sent(int limit = 200000);
-    longint start = cycle;
-    while (beam_queue.size() > 0 || bs_valid) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("beam samples not taken after %0d cycles (%0d left)", limit, beam_queue.size()));
-        break;
-      end
-    end
-  endtask
-
-  task automatic wait_weights_sent(int limit = 100000);
-    longint start = cycle;
-    while (weight_queue.size() > 0 || armed_packet.size() > 0 || wl_valid) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("weight words not taken after %0d cycles (%0d left)", limit, weight_queue.size()));
-        break;
-      end
-    end
-  endtask
+  wait_kind_t wait_kind = UNTIL_CYCLE;
+  longint     wait_argument = 0;
+  longint     wait_limit = 0;
+  longint     wait_start = 0;
+  bit         wait_request = 1'b0;
+  bit         wait_done = 1'b0;
+  longint     stall_seen = 0;
+  longint     stall_still = 0;
 
   function automatic bit egress_settled();
     for (int l = 0; l < LAYERS; l++)
-      if (current[l] != null || expected_words[l].size() > 0 || received[l].size() > 0)
+      if (!(tentative_pending[l] && received[l].size() == 0 && current[l] == null)
+          && (current[l] != null || expected_words[l].size() > 0 || received[l].size() > 0))
         return 1'b0;
     return 1'b1;
   endfunction
 
-  // every stream idle and every expected word out
-  task automatic wait_quiet(int limit = 200000);
-    longint start = cycle;
-    wait_beams_sent(limit);
-    wait_weights_sent(limit);
-    while (!egress_settled() || cycle - last_egress_cycle < 64) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
+  function automatic bit wait_met();
+    case (wait_kind)
+      UNTIL_CYCLE:        return cycle >= wait_argument;
+      UNTIL_BEAMS_SENT:   return beam_queue.size() == 0 && !bs_valid;
+      UNTIL_WEIGHTS_SENT: return weight_queue.size() == 0 && armed_packet.size() == 0 && !wl_valid;
+      UNTIL_SETTLED:      return egress_settled() && cycle - last_egress_cycle >= 64;
+      UNTIL_BEATS:        return beats_accepted >= wait_argument;
+      UNTIL_SOS_TAKEN:    return !sos_offered();
+      UNTIL_PORT_STALLED: begin
+        if (beats_accepted != stall_seen) begin
+          stall_seen = beats_accepted;
+          stall_still = 0;
+        end else begin
+          stall_still++;
+        end
+        return stall_still >= wait_argument;
+      end
+      default:            return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void wait_timed_out();
+    case (wait_kind)
+      UNTIL_BEAMS_SENT:
+        fail($sformatf("beam samples not taken after %0d cycles (%0d left)", wait_limit, beam_queue.size()));
+      UNTIL_WEIGHTS_SENT:
+        fail($sformatf("weight words not taken after %0d cycles (%0d left)", wait_limit, weight_queue.size()));
+      UNTIL_SETTLED: begin
         for (int l = 0; l < LAYERS; l++)
           if (current[l] != null || expected_words[l].size() > 0 || received[l].size() > 0)
             fail($sformatf("layer %0d not settled: symbol open %0d, %0d words expected, %0d beats unmatched",
                            l, current[l] != null, expected_words[l].size(), received[l].size()));
-        fail($sformatf("egress did not settle within %0d cycles", limit));
-        break;
+        fail($sformatf("egress did not settle within %0d cycles", wait_limit));
       end
-    end
+      UNTIL_BEATS:
+        fail($sformatf("port took no more beats for %0d cycles", wait_limit));
+      UNTIL_PORT_STALLED:
+        fail("beam port did not stall");
+      default:
+        fail("bench: wait timed out");
+    endcase
+  endfunction
+
+  task automatic wait_until(wait_kind_t kind, longint argument, longint limit);
+    wait_kind = kind;
+    wait_argument = argument;
+    wait_limit = limit;
+    stall_seen = beats_accepted;
+    stall_still = 0;
+    wait_done = 1'b0;
+    wait_request = 1'b1;
+    wait (wait_done);
+    wait_request = 1'b0;
   endtask
 
-  task automatic check_status_quiet();
-    logic [31:0] status;
+  initial begin : waiter
+    forever begin
+      wait (wait_request && !wait_done);
+      wait_start = cycle;
+      while (!wait_met()) begin
+        @(posedge clk);
+        if (cycle - wait_start > wait_limit) begin
+          wait_timed_out();
+          break;
+        end
+      end
+      wait_done = 1'b1;
+    end
+  end
+
+  function automatic bit sos_offered();
+    if (bs_valid && bs_sos)
+      return 1'b1;
+    foreach (beam_queue[i])
+      if (beam_queue[i].sos)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // wait until the port has taken every bs_sos queued so far
+  task automatic wait_sos_taken(int limit = 200000);
+    wait_until(UNTIL_SOS_TAKEN, 0, limit);
+  endtask
+
+  task automatic wait_cycles(int count);
+    wait_until(UNTIL_CYCLE, cycle + count, count + 1);
+  endtask
+
+  task automatic wait_beams_sent(int limit = 200000);
+    wait_until(UNTIL_BEAMS_SENT, 0, limit);
+  endtask
+
+  task automatic wait_weights_sent(int limit = 100000);
+    wait_until(UNTIL_WEIGHTS_SENT, 0, limit);
+  endtask
+
+  // wait until the port has taken this many more beats
+  task automatic wait_beats(longint count, int limit = 200000);
+    wait_until(UNTIL_BEATS, beats_accepted + count, limit);
+  endtask
+
+  // wait until the port has taken nothing for a while
+  task automatic wait_port_stalled(int idle, int limit = 100000);
+    wait_until(UNTIL_PORT_STALLED, idle, limit);
+  endtask
+
+  // a tentative symbol whose layer stayed silent was not taken
+  function automatic void drop_untaken();
+    for (int l = 0; l < LAYERS; l++)
+      if (tentative_pending[l]) begin
+        expected_words[l].delete();
+        expected_blocks[l].delete();
+        tentative_pending[l] = 1'b0;
+        after_symbol[l] = 1'b0;
+        symbols_taken[l]--;
+        last_slot[l] = -2;
+      end
+  endfunction
+
+  // every stream idle and every expected word out
+  task automatic wait_quiet(int limit = 200000);
+    wait_until(UNTIL_BEAMS_SENT, 0, limit);
+    wait_until(UNTIL_WEIGHTS_SENT, 0, limit);
+    wait_until(UNTIL_SETTLED, 0, limit);
+    drop_untaken();
+  endtask
+
+  function automatic void compare_status(logic [31:0] status);
     logic [31:0] expected = '0;
     logic [31:0] mask = 32'h00FF_FFFF;
-    reg_read(ADDR_STATUS, status);
     for (int l = 0; l < LAYERS; l++) begin
       if (!layer_en[l]) begin
         expected[l] = 1'b1;
@@ -972,13 +1162,30 @@ module demap_tb;
     end
     if ((status & mask) !== expected || (status & 32'hFF00_0000) !== 0)
       fail($sformatf("STATUS reads %h, expected %h (mask %h)", status, expected, mask));
+  endfunction
+
+  task automatic check_status_quiet();
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    compare_status(status);
   endtask
 
   task automatic check_counters();
-    reg_check(ADDR_WL_ERR);
-    for (int l = 0; l < LAYERS; l++)
-      reg_check(ADDR_SOS_ERR + 12'(4 * l));
+    for (int i = 0; i <= LAYERS; i++)
+      reg_check((i == LAYERS) ? ADDR_WL_ERR : ADDR_SOS_ERR + 12'(4 * i));
   endtask
+
+  function automatic bit drained_seen(logic [7:0] mask, logic [31:0] status);
+    if ((status[7:0] & mask) != mask)
+      return 1'b0;
+    for (int l = 0; l < LAYERS; l++)
+      if (mask[l]) begin
+        if (status[8 + l] || status[16 + l])
+          fail($sformatf("layer %0d is drained and disabled but STATUS %h shows a busy slot", l, status));
+        last_slot[l] = -1;
+      end
+    return 1'b1;
+  endfunction
 
   // poll STATUS until the layers in mask are drained; returns the cycles taken
   task automatic wait_drained(logic [7:0] mask, int limit, output longint taken);
@@ -987,14 +1194,8 @@ module demap_tb;
     taken = -1;
     forever begin
       reg_read(ADDR_STATUS, status);
-      if ((status[7:0] & mask) == mask) begin
+      if (drained_seen(mask, status)) begin
         taken = cycle - start;
-        for (int l = 0; l < LAYERS; l++)
-          if (mask[l]) begin
-            if (status[8 + l] || status[16 + l])
-              fail($sformatf("layer %0d is drained and disabled but STATUS %h shows a busy slot", l, status));
-            last_slot[l] = -1;
-          end
         break;
       end
       if (cycle - start > limit) begin
@@ -1061,25 +1262,6 @@ module demap_tb;
   // Stimulus
   //--------------------------------------------------------------------------
 
-  function automatic logic [15:0] random_value(int bits);
-    /*verilator no_inline_task*/
-    int span = 1 << bits;
-    if (bits >= 16)
-      return 16'($urandom);
-    return 16'($urandom_range(span - 1) - span / 2);
-  endfunction
-
-  // record of one group: eight weights, then gain and modulation with junk in the ignored bits
-  function automatic void make_record(int modulation, int gain, int weight_bits, output word_t record [5]);
-    /*verilator no_inline_task*/
-    for (int w = 0; w < 4; w++)
-      record[w] = {random_value(weight_bits), random_value(weight_bits),
-                   random_value(weight_bits), random_value(weight_bits)};
-    record[4] = {$urandom, 32'($urandom)};
-    record[4][11:0] = 12'(gain);
-    record[4][17:16] = 2'(modulation);
-  endfunction
-
   function automatic void queue_packet(int layer, int slot, int first_group, word_t words [$]);
     weight_word_t entry;
     entry.data = {$urandom, $urandom};
@@ -1103,25 +1285,20 @@ module demap_tb;
   function automatic void queue_groups(int layer, int slot, int first_group, int count, int modulation,
                                        int gain_low, int gain_high, int weight_bits);
     word_t words [$];
-    word_t record [5];
-    for (int g = 0; g < count; g++) begin
-      make_record((modulation < 0) ? $urandom_range(3) : modulation,
-                  $urandom_range(gain_high, gain_low), weight_bits, record);
-      for (int w = 0; w < 5; w++)
-        words.push_back(record[w]);
-    end
+    bench_util::group_words(count, modulation, gain_low, gain_high, weight_bits, words);
     queue_packet(layer, slot, first_group, words);
   endfunction
 
   function automatic logic [31:0] random_sample(int bits);
-    /*verilator no_inline_task*/
-    return {random_value(bits), random_value(bits)};
+    return bench_util::random_sample(bits);
   endfunction
 
   function automatic void queue_beats(int count, int bits);
+    logic [31:0] values [$];
     beam_beat_t beat;
-    for (int i = 0; i < count; i++) begin
-      beat.data = random_sample(bits);
+    bench_util::samples(count, bits, values);
+    foreach (values[i]) begin
+      beat.data = values[i];
       beat.sos = 1'b0;
       beat.slot = 1'($urandom);
       beat.tag = 8'($urandom);
@@ -1187,13 +1364,11 @@ module demap_tb;
   //--------------------------------------------------------------------------
 
   function automatic int groups_of(int prbs);
-    /*verilator no_inline_task*/
     return (prbs + 3) / 4;
   endfunction
 
   // profile of layer l is (l + shift) mod 4
   function automatic logic [15:0] rotated_profiles(int shift);
-    /*verilator no_inline_task*/
     logic [15:0] bits = '0;
     for (int l = 0; l < LAYERS; l++)
       bits[2 * l +: 2] = 2'((l + shift) % 4);
@@ -1201,7 +1376,6 @@ module demap_tb;
   endfunction
 
   function automatic logic [15:0] random_profiles();
-    /*verilator no_inline_task*/
     return 16'($urandom);
   endfunction
 
@@ -1222,39 +1396,6 @@ module demap_tb;
     for (int l = 0; l < LAYERS; l++)
       queue_groups(l, slot, first_group, count, modulation, gain_low, gain_high, weight_bits);
     wait_weights_sent();
-  endtask
-
-  // wait until the port has taken this many more beats
-  task automatic wait_beats(longint count, int limit = 200000);
-    longint target = beats_accepted + count;
-    longint start = cycle;
-    while (beats_accepted < target) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("port took no more beats for %0d cycles", limit));
-        break;
-      end
-    end
-  endtask
-
-  // wait until the port has taken nothing for a while
-  task automatic wait_port_stalled(int idle, int limit = 100000);
-    longint seen = beats_accepted;
-    longint still = 0;
-    longint start = cycle;
-    while (still < idle) begin
-      @(posedge clk);
-      if (beats_accepted != seen) begin
-        seen = beats_accepted;
-        still = 0;
-      end else begin
-        still++;
-      end
-      if (cycle - start > limit) begin
-        fail("beam port did not stall");
-        break;
-      end
-    end
   endtask
 
   function automatic int throughput_of(int layer);
@@ -1325,7 +1466,7 @@ module demap_tb;
         reg_write(ADDR_PROFILE, {16'($urandom), rotated_profiles(s + p)});
         queue_symbol(prbs, slot, tag, (s == 0) ? 4 : 9 + 2 * s);
         tag = (tag + 37) % 256;
-        wait_beats(1);
+        wait_sos_taken();
 
         // reload the other slot while this one is in use
         if (s == 1) begin
@@ -1356,7 +1497,7 @@ module demap_tb;
 
     // slot 0 groups 51 to 68 while the combiner reads slot 1 groups 0 to 7
     queue_symbol(narrow, 1, 8'h11, 14);
-    wait_beats(1);
+    wait_sos_taken();
     while (beam_queue.size() > 8 * 91) begin
       for (int l = 0; l < LAYERS; l++)
         queue_groups(l, 0, 51, 18, -1, 200, 3000, 15);
@@ -1489,6 +1630,7 @@ module demap_tb;
     int prbs = 24;
     int layer = 5;
     int words;
+    int taken_count;
     longint taken;
     longint start;
     start_up();
@@ -1543,6 +1685,41 @@ module demap_tb;
     wait_beams_sent();
     if (symbols_taken[layer] != 4)
       fail($sformatf("bench: layer %0d took %0d symbols, expected 4", layer, symbols_taken[layer]));
+
+    // Disable written across a bs_sos, with a header for the symbol's slot right
+    // behind it. If the layer took the symbol, the header must wait until it drains.
+    egress_ready_percent = 100;
+    prbs = 8;
+    change_prbs(prbs, 8'h1 << layer, random_profiles());
+    queue_groups(layer, 0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    wait_weights_sent();
+    taken_count = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset > 0)
+        reg_write(ADDR_LAYER_EN, 32'h1 << layer);
+      queue_groups(layer, 0, 1, 1, -1, 300, 3000, 15);
+      while (weight_queue.size() > 0)
+        armed_packet.push_back(weight_queue.pop_front());
+      take_unknown[layer] = 1'b1;
+      fork
+        begin
+          reg_write(ADDR_LAYER_EN, 32'h0);
+          take_unknown[layer] = 1'b0;
+        end
+        begin
+          wait (psel === 1'b1);
+          repeat (offset) @(posedge clk);
+          queue_symbol(prbs, 0, offset, 14);
+        end
+      join
+      wait_quiet();
+      if (symbols_taken[layer] > 4 + taken_count)
+        taken_count++;
+      wait_drained(8'h1 << layer, 20000, taken);
+    end
+    $display("disable across a bs_sos: taken in %0d of 64 offsets", taken_count);
+    if (taken_count == 0 || taken_count == 64)
+      fail("the disable sweep did not reach both outcomes");
     finish_run();
   endtask
 
@@ -2126,7 +2303,7 @@ module demap_tb;
         int slot = $urandom_range(1);
         queue_symbol(prbs, slot, tag, $urandom_range(16, 3));
         tag = (tag + 1 + $urandom_range(40)) % 256;
-        wait_beats(1);
+        wait_sos_taken();
         if ($urandom_range(1) == 0)
           reg_write(ADDR_PROFILE, $urandom);
         if ($urandom_range(3) == 0)
@@ -2145,6 +2322,8 @@ module demap_tb;
     finish_run();
   endtask
 
+  bit setup_done = 1'b0;
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2156,22 +2335,73 @@ module demap_tb;
     void'($urandom(seed));
     build_models();
     $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns);
-    case (test_name)
-      "workload":   test_workload();
-      "mixed":      test_mixed();
-      "shared_sram": test_shared_sram();
-      "reload":     test_reload();
-      "disable":    test_disable();
-      "reset":      test_reset();
-      "registers":  test_registers();
-      "framing":    test_framing();
-      "thresholds": test_thresholds();
-      "random":     test_random();
-      default: begin
-        fail($sformatf("no test named %s", test_name));
-        $finish;
-      end
-    endcase
+    if (!(test_name inside {"workload", "mixed", "shared_sram", "reload", "disable", "reset", "registers", "framing", "thresholds", "random"})) begin
+      fail($sformatf("no test named %s", test_name));
+      $finish;
+    end
+    setup_done = 1'b1;
+  end
+
+  // Each test runs in a process of its own, which keeps the simulator's code for
+  // any one process small enough to compile quickly.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload")
+      test_workload();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "mixed")
+      test_mixed();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "shared_sram")
+      test_shared_sram();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reload")
+      test_reload();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "disable")
+      test_disable();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset")
+      test_reset();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "registers")
+      test_registers();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "framing")
+      test_framing();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "thresholds")
+      test_thresholds();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "random")
+      test_random();
   end
 
   initial begin : watchdog
