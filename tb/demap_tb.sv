@@ -1175,15 +1175,21 @@ module demap_tb;
       reg_check((i == LAYERS) ? ADDR_WL_ERR : ADDR_SOS_ERR + 12'(4 * i));
   endtask
 
-  function automatic bit drained_seen(logic [7:0] mask, logic [31:0] status);
+  // The flags of a drained, disabled layer are cleared after its drained bit is
+  // set, so one read may show both; the read after it must show them clear.
+  function automatic bit drained_seen(logic [7:0] mask, logic [31:0] status, bit final_read);
     if ((status[7:0] & mask) != mask)
       return 1'b0;
     for (int l = 0; l < LAYERS; l++)
-      if (mask[l]) begin
-        if (status[8 + l] || status[16 + l])
+      if (mask[l] && (status[8 + l] || status[16 + l])) begin
+        if (final_read)
           fail($sformatf("layer %0d is drained and disabled but STATUS %h shows a busy slot", l, status));
-        last_slot[l] = -1;
+        else
+          return 1'b0;
       end
+    for (int l = 0; l < LAYERS; l++)
+      if (mask[l])
+        last_slot[l] = -1;
     return 1'b1;
   endfunction
 
@@ -1191,13 +1197,15 @@ module demap_tb;
   task automatic wait_drained(logic [7:0] mask, int limit, output longint taken);
     logic [31:0] status = '0;
     longint start = cycle;
+    bit seen_once = 1'b0;
     taken = -1;
     forever begin
       reg_read(ADDR_STATUS, status);
-      if (drained_seen(mask, status)) begin
+      if (drained_seen(mask, status, seen_once)) begin
         taken = cycle - start;
         break;
       end
+      seen_once = (status[7:0] & mask) == mask;
       if (cycle - start > limit) begin
         fail($sformatf("layers %b not drained after %0d cycles (STATUS %h)", mask, limit, status));
         break;
@@ -1442,6 +1450,42 @@ module demap_tb;
   // Mixed modulation, gain and profile, every block decoded
   //--------------------------------------------------------------------------
 
+  // A one-group record that passes beam 0 straight through, with gain set so
+  // that a peak in [1.5, 2) x 2^bit gives a starting step one above what the
+  // same peak without that bit would give.
+  function automatic void queue_peak_record(int layer, int slot, int bit_index);
+    word_t words [$];
+    word_t side = {$urandom, 32'($urandom)};
+    side[11:0] = 12'((bit_index >= 6) ? (4 * 65536) >> (bit_index + 1) : 4095);
+    side[17:16] = 2'd3;
+    words = '{{32'h0, 16'h0, 16'h7FFF}, 64'h0, 64'h0, 64'h0, side};
+    queue_packet(layer, slot, 0, words);
+  endfunction
+
+  // one 4-PRB symbol whose block peak sits on one element, in I or in Q
+  function automatic void queue_peak_symbol(int slot, int tag, int bit_index, bit on_q);
+    int peak_element = $urandom_range(47);
+    beam_beat_t beat;
+    for (int e = 0; e < 48; e++) begin
+      for (int b = 0; b < 8; b++) begin
+        beat.data = $urandom;
+        if (b == 0) begin
+          int small_i = $urandom_range((1 << (bit_index - 1)) - 1);
+          int small_q = $urandom_range((1 << (bit_index - 1)) - 1);
+          int peak_value = $urandom_range((1 << (bit_index + 1)) - 1, 3 << (bit_index - 1));
+          int i_value = (e == peak_element && !on_q) ? peak_value : small_i;
+          int q_value = (e == peak_element && on_q) ? peak_value : small_q;
+          beat.data[15:0] = 16'($urandom_range(1) ? i_value : -i_value);
+          beat.data[31:16] = 16'($urandom_range(1) ? q_value : -q_value);
+        end
+        beat.sos = (e == 0 && b == 0);
+        beat.slot = 1'(slot);
+        beat.tag = 8'(tag);
+        beam_queue.push_back(beat);
+      end
+    end
+  endfunction
+
   task automatic test_mixed();
     int shapes [3] = '{37, 7, 1};
     int tag = 8'h80;
@@ -1477,6 +1521,24 @@ module demap_tb;
         wait_weights_sent();
       end
     end
+
+    // block peaks near every power of two from 2^3, in I and in Q
+    change_prbs(4, 8'hFF, rotated_profiles(1));
+    for (int l = 0; l < LAYERS; l++)
+      queue_peak_record(l, 0, 3);
+    wait_weights_sent();
+    for (int round = 0; round < 24; round++) begin
+      int bit_index = 3 + round / 2;
+      int slot = round % 2;
+      queue_peak_symbol(slot, 8'hB0 + round, bit_index, round % 2);
+      wait_sos_taken();
+      if (round < 23) begin
+        for (int l = 0; l < LAYERS; l++)
+          queue_peak_record(l, 1 - slot, 3 + (round + 1) / 2);
+        wait_weights_sent();
+      end
+    end
+    wait_beams_sent();
     finish_run();
   endtask
 
@@ -1686,25 +1748,31 @@ module demap_tb;
     if (symbols_taken[layer] != 4)
       fail($sformatf("bench: layer %0d took %0d symbols, expected 4", layer, symbols_taken[layer]));
 
-    // Disable written across a bs_sos, with a header for the symbol's slot right
-    // behind it. If the layer took the symbol, the header must wait until it drains.
+    // Disable written across a bs_sos for every layer, with a header for the
+    // symbol's slot right behind it. A layer that took the symbol shows slot 0
+    // busy while the symbol runs, and the header must wait until it drains.
     egress_ready_percent = 100;
     prbs = 8;
-    change_prbs(prbs, 8'h1 << layer, random_profiles());
-    queue_groups(layer, 0, 0, groups_of(prbs), -1, 300, 3000, 15);
-    wait_weights_sent();
+    change_prbs(prbs, 8'hFF, random_profiles());
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
     taken_count = 0;
     for (int offset = 0; offset < 64; offset++) begin
+      int taken_before [LAYERS];
+      logic [31:0] status;
       if (offset > 0)
-        reg_write(ADDR_LAYER_EN, 32'h1 << layer);
-      queue_groups(layer, 0, 1, 1, -1, 300, 3000, 15);
+        reg_write(ADDR_LAYER_EN, 32'hFF);
+      queue_groups(offset % LAYERS, 0, 1, 1, -1, 300, 3000, 15);
       while (weight_queue.size() > 0)
         armed_packet.push_back(weight_queue.pop_front());
-      take_unknown[layer] = 1'b1;
+      foreach (taken_before[l]) begin
+        taken_before[l] = symbols_taken[l];
+        take_unknown[l] = 1'b1;
+      end
       fork
         begin
           reg_write(ADDR_LAYER_EN, 32'h0);
-          take_unknown[layer] = 1'b0;
+          foreach (take_unknown[l])
+            take_unknown[l] = 1'b0;
         end
         begin
           wait (psel === 1'b1);
@@ -1712,10 +1780,18 @@ module demap_tb;
           queue_symbol(prbs, 0, offset, 14);
         end
       join
+      wait_sos_taken();
+      reg_read(ADDR_STATUS, status);
       wait_quiet();
-      if (symbols_taken[layer] > 4 + taken_count)
-        taken_count++;
-      wait_drained(8'h1 << layer, 20000, taken);
+      foreach (taken_before[l]) begin
+        bit took = symbols_taken[l] > taken_before[l];
+        if (status[8 + l] !== took)
+          fail($sformatf("STATUS %h while the symbol ran: layer %0d %s the symbol but slot 0 busy is %b",
+                         status, l, took ? "took" : "dropped", status[8 + l]));
+        if (took && l == 0)
+          taken_count++;
+      end
+      wait_drained(8'hFF, 20000, taken);
     end
     $display("disable across a bs_sos: taken in %0d of 64 offsets", taken_count);
     if (taken_count == 0 || taken_count == 64)
