@@ -668,6 +668,7 @@ module demap_tb;
   int           egress_ready_percent = 100;
   bit           egress_hold = 1'b0;
   bit           flush_streams = 1'b0;
+  bit           beams_follow_weights = 1'b0;
   int           current_packet = -1;
 
   // checks switched on by the tests
@@ -761,8 +762,11 @@ module demap_tb;
       wl_valid <= 1'b0;
       flush_streams = 1'b0;
     end else begin
+      // With beams_follow_weights set, a beat waits for the last queued weight
+      // word, so a bs_sos can be accepted in the cycle after it.
       if (!bs_valid || beam_moved) begin
-        if (beam_queue.size() > 0 && !(beam_gap_percent > 0 && $urandom_range(99) < beam_gap_percent)) begin
+        if (beam_queue.size() > 0 && !(beam_gap_percent > 0 && $urandom_range(99) < beam_gap_percent)
+            && !(beams_follow_weights && (weight_queue.size() > 0 || (wl_valid && !weight_moved)))) begin
           beam_beat_t beat;
           beat = beam_queue.pop_front();
           bs_valid <= 1'b1;
@@ -1627,6 +1631,19 @@ module demap_tb;
       queue_symbol(prbs, 0, 8'h40 + round, 14);
       wait_beams_sent();
     end
+    wait_quiet();
+
+    // bs_sos right behind the last word loaded into the slot it names
+    egress_ready_percent = 100;
+    beams_follow_weights = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      int slot = 1 - round % 2;
+      for (int l = 0; l < LAYERS; l++)
+        queue_groups(l, slot, 0, groups_of(prbs), -1, 300, 3000, 15);
+      queue_symbol(prbs, slot, 8'h48 + round, 14);
+      wait_beams_sent();
+    end
+    beams_follow_weights = 1'b0;
     wait_quiet();
 
     // symbol tail held in the input FIFO while the next symbol's bs_sos is taken
