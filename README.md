@@ -31,7 +31,7 @@ the kit's typical-only SRAM model, derated by 10%, so they are estimates.
 | Port-register skew | within 5% of the period or 30 ps of the mean | 7.9 ps, partition | sign-off 013 (4094fa2) |
 | Partition DRC and LVS | no class of error beyond a stock block's | pass | sign-off 013 (4094fa2) |
 | Coverage | 90% of lines and branches | pass, partition | coverage run at 9c674b7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition pass; top 60% of all (control logic passes) | mutant run at 2f4751d; CI run at 0ebf9cb |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 90% (control 95%); top 83.3% (control 18 of 20) | bench of f1c68e1 |
 | Profile-3 ECO | at most 250 cells added or moved | 147 added, 104 removed, 0 moved; step loop slack 182 ps | ECO 016 (454a921) |
 
 ## Status
@@ -53,10 +53,8 @@ the top read) and on the missing `record` row. The design is not signed off.
 Open items, each with its figure in `signoff/pending` where the sign-off
 command measures it:
 
-- Mutants at the top (60% of 85% in the last measured draw): the bench does
-  not yet observe a few register-read decodes, the APB reset synchronizer's
-  first stage and a clock gate's test enable. The partition's draw now
-  passes with the current bench.
+- Mutants at the top: 25 of 30 caught (83.3% of the 85% needed). The
+  survivors are listed in `signoff/pending`. The partition's draw passes.
 - The top's whole sign-off (above), flat timing across the hierarchy and the
   top's clock report have not passed yet.
 - The profile-3 ECO is routed and proved equal to its patched RTL, and
