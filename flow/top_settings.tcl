@@ -18,7 +18,7 @@ set tap_distance 25
 set rail_width 0.018
 set m7_strap_width 0.544
 set m7_strap_spacing 0.48
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 set spine_strap_pitch 4.32
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
