@@ -16,8 +16,10 @@ SLOW_LIBS := $(strip $(SLOW_LIBS))
 
 # Sources, the shared package first
 COMMON_RTL := rtl/common/demap_pkg.sv $(filter-out rtl/common/demap_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-LAYER_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/layer/*.sv))
-TOP_RTL := $(LAYER_RTL) $(sort $(wildcard rtl/top/*.sv))
+# The reset synchronizer serves the top alone, so the partition's netlist
+# does not wait on it.
+LAYER_RTL := $(filter-out rtl/common/reset_sync.sv,$(COMMON_RTL)) $(sort $(wildcard rtl/layer/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/layer/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # Synthesis
 define gatesyn_run
