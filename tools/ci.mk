@@ -5,12 +5,13 @@
 
 SIGNOFF_JOBS ?= 8
 
-# sign-off's fast groups; each run gets its own folder, which it empties
+# sign-off's source-only groups, coverage included; each run gets its own
+# folder, which it empties
 ci-bench-layer:
-	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_layer_bench
+	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_layer_bench
 
 ci-bench-top:
-	signoff run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
 
 ci-early-layer: layer-place
 	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/layer/5_place.def --out $(BUILD)/signoff/ci_layer_early
