@@ -32,6 +32,17 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff constraints/${top}_io.sdc
 read_sdc -read_dir /opt/signoff constraints/${top}.sdc
 
+# Port reset of the top
+# gatesyn takes the 1 ns bound on rst_n onto every path behind the port,
+# through the reset bypass cell and the synchronizers' clear arcs, and then
+# relaxes the whole clock (13,367 cells, 107 ps short by its estimate). The
+# layout and sign-off timers end those paths at the synchronizers' reset
+# pins and the bypass cell's A2 input, which test_mode blocks, so synthesis
+# leaves the port out (12,989 cells, 3 ps to spare).
+if {$top eq "demap_top"} {
+    set_false_path -from [get_ports rst_n]
+}
+
 # Build
 set_thread_count 4
 synthesize -stages $out/stages
