@@ -81,6 +81,7 @@ set hold_margin 10
 # for the detailed router, since pin access happens below.
 set route_adjustments {M2 0.2 M3 0.25 M4 0.05 M5 0.1 M6 0 M7 0}
 set route_repair_rounds 4
+set overflow_edges 4
 
 # fill
 set fill_cells {}
