@@ -9,13 +9,12 @@ CELL_MODELS = $(CHECK_DIR)/cells/asap7_cells.v
 SRAM_MODEL = $(CHECK_PLATFORM)/verilog/fakeram_256x64.v
 CHECK_TIMEOUT ?= 1800
 
-# Final netlists and parasitics. The simulations take the synthesized top
-# until the top is routed.
+# Final netlists and parasitics
 LAYER_FINAL_NETLIST ?= $(BUILD)/layer/final.v
 LAYER_FINAL_SPEF ?= $(BUILD)/layer/final.spef
 TOP_FINAL_NETLIST ?= $(BUILD)/top/final.v
 TOP_FINAL_SPEF ?= $(BUILD)/top/final.spef
-TOP_CHECK_NETLIST ?= $(BUILD)/synth/demap_top/synth.v
+TOP_CHECK_NETLIST ?= $(TOP_FINAL_NETLIST)
 
 $(CELL_MODELS): checks/cell_models.py
 	mkdir -p $(@D)
