@@ -148,11 +148,14 @@ of the die the designed count is:
      - spine
 
 That is 190 bus wires in the spine against 551 horizontal tracks on M4 and M6
-in 15.12 um (315 and 236). The placed netlist has 296 spine nets and 353
-egress nets across that cut, so the top's local logic about doubles the bus
-count. A spine of 12.96 um fitted the buses but overflowed in global routing
-once the partition pins were reached on their tracks, and 15.12 um routes
-with no overflow (the run record of the top route gives the trials).
+in 15.12 um (315 and 236). The placed netlist of run 019 has 292 spine nets
+and 358 egress nets across that cut, so the top's own logic adds about 100
+nets to the spine's buses. A spine of 12.96 um fitted the buses but
+overflowed in global routing once the partition pins were reached on their
+tracks. At 15.12 um the spine runs at its capacity: global routing leaves
+one to three gcell edges at its middle one track over, which the detailed
+router clears, and spines of 15.66 and 16.20 um did no better (the run
+records of the top route give the trials).
 
 Supply grid
 -----------
@@ -178,7 +181,7 @@ Supply grid
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - straps over each partition, V6 arrays onto its M6 straps
    * - M8
      - horizontal
@@ -217,9 +220,11 @@ The block is fed from an array of 68 bumps at a pitch of 40 um, 17 columns by
 
 Sign-off takes three points on each strap under each pad as the sources. The
 static drop budget is 2% of the supply at the top and 1% inside a
-partition. The layout's report estimates the top's drop on the placed
-design with each partition drawing 20 mW and the top's cells at the
-timer's default activity.
+partition. Each partition draws 31.9 mW, the figure of its own whole run,
+and sign-off then reads 1.62% on VDD at the typical corner, worst at the
+middle of a partition (an estimate, since each partition counts as one
+load). The layout's report gives an earlier estimate on the placed design,
+with the top's cells at the timer's default activity.
 
 Clock entry and latency
 -----------------------
@@ -238,15 +243,16 @@ the timing views give as ``max_clock_tree_path`` and ``min_clock_tree_path``.
      - Top registers, mean
    * - slow
      - 160 to 220 ps
-     - 168 to 224 ps
-     - 382 ps
+     - 174 to 183 ps
+     - 385 ps
    * - fast
      - 94 to 128 ps
-     - 98 to 145 ps
+     - 105 to 115 ps
      - 231 ps
 
-The east partitions' pins come about 27 ps later than the west ones at the
-slow corner, because the tree runs further east.
+The eight partition pins lie within 9 ps of each other at the slow corner
+and 10 ps at the fast one. The figures are from the routed top of run 019
+with its extracted parasitics.
 
 Views
 -----
