@@ -1813,6 +1813,61 @@ module demap_tb;
     $display("disable across a bs_sos: taken in %0d of 64 offsets", taken_count);
     if (taken_count == 0 || taken_count == 64)
       fail("the disable sweep did not reach both outcomes");
+
+    // bs_sos held in the top
+    // Layer 0 alone takes a long symbol with the egress held, so the port stalls
+    // with the last beats it took still in the top. Pass 0 finds that point, and
+    // each later pass puts an early bs_sos on one of the last three beats before
+    // it. Layers 1 to 7 take that bs_sos and are disabled while it waits, so
+    // they have a symbol open and STATUS must show them busy and not drained.
+    prbs = 64;
+    change_prbs(prbs, 8'h00, random_profiles());
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    begin
+      int symbol_beats = prbs * BEATS_PER_PRB;
+      int stall_point = 0;
+      for (int pass = 0; pass < 4; pass++) begin
+        logic [31:0] status;
+        longint first_beat;
+        longint stalled_after;
+        int position;
+        position = stall_point - pass;
+        reg_write(ADDR_LAYER_EN, 32'h01);
+        egress_hold = 1'b1;
+        first_beat = beats_accepted;
+        queue_symbol(prbs, 0, 8'hC0 + pass, 14);
+        if (pass > 0) begin
+          beam_queue[position].sos = 1'b1;
+          beam_queue[position].slot = 1'b0;
+          beam_queue[position].tag = 8'hD0 + 8'(pass);
+          queue_beats(position + 1, 14);
+        end
+        wait_beats(64);
+        reg_write(ADDR_LAYER_EN, 32'hFF);
+        wait_port_stalled(200);
+        stalled_after = beats_accepted - first_beat;
+        if (pass == 0) begin
+          stall_point = int'(stalled_after);
+          $display("held egress: the port stalled after %0d beats of a %0d-beat symbol", stall_point, symbol_beats);
+          if (stall_point < 512 || stall_point >= symbol_beats) begin
+            fail($sformatf("bench: the port stalled after %0d beats, outside the symbol's middle", stall_point));
+            break;
+          end
+        end else if (stalled_after != stall_point) begin
+          $display("held egress, pass %0d: the port stalled after %0d beats", pass, stalled_after);
+        end
+        reg_write(ADDR_LAYER_EN, 32'h01);
+        wait_cycles(32);
+        reg_read(ADDR_STATUS, status);
+        if (pass > 0 && stalled_after > position)
+          for (int l = 1; l < LAYERS; l++)
+            if (status[l] !== 1'b0 || status[8 + l] !== 1'b1)
+              fail($sformatf("STATUS %h with a taken bs_sos still waiting in the port: layer %0d drained %b, slot 0 busy %b",
+                             status, l, status[l], status[8 + l]));
+        egress_hold = 1'b0;
+        wait_quiet();
+      end
+    end
     finish_run();
   endtask
 
