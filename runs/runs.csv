@@ -17,3 +17,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 016,2026-12-25,demap_layer-eco,eco route,0.022,0.000,0.009,,0,4236,27134,454a921,profile-3 ECO on the partition routed at 91ec804; 147 cells added; 104 removed; 0 moved; 125 nets routed again; step loop 221 to 182 ps; proved equal to the patched RTL
 017,2026-12-25,demap_layer-eco,sign-off groups,0.028,0.000,0.010,,0,4236,27134,20d118a,frozen goals design structure equiv placement routing slack electrical clocks drc lvs pass on the ECO variant; bench gatesim coverage mutants rtl crossings grid ir power not run (runs/015-profile3-eco.rst)
 019,2026-12-25,demap_top,route,0.037,0.000,0.010,3,0,3601,21431,9368354,AO22 reset bypass; rst_n left out of synthesis timing; 12981 synthesized cells; three gcell edges one track over after global route and none after detailed route; sign-off groups without bench power DRC LVS (runs/019-top-reset-bypass.rst)
+020,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,,0,4232,27091,1d61f02,whole sign-off with --record; SIGNOFF PASS; 27 of 30 mutants; drop 0.31%; 31.9 mW (runs/020-signoff-both-levels.rst)
+021,2026-12-25,demap_top,signoff,0.037,0.000,0.010,3,0,3601,21431,1d61f02,whole sign-off with --record on the GDS of run 020; SIGNOFF PASS; 27 of 30 mutants; drop 1.62%; 267.4 mW; 203776 cells over both levels (runs/020-signoff-both-levels.rst)

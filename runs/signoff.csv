@@ -7,8 +7,22 @@ demap_layer,excepted_endpoints,0
 demap_layer,exceptions,4
 demap_layer,hold_slack_ns,0.009703
 demap_layer,period_ns,1
-demap_layer,power_mw,31.8859
+demap_layer,power_mw,31.9035
 demap_layer,setup_slack_ns,0.028264
 demap_layer,synth_cells,23855
 demap_layer,timed_endpoints,23830
 demap_layer,wire_length_um,143178
+demap_top,bench_llr_per_kcycle,1000
+demap_top,cell_area_um2,3600.79
+demap_top,core_area_um2,9171.4
+demap_top,die_area_um2,122659
+demap_top,excepted_endpoints,10044
+demap_top,exceptions,12
+demap_top,hold_slack_ns,0.009919
+demap_top,max_delays_ns,11
+demap_top,period_ns,1
+demap_top,power_mw,267.45
+demap_top,setup_slack_ns,0.037298
+demap_top,synth_cells,12981
+demap_top,timed_endpoints,23898
+demap_top,wire_length_um,418694
