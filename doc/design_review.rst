@@ -87,8 +87,9 @@ First review
      - medium
      - East-west buses that do not fit in the spine run on the free M6 bands
        over the partition rows. M7 serves drops and the south pins only.
-     - Top global route with no overflow (run 014). The floorplan check holds
-       the free M6 bands.
+     - Top global route with no overflow (run 014), and the routed top of
+       run 019, which the whole sign-off of run 021 passes (routing, DRC,
+       LVS). The floorplan check holds the free M6 bands.
 
 Second review
 -------------
