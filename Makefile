@@ -5,6 +5,11 @@ ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 SIGNOFF_CORES ?= 8
 
+# Yosys, which the sign-off command runs to read the RTL for the mutant draw,
+# overflowed the default 8 MB stack on the flattened top in some runs, so
+# every sign-off run gets 64 MB.
+SIGNOFF = ulimit -s 65536 && signoff
+
 .PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks
 all: help
 help:
@@ -21,10 +26,10 @@ signoff:
 	exit $$failed
 
 signoff-layer: layer-finish layer-views
-	signoff run signoff/demap_layer.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer
+	$(SIGNOFF) run signoff/demap_layer.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer
 
 signoff-top: layer-finish layer-views top-gds
-	signoff run signoff/demap_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top
+	$(SIGNOFF) run signoff/demap_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top
 
 # The profile-3 ECO: its layout on the routed base, then its own
 # configurations, written from the base ones and the variant files
@@ -35,8 +40,8 @@ signoff-eco: layer-finish layer-views top-gds
 	  demap_layer demap_layer-eco $(BUILD)/signoff-configs/demap_layer_eco.toml
 	python3 scripts/variant_config.py signoff/demap_top.toml signoff/demap_top_eco.toml \
 	  demap_top demap_top-eco $(BUILD)/signoff-configs/demap_top_eco.toml
-	signoff run $(BUILD)/signoff-configs/demap_layer_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer_eco
-	signoff run $(BUILD)/signoff-configs/demap_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top_eco
+	$(SIGNOFF) run $(BUILD)/signoff-configs/demap_layer_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer_eco
+	$(SIGNOFF) run $(BUILD)/signoff-configs/demap_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top_eco
 
 signoff-checks: layer-finish top-gds
 	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad
