@@ -8,16 +8,16 @@ SIGNOFF_JOBS ?= 8
 # sign-off's source-only groups, coverage included; each run gets its own
 # folder, which it empties
 ci-bench-layer:
-	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_layer_bench
+	$(SIGNOFF) run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_layer_bench
 
 ci-bench-top:
-	signoff run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
+	$(SIGNOFF) run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
 
 ci-early-layer: layer-place
-	signoff run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/layer/5_place.def --out $(BUILD)/signoff/ci_layer_early
+	$(SIGNOFF) run signoff/demap_layer.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/layer/5_place.def --out $(BUILD)/signoff/ci_layer_early
 
 ci-early-top: $(BUILD)/synth/demap_top/synth.v
-	signoff run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/demap_top/synth.v --out $(BUILD)/signoff/ci_top_early
+	$(SIGNOFF) run signoff/demap_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/demap_top/synth.v --out $(BUILD)/signoff/ci_top_early
 
 # The placed netlist against the RTL. Scan is held off, and the scan outputs,
 # which the RTL ties low, are taken off both sides.
