@@ -7,8 +7,9 @@ SIGNOFF_CORES ?= 8
 
 # Yosys, which the sign-off command runs to read the RTL for the mutant draw,
 # overflowed the default 8 MB stack on the flattened top in some runs, so
-# every sign-off run gets 64 MB.
-SIGNOFF = ulimit -s 65536 && signoff
+# every sign-off run gets a soft limit of 64 MB. The hard limit stays, since
+# the command raises the stack of its benches itself.
+SIGNOFF = ulimit -S -s 65536 && signoff
 
 .PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks
 all: help
