@@ -1454,16 +1454,52 @@ module demap_tb;
   // Mixed modulation, gain and profile, every block decoded
   //--------------------------------------------------------------------------
 
-  // A one-group record that passes beam 0 straight through, with gain set so
-  // that a peak in [1.5, 2) x 2^bit gives a starting step one above what the
-  // same peak without that bit would give.
-  function automatic void queue_peak_record(int layer, int slot, int bit_index);
+  // one-group record that passes beam 0 straight through
+  function automatic void queue_gain_record(int layer, int slot, int gain);
     word_t words [$];
     word_t side = {$urandom, 32'($urandom)};
-    side[11:0] = 12'((bit_index >= 6) ? (4 * 65536) >> (bit_index + 1) : 4095);
+    side[11:0] = 12'(gain);
     side[17:16] = 2'd3;
     words = '{{32'h0, 16'h0, 16'h7FFF}, 64'h0, 64'h0, 64'h0, side};
     queue_packet(layer, slot, 0, words);
+  endfunction
+
+  // Gain set so that a peak in [1.5, 2) x 2^bit gives a starting step one
+  // above what the same peak without that bit would give.
+  function automatic void queue_peak_record(int layer, int slot, int bit_index);
+    queue_gain_record(layer, slot, (bit_index >= 6) ? (4 * 65536) >> (bit_index + 1) : 4095);
+  endfunction
+
+  localparam int EDGE_GAIN = 2500;
+
+  // smallest magnitude whose rounded peak at this gain reaches 2^level
+  function automatic int step_edge(int gain, int level);
+    return ((1 << level) * 65536 - 32768 + gain - 1) / gain;
+  endfunction
+
+  // one 4-PRB symbol whose block peak is minus magnitude on one element
+  function automatic void queue_edge_symbol(int slot, int tag, int magnitude, bit on_q);
+    int peak_element = $urandom_range(47);
+    beam_beat_t beat;
+    for (int e = 0; e < 48; e++) begin
+      for (int b = 0; b < 8; b++) begin
+        beat.data = $urandom;
+        if (b == 0) begin
+          int small_i = $urandom_range(magnitude / 2);
+          int small_q = $urandom_range(magnitude / 2);
+          beat.data[15:0] = 16'($urandom_range(1) ? small_i : -small_i);
+          beat.data[31:16] = 16'($urandom_range(1) ? small_q : -small_q);
+          if (e == peak_element && on_q)
+            beat.data[31:16] = 16'(-magnitude);
+          if (e == peak_element && !on_q)
+            beat.data[15:0] = 16'(-magnitude);
+        end
+        beat.sos = (e == 0 && b == 0);
+        beat.slot = 1'(slot);
+        beat.tag = 8'(tag);
+        beam_queue.push_back(beat);
+      end
+    end
   endfunction
 
   // one 4-PRB symbol whose block peak sits on one element, in I or in Q
@@ -1539,6 +1575,26 @@ module demap_tb;
       if (round < 23) begin
         for (int l = 0; l < LAYERS; l++)
           queue_peak_record(l, 1 - slot, 3 + (round + 1) / 2);
+        wait_weights_sent();
+      end
+    end
+
+    // Negative peaks on the edge of starting steps 2 to 9 and one below it,
+    // in Q and then in I. At this gain the edges fall on magnitudes from 40
+    // to 6698, none a power of two, where an error of a few units in |y.Q| or
+    // |y.I| moves the step.
+    for (int l = 0; l < LAYERS; l++)
+      queue_gain_record(l, 0, EDGE_GAIN);
+    wait_weights_sent();
+    for (int round = 0; round < 32; round++) begin
+      int level = 1 + round / 4;
+      int magnitude = step_edge(EDGE_GAIN, level) - ((round % 2 == 0) ? 1 : 0);
+      int slot = round % 2;
+      queue_edge_symbol(slot, 8'hD0 + round, magnitude, round % 4 < 2);
+      wait_sos_taken();
+      if (round < 31) begin
+        for (int l = 0; l < LAYERS; l++)
+          queue_gain_record(l, 1 - slot, EDGE_GAIN);
         wait_weights_sent();
       end
     end
