@@ -9,13 +9,21 @@ import re
 import sys
 
 base, variant, level, name, out = sys.argv[1:6]
+
+# Macros that the variant declares again replace the base's tables, since
+# the sign-off command would read both views and keep the last.
+replaced = set(re.findall(r'^\[\[macro\]\]\s*\nname\s*=\s*"([^"]+)"', open(variant).read(), re.M))
+
 text = open(base).read()
 lines = text.split("\n")
 kept = []
 skip = False
-for line in lines:
+for index, line in enumerate(lines):
     if re.match(r"^\[", line):
         skip = line.strip() == "[files]"
+        if line.strip() == "[[macro]]" and index + 1 < len(lines):
+            match = re.match(r'^name\s*=\s*"([^"]+)"', lines[index + 1])
+            skip = bool(match) and match.group(1) in replaced
     if skip:
         continue
     if re.match(r"^(include|design)\s*=", line):
