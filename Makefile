@@ -6,10 +6,10 @@ BUILD := $(ROOT)/build
 SIGNOFF_CORES ?= 8
 
 # Yosys, which the sign-off command runs to read the RTL for the mutant draw,
-# overflowed the default 8 MB stack on the flattened top in some runs, so
-# every sign-off run gets a soft limit of 64 MB. The hard limit stays, since
-# the command raises the stack of its benches itself.
-SIGNOFF = ulimit -S -s 65536 && signoff
+# crashed or dropped logic on the flattened top in some multithreaded reads,
+# so it gets one thread, and a soft stack limit of 64 MB as a margin. The
+# hard limit stays, since the command raises the stack of its benches itself.
+SIGNOFF = ulimit -S -s 65536 && YOSYS_MAX_THREADS=1 signoff
 
 .PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks
 all: help
