@@ -221,9 +221,9 @@ The block is fed from an array of 68 bumps at a pitch of 40 um, 17 columns by
 Sign-off takes three points on each strap under each pad as the sources. The
 static drop budget is 2% of the supply at the top and 1% inside a
 partition. Each partition draws 31.9 mW, the figure of its own whole run,
-and sign-off then reads 1.62% on VDD at the typical corner, worst at the
-middle of a partition (an estimate, since each partition counts as one
-load). The layout's report gives an earlier estimate on the placed design,
+and the top's whole sign-off (run 021) then reads 1.58% on VDD and 1.62% on
+VSS at the typical corner, worst over a partition of the south row (an
+estimate, since each partition counts as one load). The layout's report gives an earlier estimate on the placed design,
 with the top's cells at the timer's default activity.
 
 Clock entry and latency
