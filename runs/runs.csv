@@ -19,3 +19,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 019,2026-12-25,demap_top,route,0.037,0.000,0.010,3,0,3601,21431,9368354,AO22 reset bypass; rst_n left out of synthesis timing; 12981 synthesized cells; three gcell edges one track over after global route and none after detailed route; sign-off groups without bench power DRC LVS (runs/019-top-reset-bypass.rst)
 020,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,,0,4232,27091,1d61f02,whole sign-off with --record; SIGNOFF PASS; 27 of 30 mutants; drop 0.31%; 31.9 mW (runs/020-signoff-both-levels.rst)
 021,2026-12-25,demap_top,signoff,0.037,0.000,0.010,3,0,3601,21431,1d61f02,whole sign-off with --record on the GDS of run 020; SIGNOFF PASS; 27 of 30 mutants; drop 1.62%; 267.4 mW; 203776 cells over both levels (runs/020-signoff-both-levels.rst)
+022,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,,0,4232,27091,7e7ba9f,whole sign-off with --record; SIGNOFF PASS; 28 of 30 mutants; drop 0.31%; 31.9 mW (runs/022-final-signoff.rst)
+023,2026-12-25,demap_top,signoff,0.037,0.000,0.010,3,0,3601,21431,7e7ba9f,whole sign-off with --record on the GDS of run 022; SIGNOFF PASS; 27 of 30 mutants; drop 1.62%; 267.4 mW; 203776 cells over both levels (runs/022-final-signoff.rst)
+024,2026-12-25,demap_layer-eco,signoff,0.028,0.000,0.010,,0,4236,27134,7e7ba9f,whole sign-off of the profile-3 ECO with --record; all ten bench runs with +eco; SIGNOFF PASS; 28 of 30 mutants (runs/022-final-signoff.rst)

@@ -12,6 +12,20 @@ demap_layer,setup_slack_ns,0.028264
 demap_layer,synth_cells,23855
 demap_layer,timed_endpoints,23830
 demap_layer,wire_length_um,143178
+demap_layer-eco,bench_llr_per_kcycle,1000
+demap_layer-eco,cell_area_um2,4236.18
+demap_layer-eco,core_area_um2,12965.7
+demap_layer-eco,die_area_um2,13504.1
+demap_layer-eco,eco_cells_added_or_moved,147
+demap_layer-eco,excepted_endpoints,0
+demap_layer-eco,exceptions,4
+demap_layer-eco,hold_slack_ns,0.009689
+demap_layer-eco,period_ns,1
+demap_layer-eco,power_mw,31.9101
+demap_layer-eco,setup_slack_ns,0.028284
+demap_layer-eco,synth_cells,23848
+demap_layer-eco,timed_endpoints,23834
+demap_layer-eco,wire_length_um,143894
 demap_top,bench_llr_per_kcycle,1000
 demap_top,cell_area_um2,3600.79
 demap_top,core_area_um2,9171.4
