@@ -22,3 +22,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 022,2026-12-25,demap_layer,signoff,0.028,0.000,0.010,,0,4232,27091,7e7ba9f,whole sign-off with --record; SIGNOFF PASS; 28 of 30 mutants; drop 0.31%; 31.9 mW (runs/022-final-signoff.rst)
 023,2026-12-25,demap_top,signoff,0.037,0.000,0.010,3,0,3601,21431,7e7ba9f,whole sign-off with --record on the GDS of run 022; SIGNOFF PASS; 27 of 30 mutants; drop 1.62%; 267.4 mW; 203776 cells over both levels (runs/022-final-signoff.rst)
 024,2026-12-25,demap_layer-eco,signoff,0.028,0.000,0.010,,0,4236,27134,7e7ba9f,whole sign-off of the profile-3 ECO with --record; all ten bench runs with +eco; SIGNOFF PASS; 28 of 30 mutants (runs/022-final-signoff.rst)
+025,2026-12-25,demap_top-eco,signoff,0.037,0.000,0.010,3,0,3601,21431,7e7ba9f,whole sign-off of the profile-3 ECO top with --record on the GDS of run 024; frozen top; SIGNOFF PASS; 27 of 30 mutants; control 17 of 20 (runs/022-final-signoff.rst)

@@ -40,3 +40,17 @@ demap_top,setup_slack_ns,0.037298
 demap_top,synth_cells,12981
 demap_top,timed_endpoints,23898
 demap_top,wire_length_um,418694
+demap_top-eco,bench_llr_per_kcycle,1000
+demap_top-eco,cell_area_um2,3600.79
+demap_top-eco,core_area_um2,9171.4
+demap_top-eco,die_area_um2,122659
+demap_top-eco,excepted_endpoints,10044
+demap_top-eco,exceptions,12
+demap_top-eco,hold_slack_ns,0.009919
+demap_top-eco,max_delays_ns,11
+demap_top-eco,period_ns,1
+demap_top-eco,power_mw,267.446
+demap_top-eco,setup_slack_ns,0.037298
+demap_top-eco,synth_cells,12981
+demap_top-eco,timed_endpoints,23898
+demap_top-eco,wire_length_um,418694
