@@ -76,7 +76,7 @@ model, derated by 10%, so they are estimates.
 | Top size | about 12,000 cells of its own | 12,981 synthesized, 21,431 placed | 023 |
 | Partition outline | about 2.2:1 at 52% starting utilization | 173.66 x 77.76 um = 13,504 um2 (2.23:1), 52% at floorplan, 54.7% routed | 022 |
 | Top die | about 690 x 170 um, channels no wider than 12 um | 709.83 x 172.80 um = 122,659 um2, channels 4.32 um, spine 15.12 um | 023 |
-| SLVT share | at most 35% of cells | 2.6% of the routed partition, 0.5% of the top's own cells, 2.5% of the chip | own check |
+| SLVT share | at most 35% of cells | 2.6% of the routed partition, 0.5% of the top's synthesized cells, 2.5% of the whole chip | own check |
 | Static IR drop | 1% in a partition, 2% at the top | 0.31% partition; 1.62% top | 022, 023 |
 | Clock skew and port-register skew | within 5% of the period or 30 ps of the mean | partition 19.4 ps and 7.9 ps; top 21.8 ps and 11.9 ps | 022, 023 |
 | Power on the workload, TT | reported | partition 31.9 mW; chip 267.4 mW (255.2 mW in the partitions) | 022, 023 |
@@ -133,8 +133,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command at each level, one at a time, and the own checks |
 
 Build outputs go to `build/`, which is never committed. CI passed 10 of 10
-steps on a clean clone of f858be3 with an empty HOME, in about 14 minutes. `make signoff` was not run end to end in one go: its
-rebuild (`make layer-finish layer-views top-gds eco eco-top`) ran on a clean
-clone of 7e7ba9f and gave the same netlists, DEFs and views as the build that
+steps on a clean clone of f858be3 with an empty HOME, in about 14 minutes.
+`make signoff` was not run end to end in one go: its (`make layer-finish layer-views top-gds eco eco-top`) ran on a clean clone of
+7e7ba9f and gave the same netlists, DEFs and views as the build that
 runs 022 to 025 judged, and its sign-off runs are those four runs, made with
 the same commands and settings.
