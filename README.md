@@ -134,7 +134,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 Build outputs go to `build/`, which is never committed. CI passed 10 of 10
 steps on a clean clone of f858be3 with an empty HOME, in about 14 minutes.
-`make signoff` was not run end to end in one go: its (`make layer-finish layer-views top-gds eco eco-top`) ran on a clean clone of
-7e7ba9f and gave the same netlists, DEFs and views as the build that
-runs 022 to 025 judged, and its sign-off runs are those four runs, made with
-the same commands and settings.
+`make signoff` was not run end to end in one go. Its rebuild (`make
+layer-finish layer-views top-gds eco eco-top`) ran on a clean clone of
+7e7ba9f and gave the same netlists, DEFs and views as the build that runs
+022 to 025 judged, and its sign-off runs are those four runs, made with the
+same commands and settings.
