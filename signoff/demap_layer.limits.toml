@@ -31,3 +31,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: about 2.2:1 at 52% starting utilization
+# (173.664 x 77.76 um = 13,504 um2), with 1% for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 13650

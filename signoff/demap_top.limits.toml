@@ -73,3 +73,10 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_llr_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 709.83 x 172.80 um = 122,659 um2. The bound allows
+# the channels their full 12 um (732.9 um wide) and a spine of up to 18 um
+# (175.7 um high), in case repeater rows or routing need them.
+[[goal]]
+figure = "die_area_um2"
+max = 129000
