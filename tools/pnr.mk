@@ -43,7 +43,8 @@ LAYER_ENV = $(PNR_ENV) \
   SLOW_LIB_FILES="$(SLOW_LIBS)" \
   FAST_LIB_FILES="$(FAST_LIBS)" \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
-  PRE_CTS_TCL=tools/laypnr_pre_cts.tcl
+  PRE_CTS_TCL=tools/laypnr_pre_cts.tcl \
+  POST_ROUTE_TCL=tools/laypnr_post_route.tcl
 
 LAYER_ABSTRACT := $(LAYER_DIR)/demap_layer.lef
 
@@ -126,7 +127,7 @@ $(LAYER_DIR)/6_cts.odb: flow/layer_cts.tcl tools/laypnr_pre_cts.tcl $(LAYER_COMM
 $(LAYER_DIR)/7_global_route.odb: flow/layer_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb
 	$(call laypnr_run,flow/layer_route.tcl,7_global_route,$(LAYER_ENV) ROUTE_STEP=global,$(LAYER_DIR))
 
-$(LAYER_DIR)/8_route.odb: flow/layer_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/7_global_route.odb
+$(LAYER_DIR)/8_route.odb: flow/layer_route.tcl tools/laypnr_post_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/7_global_route.odb
 	$(call laypnr_run,flow/layer_route.tcl,8_route,$(LAYER_ENV) ROUTE_STEP=detailed,$(LAYER_DIR))
 
 $(LAYER_DIR)/final.def: flow/layer_finish.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb
