@@ -18,6 +18,14 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Design rules
+# Data transitions stay within 250 ps at every corner, a fifth below the
+# library's own limit, since the flow has no crosstalk analysis and a slow
+# edge is the one that coupling moves most. A net has at most 24 sinks, the
+# size of the clock tree's leaf clusters.
+set_max_transition 250 [current_design]
+set_max_fanout 24 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -83,6 +83,19 @@ detailed_route -output_drc $reports/route_drc.rpt \
 if {[file size $reports/route_drc.rpt]} {
   error "detailed route left violations (route_drc.rpt)"
 }
+
+# Repair on extracted parasitics
+# Hold at the fast corner moves by several ps from global route to
+# extraction, and input ports whose register sits behind one buffer went
+# below zero. The router's post-route repair routes what it changes, and
+# those routes must leave no violation either.
+if {[info exists ::env(POST_ROUTE_TCL)]} {
+  file delete -force $reports/route_drc_repair.rpt
+  source $::env(POST_ROUTE_TCL)
+  if {[file exists $reports/route_drc_repair.rpt] && [file size $reports/route_drc_repair.rpt]} {
+    error "routing after repair left violations (route_drc_repair.rpt)"
+  }
+}
 if {[check_antennas -report_file $reports/antenna.rpt]} {
   error "antenna violations (antenna.rpt)"
 }

@@ -27,11 +27,91 @@ file mkdir $reports
 # spine's registers by about that much.
 set_wire_rc -clock -layer $clock_wire_layer
 set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_sink_slew $clock_max_sink_slew]
 if {[info exists ::env(PRE_CTS_TCL)]} {
   source $::env(PRE_CTS_TCL)
 }
 clock_tree_synthesis {*}$cts_args
+
+# Leaf clusters of the egress bay
+# The tree builder groups the bay's registers into leaf clusters that run
+# the height of half the bay (80 um for 13 to 19 registers), which missed
+# the 60 ps register slew at TT, in a strip only 21.6 um wide. Within each
+# half of the bay the registers of those leaves are dealt out again in
+# order of height, each leaf keeping its count, and each leaf buffer moves
+# to the middle of its new cluster. The tree above the leaves stays.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$core yMin]} {
+    set bay_left [[$row getBBox] xMin]
+  }
+}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set pools {north {} south {}}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set heights {}
+  set outside 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {$x < $bay_left} {
+      set outside 1
+    }
+    lappend heights $y
+  }
+  if {$driver eq "" || $outside || [llength $sinks] == 0} {
+    continue
+  }
+  set half [expr {[lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]] > $middle ? "north" : "south"}]
+  dict lappend pools $half [list $net $driver $sinks]
+}
+set moved 0
+dict for {half leaves} $pools {
+  set sinks {}
+  foreach leaf $leaves {
+    foreach iterm [lindex $leaf 2] {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $y $x $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set start 0
+  foreach leaf $leaves {
+    lassign $leaf net driver old
+    set cluster [lrange $sinks $start [expr {$start + [llength $old] - 1}]]
+    incr start [llength $old]
+    set x_sum 0
+    set y_sum 0
+    foreach sink $cluster {
+      lassign $sink y x iterm
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set box [$driver getBBox]
+    $driver setLocation [expr {$x_sum / [llength $cluster] - [$box dx] / 2}] [expr {$y_sum / [llength $cluster] - [$box dy] / 2}]
+    $driver setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "bay leaf clusters: $moved leaves dealt out again"
+join_bay_group
 detailed_placement
 
 # Constraints again, now against the tree
@@ -67,6 +147,7 @@ repair_timing -setup
 with_test_controls_free {
   repair_timing -hold -hold_margin $hold_margin
 }
+join_bay_group
 detailed_placement
 check_placement -verbose
 

@@ -28,9 +28,10 @@ for {set column 0} {$column < 4} {incr column} {
   set x [dbu [expr {$core_margin + $column * ($partition_width + $channel)}]]
   lappend columns [microns [expr {int(ceil($x / double($pin_pitch))) * $pin_pitch}]]
 }
-# The core ends on a whole site past the last column.
+# The core ends on a whole site past the egress bay.
 set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
-set core_width [dbu [expr {[lindex $columns end] + $partition_width - $core_margin}]]
+set bay_x [expr {[lindex $columns end] + $partition_width + $bay_gap}]
+set core_width [dbu [expr {$bay_x + $bay_width - $core_margin}]]
 set core_width [microns [expr {int(ceil($core_width / double([$site getWidth]))) * [$site getWidth]}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {2 * $core_margin + 2 * $partition_height + $spine_height}]
@@ -65,17 +66,25 @@ foreach name $partitions {
   }
 }
 
-# Rows in the spine only
-# The channels are too narrow for tapped rows, so they take no cells, and
-# the top's logic stays in the spine. Rows under the partitions and in the
-# channels are removed.
+# Rows in the spine and the bay
+# Outside the spine, rows stay only in the egress bay, and the top's other
+# logic stays in the spine. The channels get rows only at the repeater
+# stations, once the taps are placed.
+set bay_left [dbu $bay_x]
+set bay_left [expr {[dbu $core_margin] + int(ceil(($bay_left - [dbu $core_margin]) / double([$site getWidth]))) * [$site getWidth]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < [dbu $spine_bottom] || [$box yMax] > [dbu $spine_top]} {
-    odb::dbRow_destroy $row
+  if {[$box yMin] >= [dbu $spine_bottom] && [$box yMax] <= [dbu $spine_top]} {
+    continue
   }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set sites [expr {([$box xMax] - $bay_left) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $bay_left $y $orient HORIZONTAL $sites [$site getWidth]
 }
-puts "rows: [llength [$block getRows]] in the spine"
+puts "rows: [llength [$block getRows]], bay from [microns $bay_left] um"
 
 # Pins
 # Beam samples and weight load enter the spine from the west and egress

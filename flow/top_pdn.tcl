@@ -10,12 +10,33 @@ set block [ord::get_db_block]
 # The rows next to the partitions go. The rails on the outer edges of the
 # first ones would lie on the partitions' M1 and M2 obstructions, and the
 # partitions' pins, packed two tracks apart along their edges, need the
-# lower layers there for their wires to turn into the spine. The short
-# pieces of these rows left in the channels go too, since their rails end
-# against the partitions closer than the end-of-line rule allows.
+# lower layers there for their wires to turn into the spine. These rows
+# also keep a channel's width from the partitions' sides, since their rails
+# would end against the partitions closer than the end-of-line rule allows,
+# and the short pieces left in the channels go.
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 0 -halo_width_y [expr {$pin_edge_rows * $row_height}] -row_min_width [expr {3 * $channel}]
+  -halo_width_x $channel -halo_width_y [expr {$pin_edge_rows * $row_height}] -row_min_width [expr {3 * $channel}]
+
+# Repeater stations
+# Their rows are shorter than tapcell keeps, so each gets its tap here, at
+# its west end. The rows keep the core's alternation of orientations.
+set site [[lindex [$block getRows] 0] getSite]
+set tap [[ord::get_db] findMaster $tap_master]
+set core_bottom [[$block getCoreArea] yMin]
+foreach station [repeater_stations] {
+  dict with station {}
+  for {set y $y_low} {$y < $y_high} {incr y [$site getHeight]} {
+    set orient [expr {(($y - $core_bottom) / [$site getHeight]) % 2 ? "MX" : "R0"}]
+    set name station_row_${layer}_${channel}_[expr {($y - $y_low) / [$site getHeight]}]
+    odb::dbRow_create $block $name $site $x_low $y $orient HORIZONTAL \
+      [expr {($x_high - $x_low) / [$site getWidth]}] [$site getWidth]
+    set cell [odb::dbInst_create $block $tap TAP_$name]
+    $cell setOrient $orient
+    $cell setLocation $x_low $y
+    $cell setPlacementStatus FIRM
+  }
+}
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -123,7 +123,21 @@ foreach {port value} $held {
   set_case_analysis $value $port
 }
 
+# Held port buffers
+# Timing repair can fold a port buffer into the gate behind it (paddr[0] and
+# paddr[1] met an AOI straight from the pin in one trial), so once sized for
+# their loads the port buffers are kept.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      set_dont_touch $cell
+    }
+  }
+}
+
 # Legal placement
+join_bay_group
 detailed_placement
 improve_placement
 check_placement -verbose

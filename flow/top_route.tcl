@@ -70,6 +70,53 @@ if {$step eq "global"} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+
+  # The three inner channels are closed to vertical wires below M7 beside
+  # the partitions, outside the stations. Words between two stations
+  # otherwise dropped into the spine and ran along its M4, which costs fewer
+  # vias than their band.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set box [$inst getBBox]
+      if {[$box yMin] < $middle} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+      } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+      }
+    }
+  }
+  set stations [repeater_stations]
+  foreach channel [lsort -unique [lmap station $stations { dict get $station channel }]] {
+    if {$channel == 4} {
+      continue
+    }
+    set boxes {}
+    foreach station $stations {
+      if {[dict get $station channel] == $channel} {
+        lappend boxes [list [dict get $station y_low] [dict get $station y_high]]
+        set left [dict get $station x_low]
+        set right [dict get $station x_high]
+      }
+    }
+    lappend boxes [list $spine_bottom $spine_top] [list [$die yMax] [$die yMax]]
+    set bottom [$die yMin]
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box low high
+      if {$low > $bottom} {
+        foreach layer {M3 M5} {
+          set_global_routing_region_adjustment [list [microns $left] [microns $bottom] [microns $right] [microns $low]] \
+            -layer $layer -adjustment 1.0
+        }
+      }
+      set bottom $high
+    }
+  }
+
   foreach old [glob -nocomplain $reports/congestion*.rpt $reports/global_route_round*.txt] {
     file delete $old
   }
@@ -99,6 +146,7 @@ if {$step eq "global"} {
     with_test_controls_free {
       repair_timing -hold -hold_margin $hold_margin
     }
+    join_bay_group
     detailed_placement
     check_placement -verbose
     set clean [routed_clean $reports/congestion_round$round.rpt -end_incremental]
@@ -108,25 +156,10 @@ if {$step eq "global"} {
   # An update leaves a few gcells over capacity more often than a full
   # route of the same netlist does, weighed by slack or, failing that, by
   # length alone. The guides then come from the first of these that leaves
-  # none. The spine runs at its capacity, and every route of the netlists
-  # since the reset bypass change left one to three gcell edges at its
-  # middle one track over, in a new place each time, which the detailed
-  # router clears. So up to $overflow_edges such edges pass with a warning,
-  # and anything more fails the stage.
+  # none, and a route that leaves any gcell over capacity stops the stage.
   if {!$clean && ![routed_clean $reports/congestion_full.rpt]} {
     if {![routed_clean $reports/congestion_length.rpt -critical_nets_percentage 0]} {
-      set report [open $reports/congestion_length.rpt]
-      set overflows [regexp -all -inline {congestion:(\d+)} [read $report]]
-      close $report
-      set edges [expr {[llength $overflows] / 2}]
-      set worst 0
-      foreach {match tracks} $overflows {
-        set worst [expr {max($worst, $tracks)}]
-      }
-      if {$edges > $overflow_edges || $worst > 1} {
-        error "global route overflows on $edges gcell edges, by up to $worst tracks (congestion_length.rpt)"
-      }
-      puts "WARNING: global route leaves $edges gcell edges one track over (congestion_length.rpt)"
+      error "global route overflows (congestion_length.rpt)"
     }
   }
 
@@ -141,6 +174,16 @@ if {$step eq "global"} {
 }
 
 # Detailed route
+# The egress words fill about half the tracks of their bands, and words
+# routed on neighbouring tracks took twice the coupling of the others and
+# arrived at the next station 100 ps slower. The nets into the stations get
+# twice the M6 spacing here, for the detailed router only, since the global
+# router counts such a net as two whole tracks and the bands then overflow.
+set spacing [microns [[[[ord::get_db] getTech] findLayer M6] getSpacing]]
+create_ndr -name station_spacing -spacing [list M6 [expr {2 * $spacing}]]
+foreach repeater [get_cells station_*] {
+  assign_ndr -ndr station_spacing -net [get_full_name [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == input"]]]
+}
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 if {[file size $reports/route_drc.rpt]} {

@@ -7,30 +7,97 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set block [ord::get_db_block]
 
-# Egress port registers
-# The egress port registers are held at the east end of the spine beside
-# their pins. Left free, the eight-way select in front of them pulls them
-# to the middle of the die, and every merged beat then runs the whole way
-# back east as a port path. The arbiter's state stays free, since holding it
-# there too sends the select back west to each layer's buffer.
+# Egress bay
+# The merge and its port register take the bay. The region is inclusive, so
+# that the clock, port and repair buffers of the merge, which join no group,
+# can stand beside it. The bay's rows are the only ones below the spine.
 set core [$block getCoreArea]
-set row_bottoms [lmap row [$block getRows] { [$row getBBox] yMin }]
-set row_tops [lmap row [$block getRows] { [$row getBBox] yMax }]
-set region [odb::dbRegion_create $block egress]
-odb::dbBox_create $region [expr {[$core xMax] - [dbu $egress_port_width]}] [tcl::mathfunc::min {*}$row_bottoms] \
-  [$core xMax] [tcl::mathfunc::max {*}$row_tops]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region egress]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  foreach pattern $egress_port_cells {
-    if {[string match $pattern $name]} {
-      $group addInst $inst
-      break
-    }
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$core yMin]} {
+    set bay_left [[$row getBBox] xMin]
   }
 }
-puts "egress port registers: [llength [$group getInsts]] cells in the east [format %.1f $egress_port_width] um of the spine"
+set region [odb::dbRegion_create $block egress_bay]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $bay_left [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region egress_bay]
+foreach inst [$block getInsts] {
+  if {[string match u_egress.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
+# Repeater stations
+# Each egress word of a west column passes one repeater in every channel
+# that it crosses, all in the rows of its free band, so that the router
+# takes it straight along that band. Each repeater goes in ahead of the
+# word's loads, after the one of the channel before. The repeaters and the
+# nets between them are left alone by repair; the last net, inside the bay,
+# is the flow's to repair.
+set site [[lindex [$block getRows] 0] getSite]
+set tap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+set chains {}
+set station_nets {}
+foreach station [lsort -command {apply {{a b} {
+    expr {[dict get $a channel] - [dict get $b channel]}}}} [repeater_stations]] {
+  dict with station {}
+  set words {}
+  foreach output [get_pins -of_objects [get_cells u_layer$layer] -filter "direction == output"] {
+    if {[string match ew_* [get_property $output lib_pin_name]]} {
+      lappend words [get_full_name $output]
+    }
+  }
+  set words [lsort -dictionary $words]
+
+  # The repeaters fill the station's rows three abreast, spread over the
+  # band's height, so that each gcell row has fewer words to turn down to
+  # their pins than M6 has tracks.
+  set pitch [expr {($x_high - $x_low - $tap_width) / $station_slots}]
+  set rows [expr {($y_high - $y_low) / [$site getHeight] - 2}]
+  set used [expr {([llength $words] + $station_slots - 1) / $station_slots}]
+  set slot 0
+  foreach pin $words {
+    if {![dict exists $chains $pin]} {
+      set net [get_nets -of_objects [get_pins $pin]]
+      lappend station_nets $net
+      dict set chains $pin [get_pins -of_objects $net -filter "direction == input"]
+    }
+    set x [expr {$x_low + $tap_width + ($slot % $station_slots) * $pitch}]
+    set x [expr {$x_low + (($x - $x_low) / [$site getWidth]) * [$site getWidth]}]
+    set y [expr {$y_low + (1 + ($slot / $station_slots) * $rows / $used) * [$site getHeight]}]
+    set name station_${layer}_${channel}_$slot
+    set repeater [insert_buffer -buffer_cell $station_cell -load_pins [dict get $chains $pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
+    set inst [$block findInst [get_full_name $repeater]]
+    $inst setOrient [expr {(($y - [$core yMin]) / [$site getHeight]) % 2 ? "MX" : "R0"}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set_dont_touch $repeater
+    if {$channel < 4} {
+      lappend station_nets [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+    }
+    incr slot
+  }
+}
+set_dont_touch $station_nets
+
+puts "stations: [dict size $chains] egress wires, [llength [get_cells station_*]] repeaters"
+
+# The stations' rows hold their repeaters and taps only. Left open, they
+# drew port buffers for the south pins, which then drove the pins from the
+# far side of the partitions.
+set region [odb::dbRegion_create $block repeater_stations]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region repeater_stations]
+foreach station [repeater_stations] {
+  dict with station {}
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+}
+foreach inst [$block getInsts] {
+  if {[string match station_* [$inst getName]] || [string match TAP_station_* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
 
 global_placement -density $place_density
 

@@ -10,6 +10,22 @@ set pins_east {eg_*}
 set pins_apb {psel penable pwrite paddr* pwdata* prdata* pready pslverr}
 set apb_span 200.0
 set clock_port clk
+# The egress merge stands in a bay of full height east of the last column.
+# The gap to the last column is two channels wide, since every net between
+# the spine and the bay's south and north halves turns through it.
+set bay_width 21.6
+set bay_gap 8.64
+
+# repeater stations
+# The egress words of the three west columns run east on the partitions'
+# free M6 bands (one band in three of nine, as the partition keeps them) and
+# are repeated in every channel that they cross and in the gap before the
+# bay. Column c uses free band c.
+set partition_bands 9
+set free_band_phase 1
+set station_cell BUFx12f_ASAP7_75t_R
+set station_inset 0.27
+set station_slots 3
 
 # power grid
 set tap_master TAPCELL_ASAP7_75t_R
@@ -64,8 +80,6 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set place_density 0.45
-set egress_port_width 40.0
-set egress_port_cells {u_egress.eg_*}
 
 # clock tree
 set clock_wire_layer M5
@@ -74,6 +88,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_max_skew 30
+# The bay's registers stand in a strip 21.6 um wide and 170 um tall, where
+# the clusters came out long enough to miss the 60 ps register slew at TT,
+# so the slew at the registers is bounded at the slow corner as well.
+set clock_max_sink_slew 100
 set hold_margin 10
 
 # routing
@@ -81,7 +99,6 @@ set hold_margin 10
 # for the detailed router, since pin access happens below.
 set route_adjustments {M2 0.2 M3 0.25 M4 0.05 M5 0.1 M6 0 M7 0}
 set route_repair_rounds 4
-set overflow_edges 4
 
 # fill
 set fill_cells {}
