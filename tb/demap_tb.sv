@@ -1526,6 +1526,23 @@ module demap_tb;
     end
   endfunction
 
+  // One symbol whose samples swing between 7 and 14 bits every four
+  // elements. Each strong run starts from a low step, so profile 3 sees
+  // single and repeated outer levels well below the top rows.
+  function automatic void queue_swing_symbol(int prbs, int slot, int tag);
+    beam_beat_t beat;
+    for (int e = 0; e < prbs * BEATS_PER_PRB / 8; e++) begin
+      int bits = ((e / 4) % 2 == 1) ? 14 : 7;
+      for (int b = 0; b < 8; b++) begin
+        beat.data = random_sample(bits);
+        beat.sos = (e == 0 && b == 0);
+        beat.slot = 1'(slot);
+        beat.tag = 8'(tag);
+        beam_queue.push_back(beat);
+      end
+    end
+  endfunction
+
   task automatic test_mixed();
     int shapes [3] = '{37, 7, 1};
     int tag = 8'h80;
@@ -1597,6 +1614,21 @@ module demap_tb;
           queue_gain_record(l, 1 - slot, EDGE_GAIN);
         wait_weights_sent();
       end
+    end
+    wait_beams_sent();
+
+    // Profile 3 on every layer under heavy back-pressure
+    // The egress is ready in 15% of cycles, so every layer's back end stops
+    // often, and outer levels are held in the quantizer across those stops.
+    change_prbs(16, 8'hFF, 16'hFFFF);
+    for (int slot = 0; slot < 2; slot++)
+      for (int l = 0; l < LAYERS; l++)
+        queue_groups(l, slot, 0, groups_of(16), (slot == 0) ? 3 : -1, 1000, 4095, 14);
+    wait_weights_sent();
+    egress_ready_percent = 15;
+    for (int s = 0; s < 4; s++) begin
+      queue_swing_symbol(16, s % 2, 8'hF0 + s);
+      wait_sos_taken();
     end
     wait_beams_sent();
     finish_run();
