@@ -11,10 +11,21 @@ SIGNOFF_CORES ?= 8
 # hard limit stays, since the command raises the stack of its benches itself.
 SIGNOFF = ulimit -S -s 65536 && YOSYS_MAX_THREADS=1 signoff
 
-.PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks
+# RELEASE=1 holds every level to the release bars, with nothing left open
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
+
+# signoff_run (configuration, name): one level, its console output kept
+# beside the run's folder, which the command empties
+define signoff_run
+	mkdir -p $(BUILD)/signoff
+	set -o pipefail; $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(2) 2>&1 \
+	  | tee $(BUILD)/signoff/$(2).console.log
+endef
+
+.PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks handoff
 all: help
 help:
-	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | signoff"
+	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | signoff | handoff"
 
 # Every level from the RTL to GDS, then the sign-off command one level at a
 # time and the project's own checks. A failing level stops nothing after it,
@@ -27,10 +38,10 @@ signoff:
 	exit $$failed
 
 signoff-layer: layer-finish layer-views
-	$(SIGNOFF) run signoff/demap_layer.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer
+	$(call signoff_run,signoff/demap_layer.toml,demap_layer)
 
 signoff-top: layer-finish layer-views top-gds
-	$(SIGNOFF) run signoff/demap_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top
+	$(call signoff_run,signoff/demap_top.toml,demap_top)
 
 # The profile-3 ECO: its layout on the routed base, then its own
 # configurations, written from the base ones and the variant files
@@ -41,11 +52,15 @@ signoff-eco: layer-finish layer-views top-gds
 	  demap_layer demap_layer-eco $(BUILD)/signoff-configs/demap_layer_eco.toml
 	python3 scripts/variant_config.py signoff/demap_top.toml signoff/demap_top_eco.toml \
 	  demap_top demap_top-eco $(BUILD)/signoff-configs/demap_top_eco.toml
-	$(SIGNOFF) run $(BUILD)/signoff-configs/demap_layer_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_layer_eco
-	$(SIGNOFF) run $(BUILD)/signoff-configs/demap_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/demap_top_eco
+	$(call signoff_run,$(BUILD)/signoff-configs/demap_layer_eco.toml,demap_layer_eco)
+	$(call signoff_run,$(BUILD)/signoff-configs/demap_top_eco.toml,demap_top_eco)
 
 signoff-checks: layer-finish top-gds
 	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad
+
+# Hand-off views of both revisions, from the layouts and the sign-off runs
+# already in build/. It runs no sign-off and fails where a report is missing.
+handoff: handoff-base handoff-eco
 
 -include tools/*.mk
 -include model/model.mk

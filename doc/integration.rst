@@ -257,22 +257,110 @@ with its extracted parasitics.
 Views
 -----
 
+``make handoff`` collects the views of both revisions into
+``build/handoff/REVISION/LEVEL/``, where the revision is ``base`` or ``eco``
+and the level is ``demap_layer`` or ``demap_top``. It packs what the layout
+flow and the sign-off runs have already left in ``build/``. It runs no
+sign-off and rebuilds no layout, and it fails when a layout, a sign-off
+report or a sign-off console log is missing. The folder holds these files,
+with ``LEVEL`` standing for the level's name:
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Use at the top
-   * - Abstract
-     - ``build/layer/views/demap_layer.lef``
-     - floorplan, grid, placement and routing (free M6 bands open)
-   * - Timing, per corner
-     - ``build/layer/views/demap_layer_{slow,typical,fast}.lib``
-     - timing and repair, one corner's view in each session that writes
-       or reads it
-   * - Layout
-     - ``build/layer/final.gds``
-     - merged into the top's GDS under the instances of ``demap_layer``
+   * - File
+     - Corner or mode
+     - Source
+   * - ``LEVEL.gds``
+     -
+     - the level's merged GDS (``final.gds`` of the layout)
+   * - ``demap_layer.lef``
+     -
+     - the partition's abstract as the top reads it, with the free M6 bands
+       open (``views/demap_layer.lef``)
+   * - ``demap_top.lef``
+     -
+     - abstract of the routed top, written from its database with every
+       layer that the top uses closed over the die, so the chip sees only
+       the pins and the M9 supply straps
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - slow, typical, fast (func mode)
+     - timing model of the routed level, one session per corner
+   * - ``LEVEL.v``
+     -
+     - final netlist of the layout flow, without fill cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - slow, typical, fast
+     - the parasitics that the sign-off run extracted (``SS.spef``,
+       ``TT.spef``, ``FF.spef``)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - func, shift
+     - ``constraints/LEVEL_io.sdc`` and ``constraints/LEVEL.sdc`` in the order
+       that sign-off reads them, after a line that sets ``SIGNOFF_MODE``
+   * - ``signoff_report.json``, ``signoff_console.log``
+     -
+     - the level's sign-off report and console output
+   * - ``MANIFEST.tsv``
+     -
+     - one row for each file above
+
+The corners are those of the cell libraries: slow is SS at 0.63 V and
+100 C, typical TT at 0.70 V and 25 C, and fast FF at 0.77 V and 0 C.
+
+The partition's timing models are the views that the top of the same
+revision was signed off with (``views/demap_layer_CORNER.lib``). We write the top's models the same
+way, in ``flow/top_views.tcl``. Each session loads the cell libraries of one
+corner and the partition's model of that corner only, reads the routed top
+and its extracted parasitics, and reads ``constraints/demap_top.sdc`` alone.
+The port drivers and loads of ``demap_top_io.sdc`` are left out, because a
+driving cell would count into every arc of the model. ``scan_en`` and
+``test_mode`` are left free, so that their pins keep their arcs. On the
+builds of runs 022 to 025, each of the 205 clock-to-output arcs of the
+top's models is fastest at the fast corner and slowest at the slow one. For
+``bs_ready``, for example, the first table entry reads 738.0 ps slow,
+538.5 ps typical and 434.2 ps fast, and the model's clock insertion reaches
+370.3, 280.2 and 231.6 ps.
+
+The ECO revision keeps the frozen top. Its netlist is the base top's, its
+GDS merges the ECO partition's layout, and its abstract and models are read
+from its DEF with the ECO partition's abstract and models under the eight
+instances. The two revisions' top abstracts hold the same pins and
+obstructions.
+
+The manifest lists the file, its size in bytes and its SHA-256, the commit
+(``git rev-parse HEAD``), whether the working tree was clean, the run (the
+make variable ``RUN``, "unrecorded" by default), the sources and the
+sources that a sign-off report lists among its inputs. Each of those must
+still match the checksum in the report of that revision's partition or top
+run, and each copied file must match its source, or the manifest is not
+written and ``make handoff`` fails. A GDS, DEF, partition view or
+constraint file that changed after sign-off read it is caught this way.
+Sign-off reads neither the top's database nor the partition's netlist,
+and it reads the top's netlist only as the frozen start of the ECO top, so
+these files are held to their sources alone.
+
+Note these limits of the views:
+
+- ASAP7 has one set of extraction rules, so the three SPEF files of a
+  level are the same file under three names.
+- The SDC files source the sign-off command's ``sdc.tcl``, whose
+  ``at_mean_arrival`` sets each port budget against the mean clock
+  arrival at the registers. A tool without that file needs the budgets
+  as plain ``-clock`` delays instead.
+- The top's timing models leave out exceptions with ``-to`` or
+  ``-through``, as the layout tool warns. At the top these are the bounds
+  and hold exceptions on the crossings between ``clk`` and ``pclk``, so the
+  models are tighter there than the layout. The partition's constraints
+  have no such exception.
+- The top's models use the parasitics of the layout flow, and the SPEF
+  files those of sign-off.
+- The top's abstract has not been read into a chip floorplan or router,
+  and the models have not been compared with flat timing of the chip.
+- The reports of runs 022 to 025 in ``build/signoff/`` have no console log
+  beside them, because those runs came before ``make signoff`` kept one.
+  ``make handoff`` therefore fails on the present build until sign-off runs
+  again. It was tried with stand-in console logs in a scratch folder, named
+  by the make variable ``HANDOFF_SIGNOFF``.
 
 The partition is timed at the top by its views alone. Flat timing across
 both levels is one of the project's own checks.

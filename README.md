@@ -131,6 +131,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make layer-finish layer-views` | the partition from RTL to GDS and its views |
 | `make top-gds` | the top from RTL to GDS on the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command at each level, one at a time, and the own checks |
+| `make signoff RELEASE=1` | the same, with every sign-off run held to the release bars (`--release`), under which nothing may stay open |
 
 Build outputs go to `build/`, which is never committed. CI passed 10 of 10
 steps on a clean clone of f858be3 with an empty HOME, in about 14 minutes.
