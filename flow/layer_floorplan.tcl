@@ -54,6 +54,14 @@ set die_height [expr {$band_count * $rows_per_band * $row_height}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline die_width die_height
+  set rows_per_band [expr {round($die_height / $band_count / $row_height)}]
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "outline: frozen, starting utilization %.1f%%" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, %d rows a band" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height $rows_per_band]
 

@@ -3,6 +3,9 @@
 # floorplan
 set core_utilization 0.52
 set core_aspect 2.2
+# The outline was fixed at RTL freeze, when the two settings above gave it,
+# and the top is built around it. Later netlists keep it.
+set frozen_outline {173.664 77.76}
 set core_margin 1.08
 set sram_master fakeram_256x64
 set sram_width 16.72
