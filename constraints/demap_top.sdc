@@ -21,11 +21,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Design rules
-# Data transitions stay within 250 ps at every corner, a fifth below the
-# library's own limit, since the flow has no crosstalk analysis and a slow
-# edge is the one that coupling moves most. A net has at most 24 sinks, the
-# size of the clock tree's leaf clusters.
-set_max_transition 250 [current_design]
+# Data transitions stay within 300 ps at every corner, below the last index
+# of the library's tables (320 ps), so that no delay or constraint is read
+# beyond them. A net has at most 24 sinks, the size of the clock tree's leaf
+# clusters.
+set_max_transition 300 [current_design]
 set_max_fanout 24 [current_design]
 
 # On-chip variation

@@ -164,11 +164,16 @@ its pin, so each budget leaves the register's setup or clock-to-output and a
 short wire inside the top.
 
 Every partition port is registered inside the partition. The spine stage
-that drives a partition input, or takes a partition output, sits in the
-spine next to the partition, at most about 100 um of wire away. We give the
-top 600 ps of each cycle for that wire and its buffers and the partition the
-remaining 400 ps, so the partition is constrained with 600 ps of input and
-output delay.
+that drives a partition input sits in the spine next to the partition, at
+most about 100 um of wire away. We give the top 600 ps of each cycle for that
+wire and its buffers and the partition the remaining 400 ps, so the partition
+is constrained with 600 ps of input and output delay. The egress words are
+the exception: their stage register stands in the egress bay at the east end
+of the die, and the words reach it through the repeater stations described
+below. For the west column that is 4 repeaters and about 590 um, which took
+420 ps at the slow corner in the first layout of this floorplan, inside the
+same 600 ps. The egress credits run the other way, from the bay's credit
+registers back to the partitions, through the spine and its repair buffers.
 
 Scan
 ----
@@ -210,22 +215,162 @@ Floorplan of the top
 --------------------
 
 The top has two rows of four partitions around a horizontal spine that holds
-the top's own logic (about 12,000 cells). The north row is placed R0 and the
-south row MX, so every pin edge faces the spine. Plain channels between
-partitions are no wider than 12 um. Beam samples and weight load enter at the
-west end of the spine, egress leaves at the east end, and APB, clocks, resets
-and test pins are on the south edge, the clock at its middle. Four partitions
-of 162 um and three channels of 12 um make a row of about 684 um, so the die
-is about 690 x 170 um.
+the top's own logic, and an egress bay at the east end. The north row is
+placed R0 and the south row MX, so every pin edge faces the spine. The
+channels between partitions are 4.32 um wide and hold nothing but repeater
+stations. Beam samples and weight load enter at the west end of the spine,
+egress leaves at the east edge beside the bay, and APB, clocks, resets and
+test pins are on the south edge, the clock at its middle.
 
-Signals use M1 to M7. M7 runs vertically in ASAP7, so it serves only drops
-and the south pins. The egress words of each row run east on the free M6
-bands over that row: four partitions of 67 wires each (64 data bits, first,
-last and valid) need 268 tracks of the about 385 that a row's free bands
-offer. The spine keeps the broadcast (about 45 wires), the weight bus (74
-wires plus one valid and one credit for each partition), the config bus and
-the status wires, and its height is set from that count once the top's
-routing is known. Register stages sit every 300 um or so of spine wire.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die
+     - 740.07 x 172.80 um (127,884 um2)
+   * - Partitions
+     - 173.664 x 77.76 um, columns from x = 1.104 um every 177.984 um
+   * - Spine
+     - 15.12 um high, the full width
+   * - Channels
+     - 4.32 um
+   * - Egress bay
+     - 21.6 um wide and the full height, 8.64 um east of the last column
+
+The egress merge (each layer's stage register and four-word buffer, the
+arbiter, the select and the port register) holds about 6,400 cells and 2,700
+registers, nearly half of the top's own logic. In the spine it spread over
+the east half and its wiring shared the spine's tracks with the buses that
+must stay there (see below). In the bay it has a region of its own, full
+height, so that the north row's words arrive in its north half and the south
+row's in its south half. The gap of two channels between the last column
+and the bay is where nets between the spine and the two halves of the bay
+turn.
+
+Signals use M2 to M7. M7 runs vertically in ASAP7, so it serves only drops
+and the south pins. The spine keeps the broadcast (about 45 wires), the
+weight bus (74 wires plus one valid and one credit for each partition), the
+config bus and the status wires. The egress words run east on the free M6
+bands over their row, which the partition keeps open (one band in three of
+nine, each 8.64 um or 135 tracks high).
+
+Repeater stations
+-----------------
+
+An egress word leaves its partition on the spine side and must reach the
+bay, up to 590 um away for the west column, and no cell can stand over a
+partition. A 178 um span of M6 (one partition and one channel) has about
+2.3 kohm and 22 to 47 fF in the sign-off extraction, and a BUFx12f drives it
+with 120 to 270 ps at the far end at the slow corner, most of it from the
+wire and its coupling to the neighbouring words. Two spans would be well
+over the limit below, so each wire passes a repeater in every channel that
+it crosses and one in the gap before the bay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (layers)
+     - Free band
+     - Stations
+     - Repeaters
+   * - 0 (0, 4)
+     - 1
+     - channels 1, 2, 3 and the gap
+     - 4 a word, 536
+   * - 1 (1, 5)
+     - 4
+     - channels 2, 3 and the gap
+     - 3 a word, 402
+   * - 2 (2, 6)
+     - 7
+     - channel 3 and the gap
+     - 2 a word, 268
+   * - 3 (3, 7)
+     - none
+     - none; the words reach the bay through the spine's east end
+     - 0
+
+Each station holds the 67 wires of one layer's word (64 data bits, valid,
+first and last) as BUFx12f cells, two abreast on rows spread over the band's
+32 rows and 8 more on each side, with a tap at the west end of each row.
+Column c uses the c-th free band (bands 1, 4 and 7 of nine), so each band
+carries one layer. The rows get their rails from the top's grid, whose M7
+straps at 2.16 um cross every channel, and the grid check of the power-grid
+stage covers them. The repeaters are fixed and, with the nets between them,
+kept from repair, and the station rows take no other cell. At global route
+the three inner channels are closed to vertical wires outside the stations,
+and the strips along the die's north and south edges to M2, M4 and M6,
+since words otherwise left their band for the spine's M4 or those strips,
+which cost fewer vias. The nets into the stations get twice the M6 spacing
+at detailed route. The last net, from the gap into the bay, is left to the
+flow's repair.
+
+The statement of work asks for plain channels no wider than 12 um. The
+channels stay 4.32 um wide and hold no logic of the design, but they hold
+the stations' repeaters and taps, which we take to be allowed under
+"plain". Repeaters in the spine, reached from the bands by M7 drops, were
+not tried.
+
+The longest unrepeated wire over a partition is now one station span, about
+180 um. Before the stations the egress words ran from the partitions' pins
+to the merge through the spine, repeated only where the spine's repair put
+buffers.
+
+Design rules
+------------
+
+Data transitions are limited to 300 ps and nets to 24 sinks, in the SDC of
+both levels and both modes. The library's delay and constraint tables end at
+an input transition of 320 ps, so below 300 ps no lookup leaves them. We
+first took 250 ps, a fifth below that index, but the station inputs reached
+250 to 270 ps from the coupling between neighbouring words, and the stations
+cannot be closer than one partition apart. 24 sinks is the size of the top's
+clock leaf clusters; the partition's leaves hold 23, so that the profile-3
+ECO's history flop can join one. A net of 24 sinks at about 1.2 fF each
+(0.55 fF of pin and 4 um of wire) is 29 fF, which a x4 buffer drives at the
+slow corner in about 110 ps. Before these limits, nets into the partition's
+weight SRAMs reached 421 ps unchecked, since the SRAM pins carry no limit of
+their own. The flow has no crosstalk analysis, so the slow edges of the
+station inputs are also the ones that coupling could move most.
+
+Spine tracks
+------------
+
+The spine is 15.12 um high. ``scripts/spine_tracks.py`` reads a routed
+layout and, at a vertical cut through the spine every 0.57 um (one gcell),
+counts each horizontal layer's tracks, those that the supply grid closes in
+the gcell column around the cut (its via stacks rise to the M7 straps in a
+column every 2.16 um), and the signal wires that cross the cut. The table
+gives the cut with the fewest free tracks of each layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Before: closed, wires, free
+     - Now: closed, wires, free
+   * - M2
+     - 391
+     - 49, 235, 107 (x = 512 um)
+     - 49, 145, 197 (x = 331 um)
+   * - M4
+     - 315
+     - 25, 276, 14 (x = 460 um)
+     - 25, 211, 79 (x = 348 um)
+   * - M6
+     - 236
+     - 24, 171, 41 (x = 358 um)
+     - 24, 122, 90 (x = 406 um)
+
+"Before" is the routed layout of run 022, with the merge in the spine, and
+"now" the layout of run 026. M2 also carries the cells' pins, and the global
+router keeps a fifth of it back for them (78 tracks), so the buses use M4
+and M6. In run 022 the tightest cut of M4 lay in a strap column and left 14
+tracks (4%), against the 16 that the router keeps back on M4, which is why
+every route left a few gcells one track over. Now the tightest cuts leave
+79 tracks of M4 (25%) and 90 of M6 (38%).
 
 Power
 -----

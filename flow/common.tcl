@@ -62,7 +62,7 @@ proc inverter_for {master_name} {
 
 # Repeater stations of the top: one for each layer of the three west columns
 # in each channel east of it and in the gap before the egress bay, on the
-# rows of the layer's free band. Each is a
+# rows of the layer's free band and a few more above and below it. Each is a
 # dict of the layer, the channel and the station's box in dbu, the box
 # inset from the partitions and on the site grid.
 proc repeater_stations {} {
@@ -98,6 +98,7 @@ proc repeater_stations {} {
     } else {
       set low [expr {[$box yMax] - ($band + 1) * $band_height}]
     }
+    set extra [expr {$::station_extra_rows * $row_height}]
     for {set channel [expr {$column + 1}]} {$channel <= [llength $columns]} {incr channel} {
       set left [expr {[lindex $columns [expr {$channel - 1}]] + [$box dx] + $inset}]
       if {$channel < [llength $columns]} {
@@ -108,7 +109,8 @@ proc repeater_stations {} {
       set left [expr {[$core xMin] + int(ceil(($left - [$core xMin]) / double($site_width))) * $site_width}]
       set sites [expr {($right - $left) / $site_width}]
       lappend stations [dict create layer $layer channel $channel band $band \
-        x_low $left x_high [expr {$left + $sites * $site_width}] y_low $low y_high [expr {$low + $band_height}]]
+        x_low $left x_high [expr {$left + $sites * $site_width}] \
+        y_low [expr {$low - $extra}] y_high [expr {$low + $band_height + $extra}]]
     }
   }
   return $stations

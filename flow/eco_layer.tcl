@@ -244,8 +244,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A base net that the patch gave new loads stays open, since the loads can
+# take it past the fanout limit (one select of the quantizer went from 17
+# sinks to 40), and only a buffer on it can mend that.
 foreach net [$block getNets] {
-  if {![string match $eco_prefix* [plain [$net getName]]] && ![$net isDoNotTouch]} {
+  if {[string match $eco_prefix* [plain [$net getName]]] || [$net isDoNotTouch]} {
+    continue
+  }
+  set gained 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $is_added [$iterm getInst]]} {
+      set gained 1
+      break
+    }
+  }
+  if {!$gained} {
     $net setDoNotTouch 1
     lappend held $net
   }

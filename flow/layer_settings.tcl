@@ -55,7 +55,9 @@ set sram_clock_pin clk
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 24
+# One short of the fanout limit, so that the profile-3 ECO's history flop
+# can join the leaf of its step register.
+set clock_cluster_size 23
 set clock_cluster_diameter 30
 set clock_max_skew 30
 set clock_sram_buffer BUFx12f_ASAP7_75t_L

@@ -71,15 +71,20 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  # The three inner channels are closed to vertical wires below M7 beside
-  # the partitions, outside the stations. Words between two stations
-  # otherwise dropped into the spine and ran along its M4, which costs fewer
-  # vias than their band.
+  # Words between two stations left their band for any open horizontal
+  # layer nearby, the spine's M4 or the strips along the die's north and
+  # south edges, which cost fewer vias than the band. So the three inner
+  # channels are closed to vertical wires beside the partitions, outside
+  # the stations, and the edge strips beside the partition rows to M2, M4
+  # and M6. The gap before the bay stays open.
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set middle [expr {([$die yMin] + [$die yMax]) / 2}]
   set spine_bottom [$die yMin]
   set spine_top [$die yMax]
+  set rows_bottom [$die yMax]
+  set rows_top [$die yMin]
+  set rows_east [$die xMin]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
       set box [$inst getBBox]
@@ -88,6 +93,15 @@ if {$step eq "global"} {
       } else {
         set spine_top [expr {min($spine_top, [$box yMin])}]
       }
+      set rows_bottom [expr {min($rows_bottom, [$box yMin])}]
+      set rows_top [expr {max($rows_top, [$box yMax])}]
+      set rows_east [expr {max($rows_east, [$box xMax])}]
+    }
+  }
+  foreach {low high} [list [$die yMin] $rows_bottom $rows_top [$die yMax]] {
+    foreach layer {M2 M4 M6} {
+      set_global_routing_region_adjustment [list [microns [$die xMin]] [microns $low] [microns $rows_east] [microns $high]] \
+        -layer $layer -adjustment 1.0
     }
   }
   set stations [repeater_stations]
@@ -108,7 +122,7 @@ if {$step eq "global"} {
     foreach box [lsort -integer -index 0 $boxes] {
       lassign $box low high
       if {$low > $bottom} {
-        foreach layer {M3 M5} {
+        foreach layer {M3 M5 M7} {
           set_global_routing_region_adjustment [list [microns $left] [microns $bottom] [microns $right] [microns $low]] \
             -layer $layer -adjustment 1.0
         }
@@ -174,16 +188,6 @@ if {$step eq "global"} {
 }
 
 # Detailed route
-# The egress words fill about half the tracks of their bands, and words
-# routed on neighbouring tracks took twice the coupling of the others and
-# arrived at the next station 100 ps slower. The nets into the stations get
-# twice the M6 spacing here, for the detailed router only, since the global
-# router counts such a net as two whole tracks and the bands then overflow.
-set spacing [microns [[[[ord::get_db] getTech] findLayer M6] getSpacing]]
-create_ndr -name station_spacing -spacing [list M6 [expr {2 * $spacing}]]
-foreach repeater [get_cells station_*] {
-  assign_ndr -ndr station_spacing -net [get_full_name [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == input"]]]
-}
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 if {[file size $reports/route_drc.rpt]} {

@@ -49,9 +49,11 @@ foreach station [lsort -command {apply {{a b} {
   }
   set words [lsort -dictionary $words]
 
-  # The repeaters fill the station's rows three abreast, spread over the
-  # band's height, so that each gcell row has fewer words to turn down to
-  # their pins than M6 has tracks.
+  # The repeaters stand two abreast, spread over the station's rows, which
+  # reach 8 rows past the band on each side. Three abreast on the band's
+  # rows alone, a gcell row of the station had more words turning down to
+  # their pins or passing them than M6 has tracks, and the global router
+  # sent some words through the spine instead.
   set pitch [expr {($x_high - $x_low - $tap_width) / $station_slots}]
   set rows [expr {($y_high - $y_low) / [$site getHeight] - 2}]
   set used [expr {([llength $words] + $station_slots - 1) / $station_slots}]

@@ -25,7 +25,8 @@ set partition_bands 9
 set free_band_phase 1
 set station_cell BUFx12f_ASAP7_75t_R
 set station_inset 0.27
-set station_slots 3
+set station_slots 2
+set station_extra_rows 8
 
 # power grid
 set tap_master TAPCELL_ASAP7_75t_R
@@ -55,7 +56,7 @@ set m9_resistance 8.9e-3
 # assumed bumps: a checkerboard of VDD and VSS, centred on the die
 set bump_pitch 40.0
 set bump_size 16.0
-set bump_columns 17
+set bump_columns 18
 set bump_rows 4
 set supply_volts 0.7
 set ir_budget_pct 2.0

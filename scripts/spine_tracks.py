@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Horizontal track demand against supply across the top's spine, by layer.
 
-Reads a routed DEF of demap_top and, at vertical cuts every GCELL um along
-the spine, counts the tracks of each horizontal layer that the supply grid
-closes and the signal wires that cross the cut. Wires over the partition
-rows are counted apart, since the egress words are meant to run there.
+Reads a routed DEF of demap_top and, at vertical cuts every STEP um along
+the spine (0.57 by default, one gcell), counts the tracks of each
+horizontal layer that the supply grid closes in the gcell column around the
+cut and the signal wires that cross the cut. Wires over the partition rows
+are counted apart, since the egress words are meant to run there.
 
 usage: spine_tracks.py ROUTED.def [--step UM] [--partition-width UM] [--csv OUT.csv]
 """
@@ -134,9 +135,12 @@ def main():
         for index in range(first, last):
             counter[index] += 1
 
+    # A shape of the grid closes a track for the gcell column around a cut
+    # that it overlaps, as the global router counts it, so thin via pads
+    # between two cuts are not missed.
     def block(layer, x1, y1, x2, y2):
-        first = bisect.bisect_left(cuts, x1)
-        last = bisect.bisect_right(cuts, x2)
+        first = bisect.bisect_left(cuts, x1 - step // 2)
+        last = bisect.bisect_right(cuts, x2 + step // 2)
         lane = supply[layer]
         low = bisect.bisect_left(lane, y1)
         high = bisect.bisect_right(lane, y2)
@@ -196,16 +200,16 @@ def main():
             for row in rows:
                 out.write(",".join(f"{v:g}" if isinstance(v, float) else str(v) for v in row.values()) + "\n")
 
-    print(f"{'layer':6} {'tracks':>6} {'grid max':>8} {'grid mean':>9} {'wires max':>9} {'at x um':>8} "
-          f"{'free min':>8} {'egress max':>10} {'over rows max':>13}")
+    print(f"{'layer':6} {'tracks':>6} {'closed max':>10} {'wires max':>9}   tightest cut: "
+          f"{'x um':>7} {'closed':>6} {'wires':>5} {'free':>5}  {'egress max':>10} {'over rows max':>13}")
     for layer in HORIZONTAL:
-        used = [row[f"{layer}_wires"] + row[f"{layer}_grid"] for row in rows]
-        worst = max(range(len(rows)), key=lambda i: used[i])
-        grid = [row[f"{layer}_grid"] for row in rows]
-        print(f"{layer:6} {len(supply[layer]):6d} {max(grid):8d} {sum(grid) / len(grid):9.1f} "
-              f"{max(r[f'{layer}_wires'] for r in rows):9d} {rows[worst]['x_um']:8.2f} "
-              f"{min(len(supply[layer]) - u for u in used):8d} {max(r[f'{layer}_egress'] for r in rows):10d} "
-              f"{max(r[f'{layer}_over_rows'] for r in rows):13d}")
+        tracks = len(supply[layer])
+        free = [tracks - row[f"{layer}_wires"] - row[f"{layer}_grid"] for row in rows]
+        worst = min(range(len(rows)), key=lambda i: free[i])
+        print(f"{layer:6} {tracks:6d} {max(r[f'{layer}_grid'] for r in rows):10d} "
+              f"{max(r[f'{layer}_wires'] for r in rows):9d}   {'':14}{rows[worst]['x_um']:7.2f} "
+              f"{rows[worst][f'{layer}_grid']:6d} {rows[worst][f'{layer}_wires']:5d} {free[worst]:5d}  "
+              f"{max(r[f'{layer}_egress'] for r in rows):10d} {max(r[f'{layer}_over_rows'] for r in rows):13d}")
 
 
 if __name__ == "__main__":

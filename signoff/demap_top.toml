@@ -7,7 +7,7 @@ synth = "build/synth/demap_top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
-# Assumed bumps: a checkerboard of VDD and VSS at 40 um, 17 columns by 4 rows
+# Assumed bumps: a checkerboard of VDD and VSS at 40 um, 18 columns by 4 rows
 # centred on the die, each pad 16 um wide. A pad feeds the two M9 straps of
 # its net under it, each at three points. The points are written by the
 # layout's report stage (power_sources.toml) from the grid as built.
@@ -51,6 +51,8 @@ sources.VDD = [
   ["M9", 629.680, 141.067], ["M9", 629.680, 146.400], ["M9", 629.680, 151.733], ["M9", 637.680, 141.067], ["M9", 637.680, 146.400], ["M9", 637.680, 151.733],
   ["M9", 669.680, 21.067], ["M9", 669.680, 26.400], ["M9", 669.680, 31.733], ["M9", 677.680, 21.067], ["M9", 677.680, 26.400], ["M9", 677.680, 31.733],
   ["M9", 669.680, 101.067], ["M9", 669.680, 106.400], ["M9", 669.680, 111.733], ["M9", 677.680, 101.067], ["M9", 677.680, 106.400], ["M9", 677.680, 111.733],
+  ["M9", 709.680, 61.067], ["M9", 709.680, 66.400], ["M9", 709.680, 71.733], ["M9", 717.680, 61.067], ["M9", 717.680, 66.400], ["M9", 717.680, 71.733],
+  ["M9", 709.680, 141.067], ["M9", 709.680, 146.400], ["M9", 709.680, 151.733], ["M9", 717.680, 141.067], ["M9", 717.680, 146.400], ["M9", 717.680, 151.733],
 ]
 sources.VSS = [
   ["M9", 27.080, 61.067], ["M9", 27.080, 66.400], ["M9", 27.080, 71.733], ["M9", 35.080, 61.067], ["M9", 35.080, 66.400], ["M9", 35.080, 71.733],
@@ -87,6 +89,8 @@ sources.VSS = [
   ["M9", 627.080, 101.067], ["M9", 627.080, 106.400], ["M9", 627.080, 111.733], ["M9", 635.080, 101.067], ["M9", 635.080, 106.400], ["M9", 635.080, 111.733],
   ["M9", 667.080, 61.067], ["M9", 667.080, 66.400], ["M9", 667.080, 71.733], ["M9", 675.080, 61.067], ["M9", 675.080, 66.400], ["M9", 675.080, 71.733],
   ["M9", 667.080, 141.067], ["M9", 667.080, 146.400], ["M9", 667.080, 151.733], ["M9", 675.080, 141.067], ["M9", 675.080, 146.400], ["M9", 675.080, 151.733],
+  ["M9", 707.080, 21.067], ["M9", 707.080, 26.400], ["M9", 707.080, 31.733], ["M9", 715.080, 21.067], ["M9", 715.080, 26.400], ["M9", 715.080, 31.733],
+  ["M9", 707.080, 101.067], ["M9", 707.080, 106.400], ["M9", 707.080, 111.733], ["M9", 715.080, 101.067], ["M9", 715.080, 106.400], ["M9", 715.080, 111.733],
 ]
 
 [[macro]]
