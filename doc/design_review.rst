@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before the RTL was written, each time from the
 requirements and the plan alone. The first review found nine faults (R1 to
-R9), the second six more (S1 to S6). Each row gives the failing case, how the
+R9), the second six more (S1 to S6). A third review, of the top floorplan
+with the egress bay and the repeater stations, found twelve (F1 to F12). Each row gives the failing case, how the
 specification now avoids it, and the test or run that covers it. Bench runs
 are named by their plusargs (see the testbench's README). A cover marked
 "planned" has not run yet.
@@ -155,3 +156,122 @@ Second review
      - The answer registers are not reset and change only when the core side
        takes a new request.
      - Bench run ``test=reset`` sweeps the reset over every cycle of a read.
+
+Review of the top floorplan
+---------------------------
+
+This review took the statement of work and the implementation plan as they
+stood after the egress merge moved into the bay and the stations went into
+the channels, with the design rules at 250 ps. It ran nothing. Where a row
+says "run 026" or "run 027", the figure comes from the layout and sign-off
+records of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The statement of work asks for plain channels. The stations put
+       1,206 repeaters and their taps into the three inner channels and the
+       gap.
+     - high
+     - Open. The channels stay 4.32 um wide and hold no logic of the
+       design, only the stations, which we read as allowed under "plain".
+       The alternative, repeaters in the spine reached by M7 drops from the
+       bands, was not tried. The plan states the reading.
+     - Placement check of the top in run 027 (the station rows and their
+       cells); stated as an open item in the README.
+   * - F2
+     - The egress credits return from the bay to the partitions with no
+       planned route, and an unrepeated wire of 590 um would reach about
+       650 ps.
+     - medium
+     - The credits run through the spine, where the flow's repair buffers
+       them like any spine net. The plan says so.
+     - Sign-off electrical (every slew within 300 ps) and slack (setup and
+       hold into each partition's ``ew_credit``) of the top, run 027.
+   * - F3
+     - The station rows had no planned supply or taps, and the tap command
+       drops rows under 14 um.
+     - medium
+     - The top grid's M7 straps at 2.16 um cross every channel and feed
+       the stations' rails, and the power-grid stage places a tap at the
+       west end of every station row. The plan says so.
+     - The layout's power-grid stage checks the connection of both nets and
+       fails otherwise; sign-off grid, placement (taps within 30 um) and
+       drop of the top, run 027.
+   * - F4
+     - An ECO wire on M6 in a free band would short to the words that now
+       run there at the frozen top.
+     - medium
+     - The ECO reroutes the routed partition, whose M6 obstructions over
+       the free bands it keeps.
+     - DRC and LVS of the ECO top's merged GDS, run 027.
+   * - F5
+     - With clock leaves of 24 sinks and a fanout limit of 24, the ECO's
+       history flop would give its leaf 25 sinks.
+     - medium
+     - The partition's leaves hold 23 sinks. The ECO's repair also
+       buffers base nets that the patch gave new loads, since one quantizer
+       select reached 40 sinks.
+     - Sign-off electrical (fanout) of the ECO partition, run 027.
+   * - F6
+     - The assumed bumps and the drop figure were those of the 709.83 um
+       die, with the bay beyond the last bump column.
+     - medium
+     - The array is 18 columns by 4 rows centred on the 740.07 um die, and
+       sign-off's source points are written again from the layout.
+     - Sign-off drop of the top and the ECO top, run 027.
+   * - F7
+     - The integration notes gave the old die, pins and clock latencies.
+     - medium
+     - The integration notes were written again from the release run.
+     - The hand-off of the release run, read against the notes.
+   * - F8
+     - The partition's ports have no hold budget, and the words of layers
+       3 and 7 reach the bay with no repeater, so hold into the bay could
+       fall to zero, at the frozen top too.
+     - low
+     - The top's hold repair covers the base revision. The ECO partition
+       keeps its port registers and pins, and its sign-off and the ECO
+       top's check hold at the fast corner.
+     - Sign-off hold of the top and the ECO top, and the flat timing check
+       across the hierarchy, run 027.
+   * - F9
+     - Closing M3 and M5 in the channels did not keep the words in their
+       bands, and nothing held the stations against repair.
+     - low
+     - The repeaters are fixed and kept from repair with the nets between
+       them. The channels are also closed to M7, and the edge strips to M2,
+       M4 and M6. 37 of 804 station spans still leave their band for more
+       than 20 um (run 026).
+     - Sign-off electrical of the top (the station inputs' slews), run
+       027; the count of spans off their bands in run 026.
+   * - F10
+     - The derivation of the span transition used a lumped 2.2RC, and the
+       plan's text had slips (words against wires, the band numbers, the
+       length of the west column's run).
+     - low
+     - The plan gives the sign-off extraction's figures for a span and
+       says why two spans are too many, and the slips are mended.
+     - Sign-off electrical of the top, run 027 (worst station input).
+   * - F11
+     - The spine table's margins did not follow from its columns, and cuts
+       every 0.57 um could miss the via stacks of the grid's straps.
+     - low
+     - The script counts a grid shape for the gcell column around each cut,
+       and the table gives closed tracks, wires and free tracks at one cut.
+     - ``scripts/spine_tracks.py`` on run 022's and run 026's layouts.
+   * - F12
+     - The plan gave no ``eg_ready`` path at the bay.
+     - low
+     - ``eg_ready`` goes from its port buffer to the load of the port
+       register and every state update is worked out for both values ahead
+       of it, as the egress merge's RTL describes; the port budget holds it.
+     - Bench runs with egress back-pressure (``workload``, ``mixed``,
+       ``random``) and sign-off's port check on ``eg_ready``, run 027.

@@ -1,15 +1,19 @@
 Integration notes
 =================
 
-``demap_top`` is a block of 709.83 x 172.80 um that holds eight copies of the
+``demap_top`` is a block of 740.07 x 172.80 um that holds eight copies of the
 hardened partition ``demap_layer`` in two rows, with the top's own logic in a
-horizontal spine between them. The north row (``u_layer0`` to ``u_layer3``)
-is placed R0 above the spine and the south row (``u_layer4`` to
-``u_layer7``) MX below it, so every partition faces the spine with its pin
-edge. Layers 0, 1, 4 and 5 sit in the west half and 2, 3, 6 and 7 in the east
-half, which is what the spine's pipeline registers assume. The top routes
-signals on M2 to M7 and its supply grid on M7 to M9, and is fed from an
-assumed array of bumps above M9.
+horizontal spine between them and the egress merge in a bay of full height
+at the east end. The north row (``u_layer0`` to ``u_layer3``) is placed R0
+above the spine and the south row (``u_layer4`` to ``u_layer7``) MX below it,
+so every partition faces the spine with its pin edge. Layers 0, 1, 4 and 5
+sit in the west half and 2, 3, 6 and 7 in the east half, which is what the
+spine's pipeline registers assume. The top routes signals on M2 to M7 and its
+supply grid on M7 to M9, and is fed from an assumed array of bumps above M9.
+
+Unless a row says otherwise, the figures below are from the layout of run 026
+(``build/top/final.def``) and the sign-off groups that ran on it. Figures
+that rest on the typical-only SRAM model are marked as estimates.
 
 Floorplan
 ---------
@@ -19,31 +23,114 @@ Floorplan
 
    * - Item
      - Value
+   * - Die
+     - 740.07 x 172.80 um (127,884 um2)
+   * - Core margin
+     - 1.08 um on every side
    * - Partition (routed abstract)
      - 173.664 x 77.76 um
    * - Columns, lower left x
-     - 1.104, 179.088, 357.072 and 535.056 um
+     - 1.104, 179.088, 357.072 and 535.056 um (pitch 177.984 um)
    * - Rows, lower edge y
      - south 1.08 um (MX), north 93.96 um (R0)
-   * - Channels between columns
-     - 4.32 um, plain, no cells
+   * - Channels 1 to 3 between the columns
+     - 4.32 um, at x = 174.768, 352.752 and 530.736 um
    * - Spine
-     - 15.12 um (56 rows), cells in the middle 48 rows
-   * - Core margin
-     - 1.08 um
+     - y = 78.84 to 93.96 um (15.12 um, 56 rows) over the full width, cells
+       in the middle 48 rows
+   * - Gap before the bay
+     - x = 708.72 to 717.39 um (8.67 um)
+   * - Egress bay
+     - x = 717.39 to 738.99 um (21.6 um), the full core height
 
 A partition's pins lie on its own M5 tracks, so each column starts on a
 multiple of the M5 pitch (48 nm). The first column therefore starts at
 1.104 um and not at the core edge. The four rows of the spine next to each
-partition carry no cells. The partition pins stand two tracks apart along
-the spine's edges, and their wires need the lower layers there to turn into
-the spine.
+partition carry no cells, because the partition pins stand two tracks apart
+along the spine's edges and their wires need the lower layers there to turn
+into the spine.
+
+The bay holds the egress merge: each layer's stage register and four-word
+buffer, the arbiter, the select and the egress port registers. The north
+row's words arrive in its north half and the south row's in its south half.
+
+The channels and the gap hold the repeater stations' repeaters and taps and
+nothing else (apart from filler). The spine runs across them at full width,
+and its rows there hold spine logic like the rest of the spine.
+
+Repeater stations
+-----------------
+
+The egress words of the three west columns run east on the partitions' free
+M6 bands and are repeated by BUFx12f cells in every channel they cross and in
+the gap before the bay. A station holds the 67 wires of one layer's word
+(64 data bits, valid, first and last), two abreast over 48 rows, with a tap
+at the west end of each row. The station rows are a fenced region that takes
+no other cell. The egress credits run back to the partitions through the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (layers)
+     - Free band, y in the partition's frame (um)
+     - Stations
+     - Repeaters
+   * - 0 (0, 4)
+     - 1, 8.64 to 17.28
+     - channels 1, 2, 3 and the gap
+     - 268 a layer, 536
+   * - 1 (1, 5)
+     - 4, 34.56 to 43.20
+     - channels 2, 3 and the gap
+     - 201 a layer, 402
+   * - 2 (2, 6)
+     - 7, 60.48 to 69.12
+     - channel 3 and the gap
+     - 134 a layer, 268
+   * - 3 (3, 7)
+     - none
+     - none (the words enter the bay from the spine)
+     - 0
+
+That gives 18 stations and 1,206 repeaters. A station is 12.96 um high, the
+band with 2.16 um on each side. In the top's frame the stations stand at
+these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - x (um)
+     - y of the north row's stations (um)
+     - y of the south row's stations (um)
+   * - Channel 1
+     - 175.068 to 178.794
+     - 100.44 to 113.40
+     - 59.40 to 72.36
+   * - Channel 2
+     - 353.052 to 356.778
+     - 100.44 to 113.40, 126.36 to 139.32
+     - 59.40 to 72.36, 33.48 to 46.44
+   * - Channel 3
+     - 531.036 to 534.762
+     - 100.44 to 113.40, 126.36 to 139.32, 152.28 to 165.24
+     - 59.40 to 72.36, 33.48 to 46.44, 7.56 to 20.52
+   * - Gap
+     - 709.020 to 717.120
+     - as channel 3
+     - as channel 3
+
+The longest unrepeated stretch of an egress word is one station span, about
+180 um of M6. The worst data transition of the top is at a station input
+(``station_2_4_3942/A``, 265.4 ps at SS against the 300 ps limit, run 026).
 
 Partition pins and edges
 ------------------------
 
 All 237 signal pins of ``demap_layer`` are on M5 on its south edge (in its
-own frame), which faces the spine. The supply pins are its M6 straps.
+own frame), which faces the spine. The supply pins are its M6 straps. The x
+positions are the left edges of the 24 nm pins.
 
 .. list-table::
    :header-rows: 1
@@ -62,100 +149,358 @@ own frame), which faces the spine. The supply pins are its M6 straps.
        ``scan_out``
      - 57.89 to 115.68
    * - Status
-     - ``sos_err``, ``sym_slot``, ``sym_start``, ``drained``
-     - 115.78 to 130.75
+     - ``sos_err``, ``sym_start``, ``sym_slot``, ``drained`` (124.99)
+     - 115.78 to 124.99
    * - Egress
      - ``ew_*``
-     - 122.30 to 146.40
+     - 124.70 to 148.13
    * - Supply
      - ``VDD``, ``VSS`` on M6, six strap pairs across the full width
      - 0 to 173.664
 
 The abstract closes M1 to M5 over the whole partition and M6 over the six
 bands that hold its straps. The other three M6 bands of each partition
-(8.64 um each, 135 tracks) stay open to the top.
+(8.64 um each, 135 tracks) stay open to the top, and carry the stations'
+wires.
 
 Top pins
 --------
+
+Every signal pin is on the die's edge. Spans are the pin centres, in the
+top's frame.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
+     - Span (um)
      - Layer
      - Pins
-   * - Beam samples, weight load
+   * - Beam samples (``bs_*``)
      - west, within the spine
-     - M4, M6
-     - 112
-   * - Egress
+     - y = 81.32 to 90.32
+     - M4 (28), M6 (16)
+     - 44
+   * - Weight load (``wl_*``)
+     - west, within the spine
+     - y = 83.92 to 91.60
+     - M4 (36), M6 (32)
+     - 68
+   * - Egress (``eg_*``)
      - east, within the spine
-     - M4, M6
+     - y = 80.46 to 88.34
+     - M4 (88), M6 (47)
      - 135
-   * - APB
+   * - APB (``psel`` to ``pslverr``)
      - south, the middle 200 um
+     - x = 270.22 to 470.03
      - M7
      - 81
    * - ``clk``
-     - south, at the middle (x = 354.9 um)
+     - south
+     - x = 370.51
      - M7
      - 1
-   * - ``pclk``, resets, test controls, ``scan_in``/``scan_out`` 0 to 31
+   * - ``pclk``
      - south
+     - x = 277.26
      - M7
-     - 69
-   * - ``scan_in``/``scan_out`` 32 to 34 (the top's own chains)
+     - 1
+   * - ``rst_n``, ``presetn``
+     - south
+     - x = 270.16, 272.02
+     - M7
+     - 2
+   * - ``test_mode``, ``scan_en``
+     - south
+     - x = 121.62, 588.62
+     - M7
+     - 2
+   * - ``scan_in``, ``scan_out`` 0 to 31
+     - south, near the partitions' chain ends
+     - x = 59.02 to 642.00
+     - M7
+     - 64
+   * - ``scan_in``, ``scan_out`` 32 to 34
      - south, near the ends of each chain
+     - x = 10.06 to 562.06
      - M7
      - 6
+   * - ``VDD``, ``VSS``
+     - the M9 straps over the die
+     -
+     - M9
+     - 2
 
-The south pins reach the spine on M7 over the south row.
+The south pins reach the spine on M7 over the south row. The spine itself
+carries the broadcast and weight buses, the config bus, each partition's
+controls and status, the egress credits and the top's local logic on M4 and
+M6 (the implementation plan, section "Spine tracks", gives the measured
+track use). Global routing of run 026 left no gcell edge over capacity.
 
-Spine and buses
----------------
+Port timing
+-----------
 
-The spine carries the broadcast and weight buses of each half, the config
-bus, each partition's controls and status, and the top's local logic. The
-egress words of each row run east on the free M6 bands over that row, since
-the egress merge and its port registers are at the east end. At the middle
-of the die the designed count is:
+The budgets are the specification's. Each one is the part of the ``clk``
+or ``pclk`` cycle that lies outside the block, for every port of the
+interface in both directions, with a minimum of 0 ps outside for hold.
+The constraints set each budget against the mean clock arrival at the
+block's port registers (see Clock entry and latency), so the chip must
+reach those registers' mean latency with its own clock for the budget to
+hold. Every top port has a register next to its pin, except that
+``eg_ready`` goes through the merge's credit and count logic before its
+registers.
+
+"Used inside" is the period less the budget, the 30 ps setup uncertainty
+and the worst setup slack.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bus
-     - Wires
-     - Where
-   * - Beam-sample broadcast of the east half
-     - 43
-     - spine
-   * - Weight bus of the east half (address and data)
-     - 74
-     - spine
-   * - Config bus of the east half
-     - 27
-     - spine
-   * - Controls and status of the four east partitions
-     - 44
-     - spine
-   * - Egress words of the four west partitions (valid, 64 data, first,
-       last, credit back)
-     - 272
-     - M6 bands, 136 a row
-   * - Test controls
-     - 2
-     - spine
+   * - Interface
+     - Budget outside
+     - Worst setup slack, SS
+     - Used inside, SS
+     - Worst hold slack, FF
+   * - Beam samples in
+     - 400 ps
+     - 183.9 ps (``bs_data[29]``)
+     - 386 ps
+     - 48.6 ps
+   * - ``bs_ready`` out
+     - 400 ps
+     - 197.1 ps
+     - 373 ps
+     - 116.6 ps
+   * - Weight load in
+     - 550 ps
+     - 57.2 ps (``wl_data[59]``)
+     - 363 ps
+     - 37.7 ps
+   * - ``wl_ready`` out
+     - 550 ps
+     - 146.0 ps
+     - 274 ps
+     - 78.5 ps
+   * - Egress out
+     - 450 ps
+     - 178.7 ps (``eg_data[16]``)
+     - 341 ps
+     - 39.1 ps
+   * - ``eg_ready`` in
+     - 450 ps
+     - 21.3 ps
+     - 499 ps
+     - 26.4 ps
+   * - APB in
+     - 5 ns
+     - 4435.8 ps (``psel``)
+     - 534 ps
+     - 19.3 ps
+   * - APB out
+     - 5 ns
+     - 4619.2 ps
+     - 351 ps
+     - 78.8 ps
 
-That is 190 bus wires in the spine against 551 horizontal tracks on M4 and M6
-in 15.12 um (315 and 236). The placed netlist of run 019 has 292 spine nets
-and 358 egress nets across that cut, so the top's own logic adds about 100
-nets to the spine's buses. A spine of 12.96 um fitted the buses but
-overflowed in global routing once the partition pins were reached on their
-tracks. At 15.12 um the spine runs at its capacity: global routing leaves
-one to three gcell edges at its middle one track over, which the detailed
-router clears, and spines of 15.66 and 16.20 um did no better (the run
-records of the top route give the trials).
+These per-interface figures come from a timing query that we ran on the
+layout of run 026 with the layout flow's extracted parasitics and the
+block's constraints (5% OCV), not from sign-off. Sign-off of the same layout
+(run 026), with its own extraction, reads a little less on the two tightest
+ports: 12.1 ps setup on ``eg_ready`` and 130.8 ps on ``wl_ready`` at SS,
+and 44.0 ps output hold on ``eg_data[35]`` at FF. The worst paths to
+``bs_ready`` and ``wl_ready`` start at the core reset synchronizer, which
+holds both low during reset.
+
+The scan ports and test controls get 40% of the 10 ns shift period outside
+in shift mode and a token 10% in functional mode. In shift mode the top has
++4.10 ns of setup slack at SS and +10.3 ps of hold slack at FF (run 026
+sign-off).
+
+Clock entry and latency
+-----------------------
+
+``clk`` enters at the middle of the south edge and ``pclk`` on the south
+edge near the APB pins. Both trees start at their pin with no source
+latency. The top's tree reaches each partition's clock pin earlier than its
+own registers by the partition's own insertion delay, which the timing
+views give as ``max_clock_tree_path`` and ``min_clock_tree_path``. For
+balancing at the chip, the figure to use is the mean arrival at the port
+registers, against which the port budgets are set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and point
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``clk``, mean at the 296 port registers
+     - 419.5 ps
+     - 312.7 ps
+     - 252.4 ps
+     - run 026 sign-off
+   * - ``clk``, the top's 5,148 registers, range (mean)
+     - 391.3 to 426.0 ps (405.2)
+     -
+     - 231.6 to 254.5 ps (241.1)
+     - clock report, run 026 layout
+   * - ``clk``, the eight partition clock pins
+     - 232.6 to 246.0 ps
+     -
+     - 138.3 to 148.6 ps
+     - timing query, run 026 layout
+   * - ``clk``, inside a partition, pin to registers (mean)
+     - 182.4 to 197.8 ps (188.2)
+     -
+     - 101.9 to 113.6 ps (106.5)
+     - clock report, run 026 partition
+   * - ``pclk``, mean at the 65 port registers
+     - 120.7 ps
+     - 88.5 ps
+     - 71.0 ps
+     - run 026 sign-off
+   * - ``pclk``, all 70 registers, range (mean)
+     - 117.1 to 120.8 ps (119.2)
+     -
+     - 67.8 to 70.8 ps (69.6)
+     - clock report, run 026 layout
+
+The partition pins nearest to ``clk`` (columns 2 and 3) are reached first,
+and the west column last. The pins lie within 14 ps of each other at SS and
+10 ps at FF. Port-register skew in sign-off is 20.6 ps for ``clk`` and
+2.0 ps for ``pclk`` at SS (limits 50 ps and 500 ps), and the clock slew at
+the registers is at most 27.0 ps at TT. The clock report takes the midpoint
+of the early and late arrival, so the 5% derates cancel, and the query ran
+without derates. Sign-off's figures come from its own extraction and read 1
+to 5% higher.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``, and the APB side through a synchronizer
+     - asynchronous; ``bs_ready`` and ``wl_ready`` fall at once
+     - through ``reset_sync`` in ``clk``, then registered to each partition
+     - 50 ns and at least 50 ``clk`` cycles
+   * - ``presetn``
+     - ``pclk``
+     - asynchronous
+     - through its own synchronizer in ``pclk``
+     - four ``pclk`` cycles (40 ns)
+
+Either reset can come from an asynchronous source. The constraints bound
+the path from ``rst_n`` to its synchronizer by one ``clk`` period and from
+``presetn`` by one ``pclk`` period, with no hold check. After ``rst_n``
+rises, ``bs_ready`` and ``wl_ready`` can take up to six ``clk`` cycles to
+rise, and the APB side sees the end of the reset within four ``pclk``
+cycles. ``presetn`` alone leaves the core side running. What each reset
+does at the ports, alone and together, is given in the Interface
+specification, section "Clocks and resets".
+
+With ``test_mode`` high the synchronizers pass the port resets straight
+through, so the tester drives the resets directly in scan.
+
+Scan
+----
+
+Every flop but the reset synchronizers is a scan flop. The chains shift at
+100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. ``test_mode``
+also opens every clock gate. In functional mode both must be held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Out of ``scan_in``
+   * - 0 to 31 (chain j of ``u_layerk`` is chain 4k+j)
+     - ``clk``
+     - 1,442
+     - same value
+   * - 32 and 33 (the top)
+     - ``clk``
+     - 2,573
+     - inverted
+   * - 34 (the top)
+     - ``pclk``
+     - 68
+     - same value
+
+The 35 chains hold 51,358 scan flops, every one of them on a chain. The
+chains invert at every flop, since the kit's scan flop has only an
+inverting output, so a chain of odd length gives the inverse of what was
+shifted in. Loading a pattern takes 2,573 shift cycles (25.7 us) for the
+two longest chains. The counts are those of our scan check on the run 026
+layout, which shifted data through all 35 chains of the routed netlist
+without a wrong bit. Chain 34 shifts on ``pclk``, so the tester must clock
+``pclk`` during shift as well.
+
+Power
+-----
+
+The block is fed from an array of 72 bumps at a pitch of 40 um, 18 columns
+by 4 rows centred on the die, with VDD and VSS in a checkerboard. Each pad
+is 16 um wide and lands on the two M9 straps of its net below it. Sign-off
+takes three points on each of those straps as the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Columns, x (um)
+     - 30.035 + 40 i, i = 0 to 17
+   * - Rows, y (um)
+     - 26.4, 66.4, 106.4, 146.4 (j = 0 to 3)
+   * - VDD bumps
+     - i + j even (36)
+   * - VSS bumps
+     - i + j odd (36)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power on the workload, TT, whole block (estimate)
+     - 266.8 mW: 256.0 mW in the partitions (32.0 mW each) and 10.8 mW in
+       the top's own cells
+     - run 026 sign-off (power group)
+   * - Current per rail at 0.70 V (estimate)
+     - 381 mA, about 10.6 mA a bump
+     - from the power above
+   * - Static drop budget
+     - 3% of the supply per rail, shared as 1% in a partition and 2% at the
+       top, since their drops add
+     - specification
+   * - Drop in a partition
+     - see the README (release run)
+     - release run (run 027)
+   * - Drop at the top
+     - see the README (release run)
+     - release run (run 027)
+   * - Drop at the top, the layout flow's own estimate
+     - 1.00% on VDD, 1.18% on VSS
+     - layout of run 026, partitions at 31.9 mW and the top's cells at the
+       timer's default activity
+
+The power is an estimate, because the SRAMs have a typical-only model and
+the activity comes from a run without cell delays. Each partition counts as
+one load at the power of its own run, so the drop analysis does not see
+where inside a partition its current flows.
 
 Supply grid
 -----------
@@ -172,12 +517,13 @@ Supply grid
      - horizontal
      - 0.018
      - rows
-     - rails of the spine's cells
+     - rails of the spine's, the bay's and the stations' cells
    * - M7
      - vertical
      - 0.544
      - 4.32, VDD and VSS 2.16 apart
-     - spine straps, joined to the rails by stacks two cuts wide
+     - straps over the spine, channels, gap and bay, joined to the rails
+       by stacks two cuts wide
    * - M7
      - vertical
      - 0.544
@@ -197,62 +543,45 @@ Supply grid
 Via arrays use a cut pitch of 78 nm on V6 and V7 and 114 nm on V8, since the
 tool's default spacing breaks the kit's rules there.
 
-Assumed bumps
--------------
+Base and profile-3 revisions
+----------------------------
 
-The block is fed from an array of 68 bumps at a pitch of 40 um, 17 columns by
-4 rows centred on the die, with VDD and VSS in a checkerboard. Each pad is
-16 um wide and lands on the two M9 straps of its net below it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - Columns, x (um)
-     - 34.915 + 40 i, i = 0 to 16
-   * - Rows, y (um)
-     - 26.4, 66.4, 106.4, 146.4 (j = 0 to 3)
-   * - VDD bumps
-     - i + j even (34)
-   * - VSS bumps
-     - i + j odd (34)
-
-Sign-off takes three points on each strap under each pad as the sources. The
-static drop budget is 2% of the supply at the top and 1% inside a
-partition. Each partition draws 31.9 mW, the figure of its own whole run,
-and the top's whole sign-off (run 021) then reads 1.58% on VDD and 1.62% on
-VSS at the typical corner, worst over a partition of the south row (an
-estimate, since each partition counts as one load). The layout's report gives an earlier estimate on the placed design,
-with the top's cells at the timer's default activity.
-
-Clock entry and latency
------------------------
-
-``clk`` enters at the middle of the south edge and ``pclk`` on the south
-edge near the APB pins. The top's tree reaches each partition's clock pin
-earlier than its own registers by the partition's own insertion delay, which
-the timing views give as ``max_clock_tree_path`` and ``min_clock_tree_path``.
+The ECO revision adds compression profile 3 inside the partition (see the
+Interface specification, section "Quantizer"). The base revision codes such
+a block as profile 2. The top is frozen for the ECO: its netlist, ports and
+clock tree are those of the base revision, and its sign-off configuration
+holds them against the base top's netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Partition insertion (view)
-     - Partition clock pins (top tree)
-     - Top registers, mean
-   * - slow
-     - 160 to 220 ps
-     - 174 to 183 ps
-     - 385 ps
-   * - fast
-     - 94 to 128 ps
-     - 105 to 115 ps
-     - 231 ps
+   * - View
+     - Base against ECO
+   * - Partition GDS and netlist
+     - differ: 145 cells added, 105 removed, none moved, one new register
+       (the history flop) on an existing clock leaf and scan chain (run 026
+       layout)
+   * - Partition LEF
+     - same size, pins and M1 to M6 obstructions; only the obstructions of
+       the threshold-voltage layers differ
+   * - Partition Liberty (three corners)
+     - differ, since the partition's timing changes (estimates, as for the
+       base). The ECO partition has +32.4 ps setup at SS and +13.2 ps hold
+       at FF, and draws 32.05 mW on the workload (estimate), against
+       +32.4 ps, +13.2 ps and 32.04 mW for the base (run 026)
+   * - Top netlist, ports, clock tree and DEF
+     - the same; the ECO top's DEF is a copy of the base one
+   * - Top GDS
+     - differs only in the partition layout merged into the eight instances
+   * - Top abstract and timing models
+     - written from the same DEF with the ECO partition's views under the
+       eight instances; the same pins and obstructions
+   * - Constraints
+     - the same files for both revisions
 
-The eight partition pins lie within 9 ps of each other at the slow corner
-and 10 ps at the fast one. The figures are from the routed top of run 019
-with its extracted parasitics.
+One partition chain grows by one flop in the ECO revision and so changes
+its inversion. The scan check of the ECO partition was not repeated on the
+layout of run 026.
 
 Views
 -----
@@ -315,11 +644,12 @@ and its extracted parasitics, and reads ``constraints/demap_top.sdc`` alone.
 The port drivers and loads of ``demap_top_io.sdc`` are left out, because a
 driving cell would count into every arc of the model. ``scan_en`` and
 ``test_mode`` are left free, so that their pins keep their arcs. On the
-builds of runs 022 to 025, each of the 205 clock-to-output arcs of the
-top's models is fastest at the fast corner and slowest at the slow one. For
-``bs_ready``, for example, the first table entry reads 738.0 ps slow,
-538.5 ps typical and 434.2 ps fast, and the model's clock insertion reaches
-370.3, 280.2 and 231.6 ps.
+builds of runs 022 to 025 (the earlier layout of 709.83 um), each of the 205
+clock-to-output arcs of the top's models is fastest at the fast corner and
+slowest at the slow one. For ``bs_ready``, for example, the first table
+entry read 738.0 ps slow, 538.5 ps typical and 434.2 ps fast, and the
+model's clock insertion reached 370.3, 280.2 and 231.6 ps. The top's models
+have not yet been written for the layout of run 026.
 
 The ECO revision keeps the frozen top. Its netlist is the base top's, its
 GDS merges the ECO partition's layout, and its abstract and models are read
@@ -356,11 +686,28 @@ Note these limits of the views:
   files those of sign-off.
 - The top's abstract has not been read into a chip floorplan or router,
   and the models have not been compared with flat timing of the chip.
-- The reports of runs 022 to 025 in ``build/signoff/`` have no console log
-  beside them, because those runs came before ``make signoff`` kept one.
-  ``make handoff`` therefore fails on the present build until sign-off runs
-  again. It was tried with stand-in console logs in a scratch folder, named
-  by the make variable ``HANDOFF_SIGNOFF``.
+- The reports in ``build/signoff/`` are still those of runs 022 to 025,
+  which judged the earlier layout and have no console log beside them.
+  ``make handoff`` therefore fails on the present build until the release
+  run (run 027) has written its reports and logs. It was tried on the
+  earlier layout with stand-in console logs in a scratch folder, named by
+  the make variable ``HANDOFF_SIGNOFF``.
 
 The partition is timed at the top by its views alone. Flat timing across
 both levels is one of the project's own checks.
+
+What was run
+------------
+
+On the layout of run 026, sign-off ran its slack, electrical, clocks,
+routing, placement and grid groups on the top, all passing, and the power,
+bench, size, slack, constrained and exceptions groups with ``--record`` on
+the partition, the ECO partition and the top, all passing. Our scan, clock, reset X and flat timing checks ran on the
+same layouts and pass (flat timing: +15.7 ps setup at SS and +10.4 ps hold
+at FF in functional mode). The partition pins' clock arrivals and the
+per-interface slacks above come from a timing query on the layout flow's
+parasitics, which is not one of the recorded checks.
+
+Not yet run on this layout: the drop, DRC, LVS, antennas, mutants and
+coverage at every level, which the release run (run 027) covers, and the
+writing of the top's abstract and timing models.

@@ -23,3 +23,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 023,2026-12-25,demap_top,signoff,0.037,0.000,0.010,3,0,3601,21431,7e7ba9f,whole sign-off with --record on the GDS of run 022; SIGNOFF PASS; 27 of 30 mutants; drop 1.62%; 267.4 mW; 203776 cells over both levels (runs/022-final-signoff.rst)
 024,2026-12-25,demap_layer-eco,signoff,0.028,0.000,0.010,,0,4236,27134,7e7ba9f,whole sign-off of the profile-3 ECO with --record; all ten bench runs with +eco; SIGNOFF PASS; 28 of 30 mutants (runs/022-final-signoff.rst)
 025,2026-12-25,demap_top-eco,signoff,0.037,0.000,0.010,3,0,3601,21431,7e7ba9f,whole sign-off of the profile-3 ECO top with --record on the GDS of run 024; frozen top; SIGNOFF PASS; 27 of 30 mutants; control 17 of 20 (runs/022-final-signoff.rst)
+026,2026-12-25,demap_layer,signoff-partial,0.032,0.000,0.013,,,4270,28009,b6a7fee,design-rule limits (300 ps; 24 sinks) and post-route repair; --record of bench size placement routing power slack constrained exceptions; 32.0 mW (runs/026-bay-and-stations.rst)
+026,2026-12-25,demap_layer-eco,signoff-partial,0.032,0.000,0.013,,,4274,28049,b6a7fee,ECO on the partition of this run; 2 repair cells on a base net that gained loads; --record as above
+026,2026-12-25,demap_top,signoff-partial,0.012,0.000,0.010,0,,3592,19438,b6a7fee,egress bay and 1206 station repeaters; die 740.07 x 172.80 um; no overflow; --record as above; 266.8 mW (runs/026-bay-and-stations.rst)
+026,2026-12-25,demap_top-eco,signoff-partial,0.012,0.000,0.010,0,,3592,19438,b6a7fee,frozen top on the ECO partition of this run; --record as above
