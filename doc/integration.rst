@@ -149,10 +149,11 @@ positions are the left edges of the 24 nm pins.
        ``scan_out``
      - 57.89 to 115.68
    * - Status
-     - ``sos_err``, ``sym_start``, ``sym_slot``, ``drained`` (124.99)
-     - 115.78 to 124.99
+     - ``sos_err``, ``sym_start``, ``sym_slot``
+     - 115.78 to 116.74
    * - Egress
-     - ``ew_*``
+     - ``ew_*``, outputs except the input ``ew_credit`` (133.06), with the
+       status output ``drained`` (124.99) among them
      - 124.70 to 148.13
    * - Supply
      - ``VDD``, ``VSS`` on M6, six strap pairs across the full width
@@ -167,7 +168,8 @@ Top pins
 --------
 
 Every signal pin is on the die's edge. Spans are the pin centres, in the
-top's frame.
+top's frame. The widths and the meaning of each port are given in the
+Interface specification, section "Top-level ports".
 
 .. list-table::
    :header-rows: 1
@@ -181,52 +183,52 @@ top's frame.
      - west, within the spine
      - y = 81.32 to 90.32
      - M4 (28), M6 (16)
-     - 44
+     - 44 (43 in, 1 out)
    * - Weight load (``wl_*``)
      - west, within the spine
      - y = 83.92 to 91.60
      - M4 (36), M6 (32)
-     - 68
+     - 68 (67 in, 1 out)
    * - Egress (``eg_*``)
      - east, within the spine
      - y = 80.46 to 88.34
      - M4 (88), M6 (47)
-     - 135
+     - 135 (1 in, 134 out)
    * - APB (``psel`` to ``pslverr``)
      - south, the middle 200 um
      - x = 270.22 to 470.03
      - M7
-     - 81
+     - 81 (47 in, 34 out)
    * - ``clk``
      - south
      - x = 370.51
      - M7
-     - 1
+     - 1 (in)
    * - ``pclk``
      - south
      - x = 277.26
      - M7
-     - 1
+     - 1 (in)
    * - ``rst_n``, ``presetn``
      - south
      - x = 270.16, 272.02
      - M7
-     - 2
+     - 2 (in)
    * - ``test_mode``, ``scan_en``
      - south
      - x = 121.62, 588.62
      - M7
-     - 2
+     - 2 (in)
    * - ``scan_in``, ``scan_out`` 0 to 31
      - south, near the partitions' chain ends
      - x = 59.02 to 642.00
      - M7
-     - 64
+     - 64 (32 in, 32 out)
    * - ``scan_in``, ``scan_out`` 32 to 34
      - south, near the ends of each chain
      - x = 10.06 to 562.06
      - M7
-     - 6
+     - 6 (3 in, 3 out)
    * - ``VDD``, ``VSS``
      - the M9 straps over the die
      -
@@ -251,6 +253,12 @@ reach those registers' mean latency with its own clock for the budget to
 hold. Every top port has a register next to its pin, except that
 ``eg_ready`` goes through the merge's credit and count logic before its
 registers.
+
+The budgets also assume a ``BUFx4_ASAP7_75t_R`` driving every input, the
+clocks included, and a load of 10 fF on every output
+(``constraints/demap_top_io.sdc``). The chip must drive the ports with no
+weaker a cell and load them with no more than that, or time the ports again
+with its own drivers and loads.
 
 "Used inside" is the period less the budget, the 30 ps setup uncertainty
 and the worst setup slack.
@@ -313,10 +321,11 @@ and 44.0 ps output hold on ``eg_data[35]`` at FF. The worst paths to
 ``bs_ready`` and ``wl_ready`` start at the core reset synchronizer, which
 holds both low during reset.
 
-The scan ports and test controls get 40% of the 10 ns shift period outside
-in shift mode and a token 10% in functional mode. In shift mode the top has
-+4.10 ns of setup slack at SS and +10.3 ps of hold slack at FF (run 026
-sign-off).
+The scan ports and test controls get 40% of their clock period outside in
+shift mode (4 ns) and a token 10% in functional mode (100 ps on ``clk``,
+and 1 ns for ``scan_in[34]`` and ``scan_out[34]`` on ``pclk``). In shift
+mode the top has +4.10 ns of setup slack at SS and +10.3 ps of hold slack at
+FF (run 026 sign-off).
 
 Clock entry and latency
 -----------------------
@@ -368,8 +377,8 @@ registers, against which the port budgets are set.
      - 67.8 to 70.8 ps (69.6)
      - clock report, run 026 layout
 
-The partition pins nearest to ``clk`` (columns 2 and 3) are reached first,
-and the west column last. The pins lie within 14 ps of each other at SS and
+The tree reaches the partition pins of columns 2 and 3 first and those of
+the west column last. The pins lie within 14 ps of each other at SS and
 10 ps at FF. Port-register skew in sign-off is 20.6 ps for ``clk`` and
 2.0 ps for ``pclk`` at SS (limits 50 ps and 500 ps), and the clock slew at
 the registers is at most 27.0 ps at TT. The clock report takes the midpoint
@@ -392,7 +401,7 @@ Resets
      - ``clk``, and the APB side through a synchronizer
      - asynchronous; ``bs_ready`` and ``wl_ready`` fall at once
      - through ``reset_sync`` in ``clk``, then registered to each partition
-     - 50 ns and at least 50 ``clk`` cycles
+     - the longer of 50 ns and 50 ``clk`` cycles (500 ns in shift mode)
    * - ``presetn``
      - ``pclk``
      - asynchronous
@@ -452,8 +461,11 @@ Power
 
 The block is fed from an array of 72 bumps at a pitch of 40 um, 18 columns
 by 4 rows centred on the die, with VDD and VSS in a checkerboard. Each pad
-is 16 um wide and lands on the two M9 straps of its net below it. Sign-off
-takes three points on each of those straps as the sources.
+is 16 um wide, so it covers four M9 straps, two of each net. The VDD pad at
+x = 30.035 um, for example, spans 22.035 to 38.035 um over the VDD straps at
+29.68 and 37.68 um and the VSS straps at 27.08 and 35.08 um (centres). The
+bump's vias must land only on the two straps of its own net. Sign-off takes
+three points on each of those two straps as the sources.
 
 .. list-table::
    :header-rows: 1
@@ -574,8 +586,9 @@ holds them against the base top's netlist.
    * - Top GDS
      - differs only in the partition layout merged into the eight instances
    * - Top abstract and timing models
-     - written from the same DEF with the ECO partition's views under the
-       eight instances; the same pins and obstructions
+     - the base from the base top's database, and the ECO from its DEF (a
+       copy of the base DEF) with the ECO partition's views under the eight
+       instances. The pins and obstructions are the same
    * - Constraints
      - the same files for both revisions
 
@@ -609,19 +622,24 @@ with ``LEVEL`` standing for the level's name:
        open (``views/demap_layer.lef``)
    * - ``demap_top.lef``
      -
-     - abstract of the routed top, written from its database with every
-       layer that the top uses closed over the die, so the chip sees only
-       the pins and the M9 supply straps
+     - abstract of the routed top (see below for the source of each
+       revision). Every layer that the top uses, M9 included, is closed over
+       the whole die except at the pin shapes, so the chip reaches the block
+       only at its signal pins and its M9 supply straps
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - slow, typical, fast (func mode)
-     - timing model of the routed level, one session per corner
+     - timing model of the routed level, one session per corner, with
+       ``scan_en`` and ``test_mode`` free
    * - ``LEVEL.v``
      -
-     - final netlist of the layout flow, without fill cells
+     - final netlist of the layout flow, without fill or decap cells. The
+       tap cells (``TAPCELL_ASAP7_75t_R``) remain, 1,727 in the partition
+       and 2,858 in the top's own logic
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - slow, typical, fast
      - the parasitics that the sign-off run extracted (``SS.spef``,
-       ``TT.spef``, ``FF.spef``)
+       ``TT.spef``, ``FF.spef``). The top's files hold the top's own nets
+       only and stop at the partition pins
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - func, shift
      - ``constraints/LEVEL_io.sdc`` and ``constraints/LEVEL.sdc`` in the order
@@ -636,18 +654,69 @@ with ``LEVEL`` standing for the level's name:
 The corners are those of the cell libraries: slow is SS at 0.63 V and
 100 C, typical TT at 0.70 V and 25 C, and fast FF at 0.77 V and 0 C.
 
+The views rest on these files of the ASAP7 platform of
+OpenROAD-flow-scripts. The paths are relative to the platform's folder
+(``$FLOW_HOME/platforms/asap7``), and none of the files is copied into the
+hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit file
+     - Path
+   * - Technology LEF
+     - ``lef/asap7_tech_1x_201209.lef``
+   * - Cell LEFs
+     - ``lef/asap7sc7p5t_28_R_1x_220121a.lef``, and the ``L`` and ``SL``
+       files of the same release
+   * - Cell GDS
+     - ``gds/asap7sc7p5t_28_R_220121a.gds``, and the ``L`` and ``SL``
+       files of the same release
+   * - Cell Liberty of one corner (``SS``, ``TT`` or ``FF``)
+     - ``lib/NLDM/asap7sc7p5t_GROUP_VT_CORNER_nldm_*.lib.gz`` for the
+       groups ``INVBUF``, ``SIMPLE``, ``AO`` and ``OA``, and
+       ``lib/NLDM/asap7sc7p5t_SEQ_VT_CORNER_nldm_220123.lib``, each for
+       ``LVT``, ``RVT`` and ``SLVT``
+   * - SRAM LEF
+     - ``lef/fakeram_256x64.lef``
+   * - SRAM Liberty
+     - ``lib/NLDM/fakeram_256x64.lib``, typical only (0.70 V, 25 C), read
+       at every corner
+   * - SRAM layout
+     - none
+
+The kit's SRAM ``fakeram_256x64`` has no layout, so the GDS merge leaves it
+as a black box. Each ``LEVEL.gds`` refers to ``fakeram_256x64`` from the
+partition's structure (four places, so 32 in the top) but holds no
+structure of that name. Before the chip runs its GDS merge, DRC or LVS, it
+must supply a layout cell named ``fakeram_256x64`` that matches the size and
+pins of the SRAM LEF, or treat those 32 places as black boxes in each of
+these steps.
+Timing and power that involve the SRAMs rest on the typical-only model, so
+they are estimates.
+
 The partition's timing models are the views that the top of the same
-revision was signed off with (``views/demap_layer_CORNER.lib``). We write the top's models the same
-way, in ``flow/top_views.tcl``. Each session loads the cell libraries of one
-corner and the partition's model of that corner only, reads the routed top
-and its extracted parasitics, and reads ``constraints/demap_top.sdc`` alone.
+revision was signed off with (``views/demap_layer_CORNER.lib``). We write
+the top's models the same way, in ``flow/top_views.tcl``. Each session loads
+the cell libraries of one corner and the partition's model of that corner
+only, reads the routed top (the base top's database) and its extracted
+parasitics, and reads ``constraints/demap_top.sdc`` alone.
 The port drivers and loads of ``demap_top_io.sdc`` are left out, because a
 driving cell would count into every arc of the model. ``scan_en`` and
-``test_mode`` are left free, so that their pins keep their arcs. On the
-builds of runs 022 to 025 (the earlier layout of 709.83 um), each of the 205
-clock-to-output arcs of the top's models is fastest at the fast corner and
-slowest at the slow one. For ``bs_ready``, for example, the first table
-entry read 738.0 ps slow, 538.5 ps typical and 434.2 ps fast, and the
+``test_mode`` are left free, so that their pins keep their arcs, and every
+model then also holds the scan paths. When the chip times the block in
+functional mode with these models, it must set case analysis 0 on both
+pins, as ``demap_top_func.sdc`` does at the block's ports, or the scan
+paths are timed as well. No model is written for shift mode. Scan shift at
+chip level is timed from ``demap_top_shift.sdc``, which holds both pins
+high and sets the 10 ns ``clk`` period, on the top's netlist and SPEF with
+the partition's models under the eight instances, as the top's sign-off
+times it.
+
+On the builds of runs 022 to 025 (the earlier layout of 709.83 um), each of
+the 205 clock-to-output arcs of the top's models is fastest at the fast
+corner and slowest at the slow one. For ``bs_ready``, for example, the first
+table entry read 738.0 ps slow, 538.5 ps typical and 434.2 ps fast, and the
 model's clock insertion reached 370.3, 280.2 and 231.6 ps. The top's models
 have not yet been written for the layout of run 026.
 
@@ -667,16 +736,31 @@ written and ``make handoff`` fails. A GDS, DEF, partition view or
 constraint file that changed after sign-off read it is caught this way.
 Sign-off reads neither the top's database nor the partition's netlist,
 and it reads the top's netlist only as the frozen start of the ECO top, so
-these files are held to their sources alone.
+these files are held to their sources alone. The sources recorded for
+``demap_top.lef`` are the top's layout only. The partition abstract that
+it is written with is not among them, so the manifest does not record
+which partition abstract lay under the top's abstract.
+
+The sessions that write the top's abstract and models keep their logs in
+``build/handoff/REVISION/logs/`` (``top_lef.log`` for the abstract and
+``top_CORNER.log`` for each model). The logs are not in the level's folder,
+and the manifest does not list them.
 
 Note these limits of the views:
 
 - ASAP7 has one set of extraction rules, so the three SPEF files of a
   level are the same file under three names.
-- The SDC files source the sign-off command's ``sdc.tcl``, whose
-  ``at_mean_arrival`` sets each port budget against the mean clock
-  arrival at the registers. A tool without that file needs the budgets
-  as plain ``-clock`` delays instead.
+- The SDC files are not plain SDC. Both levels' files source the
+  sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` sets each port
+  budget against the mean clock arrival at the port registers, and they
+  cannot be read as delivered without that file. A tool without it needs
+  each budget as a plain delay against the clock pin. For that we add the
+  mean arrival at the port registers of the port's clock and corner to
+  every input delay and take it from every output delay, maximum and
+  minimum alike. The top's means are given in Clock entry and latency. At
+  SS, for example, the beam-sample inputs get 400 + 419.5 = 819.5 ps and
+  the egress outputs 450 - 419.5 = 30.5 ps. We have not written or timed
+  such a file.
 - The top's timing models leave out exceptions with ``-to`` or
   ``-through``, as the layout tool warns. At the top these are the bounds
   and hold exceptions on the crossings between ``clk`` and ``pclk``, so the
@@ -694,7 +778,12 @@ Note these limits of the views:
   the make variable ``HANDOFF_SIGNOFF``.
 
 The partition is timed at the top by its views alone. Flat timing across
-both levels is one of the project's own checks.
+both levels is one of the project's own checks. It links both netlists
+with the hierarchy kept, reads the top's SPEF for the top's nets, and reads
+the partition's SPEF once under each instance
+(``read_spef -path u_layer0`` to ``u_layer7``). Some timers keep only the
+last file that ``read_spef`` gave them, so check that every copy is
+annotated.
 
 What was run
 ------------
@@ -702,11 +791,15 @@ What was run
 On the layout of run 026, sign-off ran its slack, electrical, clocks,
 routing, placement and grid groups on the top, all passing, and the power,
 bench, size, slack, constrained and exceptions groups with ``--record`` on
-the partition, the ECO partition and the top, all passing. Our scan, clock, reset X and flat timing checks ran on the
-same layouts and pass (flat timing: +15.7 ps setup at SS and +10.4 ps hold
-at FF in functional mode). The partition pins' clock arrivals and the
-per-interface slacks above come from a timing query on the layout flow's
-parasitics, which is not one of the recorded checks.
+the partition, the ECO partition and the top, all passing. Our scan, clock,
+reset X and flat timing checks ran on the same layouts and pass (flat
+timing: +15.7 ps setup at SS and +10.4 ps hold at FF in functional mode).
+The partition pins' clock arrivals and the per-interface slacks above come
+from a timing query on the layout flow's parasitics, which is not one of the
+recorded checks.
+The pin directions, the partition pin groups, the tap cell counts, the
+extent of the top's SPEF and the SRAM references in the GDS were read from
+the files of run 026 without running a tool.
 
 Not yet run on this layout: the drop, DRC, LVS, antennas, mutants and
 coverage at every level, which the release run (run 027) covers, and the
