@@ -498,15 +498,15 @@ three points on each of those two straps as the sources.
      - 3% of the supply per rail, shared as 1% in a partition and 2% at the
        top, since their drops add
      - specification
-   * - Drop in a partition
-     - see the README (release run)
-     - release run (run 027)
-   * - Drop at the top
-     - see the README (release run)
-     - release run (run 027)
+   * - Drop in a partition (estimate)
+     - 0.30% on VSS, 0.29% on VDD (2.1 mV)
+     - release run (run 027), sign-off's drop check
+   * - Drop at the top (estimate)
+     - 1.60% on VSS, 1.57% on VDD (11.2 mV, near ``u_layer4``)
+     - release run (run 027), sign-off's drop check
    * - Drop at the top, the layout flow's own estimate
      - 1.00% on VDD, 1.18% on VSS
-     - layout of run 026, partitions at 31.9 mW and the top's cells at the
+     - layout of run 026, partitions at 32.0 mW and the top's cells at the
        timer's default activity
 
 The power is an estimate, because the SRAMs have a typical-only model and
@@ -770,12 +770,9 @@ Note these limits of the views:
   files those of sign-off.
 - The top's abstract has not been read into a chip floorplan or router,
   and the models have not been compared with flat timing of the chip.
-- The reports in ``build/signoff/`` are still those of runs 022 to 025,
-  which judged the earlier layout and have no console log beside them.
-  ``make handoff`` therefore fails on the present build until the release
-  run (run 027) has written its reports and logs. It was tried on the
-  earlier layout with stand-in console logs in a scratch folder, named by
-  the make variable ``HANDOFF_SIGNOFF``.
+- ``make handoff`` needs the reports and console logs of a whole
+  ``make signoff``, and fails without them. The release run (run 027) wrote
+  the views of release 1.0; their manifests are in ``runs/handoff/``.
 
 The partition is timed at the top by its views alone. Flat timing across
 both levels is one of the project's own checks. It links both netlists
@@ -801,6 +798,7 @@ The pin directions, the partition pin groups, the tap cell counts, the
 extent of the top's SPEF and the SRAM references in the GDS were read from
 the files of run 026 without running a tool.
 
-Not yet run on this layout: the drop, DRC, LVS, antennas, mutants and
-coverage at every level, which the release run (run 027) covers, and the
-writing of the top's abstract and timing models.
+The release run (run 027) rebuilt this layout unchanged from a clean
+checkout and ran every sign-off check of all four configurations under the
+release bars, all passing, then wrote the hand-off views. The views that it
+wrote were not read into a chip floorplan or timer.

@@ -27,3 +27,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 026,2026-12-25,demap_layer-eco,signoff-partial,0.032,0.000,0.013,,,4274,28049,b6a7fee,ECO on the partition of this run; 2 repair cells on a base net that gained loads; --record as above
 026,2026-12-25,demap_top,signoff-partial,0.012,0.000,0.010,0,,3592,19438,b6a7fee,egress bay and 1206 station repeaters; die 740.07 x 172.80 um; no overflow; --record as above; 266.8 mW (runs/026-bay-and-stations.rst)
 026,2026-12-25,demap_top-eco,signoff-partial,0.012,0.000,0.010,0,,3592,19438,b6a7fee,frozen top on the ECO partition of this run; --record as above
+027,2026-12-25,demap_layer,release,0.032,0.000,0.013,,0,4270,28009,5d84b25,make signoff RELEASE=1 from a clean clone; SIGNOFF PASS under the release bars; 28 of 30 mutants; drop 0.30%; 32.0 mW (runs/027-release.rst)
+027,2026-12-25,demap_top,release,0.012,0.000,0.010,0,0,3592,19438,5d84b25,same run; SIGNOFF PASS under the release bars; 27 of 30 mutants; drop 1.60%; 266.8 mW; 243510 cells placed over both levels (runs/027-release.rst)
+027,2026-12-25,demap_layer-eco,release,0.032,0.000,0.013,,0,4274,28049,5d84b25,same run; SIGNOFF PASS under the release bars; 145 added 105 removed 0 moved; step loop 260 ps (runs/027-release.rst)
+027,2026-12-25,demap_top-eco,release,0.012,0.000,0.010,0,0,3592,19438,5d84b25,same run; frozen top; SIGNOFF PASS under the release bars; then make handoff RUN=027 (runs/027-release.rst)
