@@ -75,7 +75,7 @@ The quantizer loop
 The DU replays the quantizer's step state LLR by LLR, so the loop (step
 register, threshold select, magnitude compare, step update) must close in one
 cycle and cannot take a second stage. We take the compare out of the loop.
-One stage before the loop, |LLR| is compared with every row of the threshold
+One stage before the loop, ``|LLR|`` is compared with every row of the threshold
 table, which gives each row's level and its outer and inner flags. The loop
 itself holds a one-hot step register, an AND-OR select of the flags of the
 current row and a shift of the one-hot state by one place up or down. This is
