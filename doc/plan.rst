@@ -236,7 +236,7 @@ test pins are on the south edge, the clock at its middle.
    * - Channels
      - 4.32 um
    * - Egress bay
-     - 21.6 um wide and the full height, 8.64 um east of the last column
+     - 21.6 um wide and the full height, 8.67 um east of the last column (two channels, rounded up to whole sites)
 
 The egress merge (each layer's stage register and four-word buffer, the
 arbiter, the select and the port register) holds about 6,400 cells and 2,700
