@@ -302,9 +302,10 @@ kept from repair, and the station rows take no other cell. At global route
 the three inner channels are closed to vertical wires outside the stations,
 and the strips along the die's north and south edges to M2, M4 and M6,
 since words otherwise left their band for the spine's M4 or those strips,
-which cost fewer vias. The nets into the stations get twice the M6 spacing
-at detailed route. The last net, from the gap into the bay, is left to the
-flow's repair.
+which cost fewer vias. The words keep the default M6 spacing: a rule of
+twice the spacing left the coupling of the worst words unchanged and the
+detailed router unable to finish over the last column (run 026). The last
+net, from the gap into the bay, is left to the flow's repair.
 
 The statement of work asks for plain channels no wider than 12 um. The
 channels stay 4.32 um wide and hold no logic of the design, but they hold
