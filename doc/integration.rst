@@ -713,12 +713,11 @@ high and sets the 10 ns ``clk`` period, on the top's netlist and SPEF with
 the partition's models under the eight instances, as the top's sign-off
 times it.
 
-On the builds of runs 022 to 025 (the earlier layout of 709.83 um), each of
-the 205 clock-to-output arcs of the top's models is fastest at the fast
-corner and slowest at the slow one. For ``bs_ready``, for example, the first
-table entry read 738.0 ps slow, 538.5 ps typical and 434.2 ps fast, and the
-model's clock insertion reached 370.3, 280.2 and 231.6 ps. The top's models
-have not yet been written for the layout of run 026.
+In the models of release 1.0 (run 027), each corner's written in a session
+of its own, the clock-to-output of ``bs_ready`` reads 631.5 ps slow,
+483.3 ps typical and 395.4 ps fast at the first table entry, and the
+model's clock insertion 415.7, 314.5 and 257.3 ps, so the corners were not
+mixed.
 
 The ECO revision keeps the frozen top. Its netlist is the base top's, its
 GDS merges the ECO partition's layout, and its abstract and models are read
