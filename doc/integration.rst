@@ -713,7 +713,7 @@ high and sets the 10 ns ``clk`` period, on the top's netlist and SPEF with
 the partition's models under the eight instances, as the top's sign-off
 times it.
 
-In the models of release 1.0 (run 027), each corner's written in a session
+In the models of release 1.0 (run 027), each corner written in a session
 of its own, the clock-to-output of ``bs_ready`` reads 631.5 ps slow,
 483.3 ps typical and 395.4 ps fast at the first table entry, and the
 model's clock insertion 415.7, 314.5 and 257.3 ps, so the corners were not
