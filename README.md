@@ -95,8 +95,8 @@ Open, and weaknesses:
 - Surviving mutants (top 3 of 30 and 2 of 20 in control logic, partition
   2 and 1, and the same ones in the ECO's patched copy) are argued from the
   RTL in `tb/README.rst`, not proved.
-- The delivered SDCs source the sign-off command's helper for the budgets
-  at the mean clock arrival, so they can't be read without it
+- The delivered SDCs source the sign-off command's SDC procedures for the
+  budgets at the mean clock arrival, so they can't be read without it
   (`doc/integration.rst`).
 - The top's two scan chains on `clk` hold 2,573 flops, 1.8 times a
   partition chain, which sets the shift length of a pattern.
