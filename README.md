@@ -96,7 +96,7 @@ Open, and weaknesses:
   2 and 1, and the same ones in the ECO's patched copy) are argued from the
   RTL in `tb/README.rst`, not proved.
 - The delivered SDCs source the sign-off command's SDC procedures for the
-  budgets at the mean clock arrival, so they can't be read without it
+  budgets at the mean clock arrival, so they can't be read without them
   (`doc/integration.rst`).
 - The top's two scan chains on `clk` hold 2,573 flops, 1.8 times a
   partition chain, which sets the shift length of a pattern.
