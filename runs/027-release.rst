@@ -128,6 +128,24 @@ sign-off report and console log of that configuration, and a manifest with
 the size, checksum, commit and run of every file. The four manifests are in
 ``runs/handoff/``.
 
+Integrator trial
+----------------
+
+A second clean clone, of 2d6b0ba (the release commit with its run records
+and documents), followed the README alone, with ``build/`` empty:
+``make signoff SIGNOFF_CORES=14`` (day-to-day bars) and then
+``make handoff RUN=trial``, 62 minutes in all. All four configurations
+ended SIGNOFF PASS with the same figures as the release run, and the top's
+and the ECO partition's DEFs were identical. In every hand-off folder the
+LEF, the three Liberty files, the netlist and the two SDCs were identical
+to the release's; the GDS and SPEF files differ in their date stamps, and
+the reports and console logs in their times and paths. The integration
+notes were read against the layout of run 026, which both runs rebuilt, and
+twenty findings followed, the documents' ones mended (among them
+``make handoff`` missing from the README, the drive and load behind the
+port budgets, the SRAMs as black boxes in the GDS, and the kit files behind
+the views).
+
 Not run or not judged
 ---------------------
 
@@ -135,6 +153,5 @@ Not run or not judged
   the top), and markers in rules that stock blocks break too are not
   judged. ASAP7 has no LVS deck and no antenna rules.
 - The timing, power and drop of the SRAMs rest on a typical-only model.
-- The hand-off views were read against the integration notes from the
-  layout of run 026, which this run rebuilt unchanged; the views written by
-  this run were not read into a chip floorplan or timer.
+- The hand-off views were not read into a chip floorplan or timer.
+- The own checks ran on the base revision's netlists only.
