@@ -1,11 +1,14 @@
 # Own checks beside sign-off, in Poppy and laypnr's timer, and their bad inputs
 
-.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad
+.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad \
+  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_DIR = $(BUILD)/checks
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
-CELL_MODELS = $(CHECK_DIR)/cells/asap7_cells.v
+# Fixed at parse time, so the ECO targets, which move CHECK_DIR, share the
+# base models
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 SRAM_MODEL = $(CHECK_PLATFORM)/verilog/fakeram_256x64.v
 CHECK_TIMEOUT ?= 1800
 
@@ -94,13 +97,16 @@ CLOCK_LINES = ^(parasitics|clock|clk|pclk|no |CLOCKS)
 
 clock_env = env $(CHECK_LEFS) PLATFORM_DIR=$(CHECK_PLATFORM) SIGNOFF_MODE=func
 
+# layer_clock_run (design, SPEF)
+layer_clock_run = $(clock_env) DESIGN_FILE=$(1) \
+  ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x64.lef \
+  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+  SPEF_SLOW=$(2) SPEF_FAST=$(2) \
+  SDC_FILES="constraints/demap_layer_io.sdc constraints/demap_layer.sdc" \
+  $(LAYPNR_CHECK) checks/clock_report.tcl
+
 check-clocks:
-	$(call logged,clocks_layer,$(clock_env) DESIGN_FILE=$(LAYER_CLOCK_DESIGN) \
-	  ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x64.lef \
-	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	  SPEF_SLOW=$(LAYER_FINAL_SPEF) SPEF_FAST=$(LAYER_FINAL_SPEF) \
-	  SDC_FILES="constraints/demap_layer_io.sdc constraints/demap_layer.sdc" \
-	  $(LAYPNR_CHECK) checks/clock_report.tcl,^CLOCKS PASS,$(CLOCK_LINES))
+	$(call logged,clocks_layer,$(call layer_clock_run,$(LAYER_CLOCK_DESIGN),$(LAYER_FINAL_SPEF)),^CLOCKS PASS,$(CLOCK_LINES))
 	$(call logged,clocks_top,$(clock_env) DESIGN_FILE=$(TOP_CLOCK_DESIGN) \
 	  ADDITIONAL_LEFS="$(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(LAYER_VIEWS)/demap_layer.lef" \
 	  SLOW_LIB_FILES="$(SLOW_LIBS) $(LAYER_VIEWS)/demap_layer_slow.lib" \
@@ -112,17 +118,59 @@ check-clocks:
 # Flat timing
 FLAT_LINES = ^(partition copies|mode|func|shift|FLAT|Found)
 
+# flat_env (partition netlist, partition SPEF)
 flat_env = env $(CHECK_LEFS) ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x64.lef \
   SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
   DESIGN_NAME=demap_top BLOCK_NAME=demap_layer \
-  BLOCK_NETLIST=$(LAYER_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
-  BLOCK_SPEF_SLOW=$(LAYER_FINAL_SPEF) BLOCK_SPEF_FAST=$(LAYER_FINAL_SPEF) \
+  BLOCK_NETLIST=$(1) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+  BLOCK_SPEF_SLOW=$(2) BLOCK_SPEF_FAST=$(2) \
   TOP_SPEF_SLOW=$(TOP_FINAL_SPEF) TOP_SPEF_FAST=$(TOP_FINAL_SPEF) \
   SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc"
 
 check-flat:
-	$(call logged,flat_func,$(flat_env) SIGNOFF_MODE=func $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
-	$(call logged,flat_shift,$(flat_env) SIGNOFF_MODE=shift $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+	$(call logged,flat_func,$(call flat_env,$(LAYER_FINAL_NETLIST),$(LAYER_FINAL_SPEF)) SIGNOFF_MODE=func \
+	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+	$(call logged,flat_shift,$(call flat_env,$(LAYER_FINAL_NETLIST),$(LAYER_FINAL_SPEF)) SIGNOFF_MODE=shift \
+	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+
+# ECO revision
+# The profile-3 partition, alone and inside the frozen top, which keeps the
+# base top's netlist, DEF and SPEF
+ECO_CHECK_DIR = $(BUILD)/eco/checks
+ECO_LAYER_FINAL_NETLIST ?= $(BUILD)/eco/layer/final.v
+ECO_LAYER_FINAL_SPEF ?= $(BUILD)/eco/layer/final.spef
+ECO_LAYER_FINAL_DEF ?= $(BUILD)/eco/layer/final.def
+ECO_CHECKS = check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco
+
+$(ECO_CHECKS): CHECK_DIR = $(ECO_CHECK_DIR)
+
+check-scan-layer-eco: $(CELL_MODELS)
+	$(call logged,eco_scan_layer,$(call scan_run,eco_scan_layer,$(ECO_LAYER_FINAL_NETLIST),demap_layer,clk,rst_n),^SCAN PASS,$(SCAN_LINES))
+
+check-scan-top-eco: $(CELL_MODELS)
+	$(call logged,eco_scan_top,$(call scan_run,eco_scan_top,$(TOP_CHECK_NETLIST) $(ECO_LAYER_FINAL_NETLIST),demap_top,clk pclk,rst_n presetn),^SCAN PASS,$(SCAN_LINES))
+
+check-xprop-eco: $(CELL_MODELS)
+	$(call logged,eco_xcheck_layer_rtl,$(call xcheck_run,-DXCHECK_LAYER,$(call eco_rtl,$(LAYER_RTL))),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,eco_xcheck_top_rtl,$(call xcheck_run,,$(call eco_rtl,$(TOP_RTL))),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,eco_xcheck_layer_netlist,$(call xcheck_run,-DXCHECK_LAYER,$(ECO_LAYER_FINAL_NETLIST)),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,eco_xcheck_top_netlist,$(call xcheck_run,,$(TOP_CHECK_NETLIST) $(ECO_LAYER_FINAL_NETLIST)),^XCHECK PASS,$(XCHECK_LINES))
+
+check-slvt-eco:
+	$(call logged,eco_slvt_layer_def,python3 checks/slvt_share.py --def $(ECO_LAYER_FINAL_DEF),^SLVT PASS,$(SLVT_LINES))
+	$(call logged,eco_slvt_chip,python3 checks/slvt_share.py --netlist $(TOP_CHECK_NETLIST) $(ECO_LAYER_FINAL_NETLIST) --top demap_top,^SLVT PASS,$(SLVT_LINES))
+
+# The ECO top has no clock report of its own. Its DEF and SPEF are the base
+# top's and the report counts only the kit's flops, so it would repeat the
+# base figures.
+check-clocks-eco:
+	$(call logged,eco_clocks_layer,$(call layer_clock_run,$(ECO_LAYER_FINAL_DEF),$(ECO_LAYER_FINAL_SPEF)),^CLOCKS PASS,$(CLOCK_LINES))
+
+check-flat-eco:
+	$(call logged,eco_flat_func,$(call flat_env,$(ECO_LAYER_FINAL_NETLIST),$(ECO_LAYER_FINAL_SPEF)) SIGNOFF_MODE=func \
+	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+	$(call logged,eco_flat_shift,$(call flat_env,$(ECO_LAYER_FINAL_NETLIST),$(ECO_LAYER_FINAL_SPEF)) SIGNOFF_MODE=shift \
+	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
 
 # Bad inputs
 # Every check must reject its case from tests/cases. The good scan case

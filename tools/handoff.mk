@@ -1,7 +1,8 @@
 # Hand-off views of both revisions: copies of what sign-off judged, the top's
-# abstract and timing models from laypnr, and a manifest of each folder
+# abstract and timing models from laypnr, the constraints of each mode and
+# corner from openroad, and a manifest of each folder
 
-.PHONY: handoff-base handoff-eco
+.PHONY: handoff-base handoff-eco check-handoff check-bad-handoff
 
 HANDOFF_DIR := $(BUILD)/handoff
 RUN ?= unrecorded
@@ -60,11 +61,19 @@ handoff_copies_demap_top = \
   demap_top.v=$(top_netlist) \
   $(call handoff_signoff_copies,$($(1)_top_run),demap_top)
 
-handoff_made_demap_layer = \
-  $(foreach mode,$(handoff_modes),demap_layer_$(mode).sdc=constraints/demap_layer_io.sdc+constraints/demap_layer.sdc)
+# handoff_sdc_sources (revision, level, corner): what a resolved SDC is
+# written from. The top reads the partition's views from the folder of the
+# same revision, which the manifest holds to the sign-off reports.
+handoff_run = $($(1)_$(patsubst demap_%,%,$(2))_run)
+handoff_sdc_sources = constraints/$(2)_io.sdc+constraints/$(2).sdc+$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/layout/final.def+$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/parasitics/$(spef_$(3)).spef$(if $(filter demap_top,$(2)),+$(HANDOFF_DIR)/$(1)/demap_layer/demap_layer.lef+$(HANDOFF_DIR)/$(1)/demap_layer/demap_layer_$(3).lib)
+
+handoff_made_sdc = \
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(2)_$(mode)_$(corner).sdc=$(call handoff_sdc_sources,$(1),$(2),$(corner))))
+
+handoff_made_demap_layer = $(call handoff_made_sdc,$(1),demap_layer)
 
 handoff_made_demap_top = \
-  $(foreach mode,$(handoff_modes),demap_top_$(mode).sdc=constraints/demap_top_io.sdc+constraints/demap_top.sdc) \
+  $(call handoff_made_sdc,$(1),demap_top) \
   demap_top.lef=$($(1)_top_layout) \
   $(foreach corner,$(handoff_corners),demap_top_$(corner).lib=$($(1)_top_layout)+$(top_spef)+$($(1)_layer_views)/demap_layer_$(corner).lib+constraints/demap_top.sdc)
 
@@ -80,25 +89,49 @@ endef
 
 # handoff_folder (revision, level): the folder's files, then its manifest,
 # written afresh on every call. The partition's views are read by the top's
-# run, so both reports of the revision serve each folder.
+# run, so both reports of the revision serve each folder. Folders of earlier
+# releases hold one unresolved SDC a mode, which the manifest would refuse as
+# a file without a source, so those are removed first.
 define handoff_folder
 .PHONY: handoff-$(1)-$(2)
 handoff-$(1): handoff-$(1)-$(2)
 handoff-$(1)-$(2): $(foreach entry,$(call handoff_copies_$(2),$(1)) $(call handoff_made_$(2),$(1)),$(HANDOFF_DIR)/$(1)/$(2)/$(call pair_file,$(entry))) \
     $(foreach run,$($(1)_layer_run) $($(1)_top_run),$(HANDOFF_SIGNOFF)/$(run)/report.json)
+	rm -f $(foreach mode,$(handoff_modes),$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(mode).sdc)
 	python3 scripts/manifest.py $(HANDOFF_DIR)/$(1)/$(2) --run "$$(RUN)" \
 	  $(foreach run,$($(1)_layer_run) $($(1)_top_run),--report $(HANDOFF_SIGNOFF)/$(run)/report.json) \
 	  $(addprefix --copy ,$(call handoff_copies_$(2),$(1))) $(addprefix --made ,$(call handoff_made_$(2),$(1)))
 endef
 
-# Constraints of one mode
-# Both modes read the same two files and differ in SIGNOFF_MODE, as the
-# sign-off configurations give them, so each mode's file sets it first.
+# Constraints of one mode and corner
+# Each is written by the timer from the layout and parasitics of the sign-off
+# run, with the budgets resolved against the register nearest the mean clock
+# arrival of that corner. That register differs between corners, so every
+# corner has a session and a file of its own.
+#
+# openroad writes them, since sign-off resolves the budgets in openroad too,
+# and reads the cell libraries that the sign-off run read (its copies of the
+# kit's flop libraries have no conditions on the clock-gate arcs). laypnr's
+# timer picked other registers, and so did openroad with the kit's own
+# libraries in shift mode. Their late arrivals moved the partition's
+# shift-mode setup slack by 2.8 and 1.8 ps against sign-off.
+handoff_signoff_libs = $(foreach lib,$(2),$(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(1)/liberty$(lib)) $(lib)))
+handoff_sdc_libs = $(call handoff_signoff_libs,$(call handoff_run,$(1),$(2)),$(LIBS_$(3)))$(if $(filter demap_top,$(2)), $(HANDOFF_DIR)/$(1)/demap_layer/demap_layer_$(3).lib)
+handoff_sdc_lefs = $(SRAM_LEF)$(if $(filter demap_top,$(2)), $(HANDOFF_DIR)/$(1)/demap_layer/demap_layer.lef)
+HANDOFF_SDC_TIMEOUT ?= 1800
+
+# handoff_sdc (revision, level, mode, corner)
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: constraints/$(2)_io.sdc constraints/$(2).sdc
-	@mkdir -p $$(@D)
-	{ echo "# $(2) constraints of mode $$*, written by make handoff from $$(word 1,$$^) and $$(word 2,$$^)"; \
-	  echo "set ::env(SIGNOFF_MODE) $$*"; cat $$^; } > $$@
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3)_$(4).sdc: flow/handoff_sdc.tcl flow/common.tcl $(subst +, ,$(call handoff_sdc_sources,$(1),$(2),$(4)))
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	@echo "openroad flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/sdc_$(2)_$(3)_$(4).log"
+	@env $$(PNR_ENV) DESIGN_NAME=$(2) \
+	  LIB_FILES="$$(call handoff_sdc_libs,$(1),$(2),$(4))" ADDITIONAL_LEFS="$$(call handoff_sdc_lefs,$(1),$(2))" \
+	  DESIGN_DEF=$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/layout/final.def \
+	  SPEF_FILE=$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/parasitics/$(spef_$(4)).spef \
+	  SDC_FILES="constraints/$(2)_io.sdc constraints/$(2).sdc" SIGNOFF_MODE=$(3) VIEW_CORNER=$(4) SDC_OUT=$$@ \
+	  timeout $$(HANDOFF_SDC_TIMEOUT) openroad -threads 1 -no_init -no_splash -exit flow/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/$(1)/logs/sdc_$(2)_$(3)_$(4).log 2>&1 || { tail -40 $(HANDOFF_DIR)/$(1)/logs/sdc_$(2)_$(3)_$(4).log; rm -f $$@; exit 1; }
 endef
 
 # Top abstract and timing models
@@ -130,7 +163,9 @@ $(foreach level,demap_layer demap_top, \
   $(foreach entry,$(call handoff_copies_$(level),$(1)), \
     $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(level)/$(call pair_file,$(entry)),$(call pair_source,$(entry)))) \
     $(eval handoff_inputs += $(call pair_source,$(entry)))) \
-  $(eval $(call handoff_sdc,$(1),$(level))) \
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
+    $(eval $(call handoff_sdc,$(1),$(level),$(mode),$(corner))))) \
+  $(eval handoff_inputs += $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(level))/layout/final.def) \
   $(eval $(call handoff_folder,$(1),$(level))))
 $(eval $(call handoff_top_views,$(1)))
 $(eval handoff_inputs += $($(1)_top_layout) $(top_spef))
@@ -144,3 +179,33 @@ $(eval $(call handoff_revision,eco))
 $(sort $(handoff_inputs)):
 	@echo "handoff: $@ is missing; build the layouts and run make signoff first"
 	@exit 1
+
+# Timing of the delivered folders
+# Each folder is timed by the router's timer from its own netlist, SPEF and
+# constraints with the kit's Liberty, and must give the worst setup (SS) and
+# hold (FF) of each mode within 1 ps of its sign-off report.
+HANDOFF_TIMING_LINES = ^(mode|func|shift|HANDOFF)
+
+handoff_timing = env HANDOFF_FOLDER=$(1) PARTITION_FOLDER=$(dir $(1))demap_layer \
+  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+  $(LAYPNR_CHECK) checks/handoff_timing.tcl
+
+# check_handoff (revision, level)
+define check_handoff
+.PHONY: check-handoff-$(1)-$(2)
+check-handoff: check-handoff-$(1)-$(2)
+check-handoff-$(1)-$(2):
+	$$(call logged,handoff_$(1)_$(2),$$(call handoff_timing,$(HANDOFF_DIR)/$(1)/$(2)),^HANDOFF TIMING PASS,$$(HANDOFF_TIMING_LINES))
+endef
+$(foreach revision,base eco,$(foreach level,demap_layer demap_top,$(eval $(call check_handoff,$(revision),$(level)))))
+
+# A copy of the base partition's folder whose functional clock at SS is cut
+# by 10%, which costs about 100 ps of setup slack
+HANDOFF_BAD = $(CHECK_DIR)/bad/handoff_period_cut/demap_layer
+
+check-bad-handoff:
+	$(call rejected,handoff_period_cut,rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) && \
+	  for file in $(abspath $(HANDOFF_DIR))/base/demap_layer/*; do ln -s $$file $(HANDOFF_BAD)/; done && \
+	  rm $(HANDOFF_BAD)/demap_layer_func_slow.sdc && \
+	  sed -f tests/cases/handoff_period_cut.sed $(HANDOFF_DIR)/base/demap_layer/demap_layer_func_slow.sdc > $(HANDOFF_BAD)/demap_layer_func_slow.sdc && \
+	  $(call handoff_timing,$(HANDOFF_BAD)),HANDOFF TIMING FAIL: .* differs from its sign-off report)
