@@ -25,7 +25,7 @@ endef
 .PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks handoff
 all: help
 help:
-	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | signoff | handoff"
+	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | signoff | handoff | check-handoff"
 
 # Every level from the RTL to GDS, then the sign-off command one level at a
 # time and the project's own checks. A failing level stops nothing after it,
@@ -55,12 +55,16 @@ signoff-eco: layer-finish layer-views top-gds
 	$(call signoff_run,$(BUILD)/signoff-configs/demap_layer_eco.toml,demap_layer_eco)
 	$(call signoff_run,$(BUILD)/signoff-configs/demap_top_eco.toml,demap_top_eco)
 
-signoff-checks: layer-finish top-gds
-	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad
+signoff-checks: layer-finish top-gds eco-layer
+	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat \
+	  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco \
+	  check-clock-slew check-clock-slew-eco check-bad check-bad-clock-slew
 
 # Hand-off views of both revisions, from the layouts and the sign-off runs
 # already in build/. It runs no sign-off and fails where a report is missing.
+# Each folder is then timed afresh from its own files.
 handoff: handoff-base handoff-eco
+	$(MAKE) --no-print-directory check-handoff check-bad-handoff
 
 -include tools/*.mk
 -include model/model.mk

@@ -590,11 +590,15 @@ holds them against the base top's netlist.
        copy of the base DEF) with the ECO partition's views under the eight
        instances. The pins and obstructions are the same
    * - Constraints
-     - the same files for both revisions
+     - written afresh for each revision, from the same constraint sources
 
-One partition chain grows by one flop in the ECO revision and so changes
-its inversion. The scan check of the ECO partition was not repeated on the
-layout of run 026.
+In the ECO revision, chain 3 of the partition holds the history flop, so it
+has 1,443 flops and gives the inverse of what was shifted in. Top chains 3,
+7, 11, 15, 19, 23, 27 and 31 therefore have 1,443 flops and invert, and the
+35 chains hold 51,366 scan flops. The other chains are as in the base, and
+loading still takes 2,573 shift cycles. ``make signoff`` runs the scan
+check through every chain of both revisions (the release run's record
+gives the figures).
 
 Views
 -----
@@ -640,10 +644,10 @@ with ``LEVEL`` standing for the level's name:
      - the parasitics that the sign-off run extracted (``SS.spef``,
        ``TT.spef``, ``FF.spef``). The top's files hold the top's own nets
        only and stop at the partition pins
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - func, shift
-     - ``constraints/LEVEL_io.sdc`` and ``constraints/LEVEL.sdc`` in the order
-       that sign-off reads them, after a line that sets ``SIGNOFF_MODE``
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - func or shift, at slow, typical or fast
+     - the constraints of the mode with the port budgets resolved on the
+       signed-off layout at that corner (see Constraints)
    * - ``signoff_report.json``, ``signoff_console.log``
      -
      - the level's sign-off report and console output
@@ -749,17 +753,6 @@ Note these limits of the views:
 
 - ASAP7 has one set of extraction rules, so the three SPEF files of a
   level are the same file under three names.
-- The SDC files are not plain SDC. Both levels' files source the
-  sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` sets each port
-  budget against the mean clock arrival at the port registers, and they
-  cannot be read as delivered without that file. A tool without it needs
-  each budget as a plain delay against the clock pin. For that we add the
-  mean arrival at the port registers of the port's clock and corner to
-  every input delay and take it from every output delay, maximum and
-  minimum alike. The top's means are given in Clock entry and latency. At
-  SS, for example, the beam-sample inputs get 400 + 419.5 = 819.5 ps and
-  the egress outputs 450 - 419.5 = 30.5 ps. We have not written or timed
-  such a file.
 - The top's timing models leave out exceptions with ``-to`` or
   ``-through``, as the layout tool warns. At the top these are the bounds
   and hold exceptions on the crossings between ``clk`` and ``pclk``, so the
@@ -780,6 +773,89 @@ the partition's SPEF once under each instance
 (``read_spef -path u_layer0`` to ``u_layer7``). Some timers keep only the
 last file that ``read_spef`` gave them, so check that every copy is
 annotated.
+
+Constraints
+-----------
+
+Each hand-off folder holds six constraint files, one for each mode and
+corner, named ``LEVEL_MODE_CORNER.sdc`` (``demap_layer_func_slow.sdc``,
+for example). They are plain SDC: they source nothing, name no path and
+need no variable set before they are read. Each one is written by the
+timer's ``write_sdc`` in a session of its own, which reads the layout and
+the parasitics of the level's sign-off run at that corner, marks the clock
+tree as built, reads ``constraints/LEVEL_io.sdc`` and
+``constraints/LEVEL.sdc`` as sign-off does, and propagates the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - File
+     - Read with
+   * - Setup in functional mode
+     - ``LEVEL_func_slow.sdc``
+     - the slow cell libraries and ``LEVEL_slow.spef``
+   * - Hold in functional mode
+     - ``LEVEL_func_fast.sdc``
+     - the fast cell libraries and ``LEVEL_fast.spef``
+   * - Typical timing and power in functional mode
+     - ``LEVEL_func_typical.sdc``
+     - the typical cell libraries and ``LEVEL_typical.spef``
+   * - Scan shift (10 ns ``clk``)
+     - ``LEVEL_shift_slow.sdc``, ``LEVEL_shift_fast.sdc`` and
+       ``LEVEL_shift_typical.sdc``
+     - the libraries and SPEF of the same corner
+
+The top is timed with the partition's model of the same corner
+(``demap_layer_CORNER.lib`` from the partition's folder of the same
+revision) under the eight instances, as its sign-off does.
+
+Each file holds the clocks with their periods, their uncertainty and
+propagated latency, the case analysis on ``scan_en`` and ``test_mode``, the
+5% derates and the SRAM's 10%, the design rules, the driving cell and load
+of every port, and an input or output delay, maximum and minimum, on every
+timed port. The top's files also hold the bounds on ``rst_n``, ``presetn``
+and the crossings between ``clk`` and ``pclk``
+(``set_max_delay -ignore_clock_latency``) with their hold exceptions. Times
+are in ps and capacitances in fF, as the ``set_units`` line at the head of
+each file states.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which SDC cannot name. Each delay therefore carries
+``-reference_pin`` with the clock pin of the one register whose arrival at
+that corner, midway between early and late, lies nearest the mean. The
+timer adds that pin's clock latency to the delay, the late one to a maximum
+and the early one to a minimum. A beam-sample input of the top with
+``-max 400`` at SS must thus arrive 400 ps after the late clock edge at the
+reference register, which comes a little after the mean arrival of 419.5 ps
+given in Clock entry and latency.
+
+The nearest register is a different one at each corner, so a file must be
+read only with the libraries and parasitics of its own corner. Read at
+another corner, it keeps a register whose latency there need not lie near
+the mean. The reference pins are inside the block, so the files serve to
+time the block from its netlist and SPEF. With the block's timing models
+the chip sets its own port constraints, and these files give the budgets
+that the block was signed off with.
+
+The writing session reads the cell libraries that the sign-off run read.
+Sign-off's copies of the kit's flop libraries have no conditions on the
+clock-gate arcs, and with the kit's own files the timer chose other
+reference registers in shift mode. The delivered files are read with the
+kit's libraries all the same. The constraint files are among the sources
+that the manifest holds to the sign-off reports, so constraints changed
+after sign-off stop ``make handoff``.
+
+``make check-handoff`` times each of the four folders from its own netlist,
+SPEF and constraints with the kit's libraries (for the top, with the
+partition's models from the folder of the same revision), one session for
+each mode and corner. It compares the worst setup slack at SS and the worst
+hold slack at FF of each mode with the figures ``setup_slack_MODE_SS_ns``
+and ``hold_slack_MODE_FF_ns`` of ``signoff_report.json``, prints both,
+and fails on a difference over 1 ps, a missing file, or a constraint file
+that sources another or names an installation path.
+``make check-bad-handoff`` shows it failing on a copy of the base
+partition's folder whose functional clock at SS is cut to 900 ps.
 
 What was run
 ------------
