@@ -27,6 +27,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # clusters.
 set_max_transition 300 [current_design]
 set_max_fanout 24 [current_design]
+# Clock pins see at most 80 ps, which costs a register about 17 ps of
+# clock-to-output against a sharp edge (derived in the plan, "Clock-path
+# transition").
+set_max_transition -clock_path 80 [get_clocks {clk pclk}]
 
 # On-chip variation
 set_timing_derate -early 0.95

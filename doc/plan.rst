@@ -335,6 +335,94 @@ weight SRAMs reached 421 ps unchecked, since the SRAM pins carry no limit of
 their own. The flow has no crosstalk analysis, so the slow edges of the
 station inputs are also the ones that coupling could move most.
 
+Clock-path transition
+---------------------
+
+Data nets may reach 300 ps, but a clock edge that slow would cost the
+registers a large share of the 1 ns cycle. The clock trees are therefore held
+to a transition of 80 ps at every pin of the tree at the slow corner. This
+covers the port, every buffer and inverter input and output, the clock-gate
+and mux pins on the clock path, and the clock pins of the flops, the SRAMs and
+(at the top) the partitions. The limit applies to ``clk`` and ``pclk`` in both
+modes.
+
+The figures below are read from the kit's ASAP7 libraries at SS
+(asap7sc7p5t_SEQ_RVT_SS_nldm_220123, asap7sc7p5t_INVBUF_LVT_SS_nldm_220122 and
+fakeram_256x64), for an output load of 1.44 fF and a data transition of 20 ps.
+The scan flop SDFHx1 clocks almost all registers of both levels, and
+DFFHQNx1 is shown because the scan flop is built on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - CLK 20 ps
+     - CLK 40 ps
+     - CLK 80 ps
+     - CLK 160 ps
+   * - SDFHx1 CLK to QN, rise
+     - 84.0
+     - 90.9
+     - 101.5
+     - 116.5
+   * - SDFHx1 D setup, worst
+     - 36.1
+     - 26.6
+     - 21.2
+     - 16.3
+   * - SDFHx1 D hold, worst
+     - 2.9
+     - 9.0
+     - 19.9
+     - 32.8
+   * - DFFHQNx1 CLK to QN, rise
+     - 82.0
+     - 88.8
+     - 99.2
+     - 113.9
+   * - ICGx1 CLK to GCLK, rise
+     - 28.3
+     - 32.4
+     - 37.7
+     - 45.1
+   * - ICGx1 ENA setup, worst
+     - 64.1
+     - 66.7
+     - 72.5
+     - 89.6
+
+All times are in ps. The SRAM's clock tables run from 9 to 227 ps and are
+flat, so its clock-to-output (218 ps) and its setup and hold do not move with
+the clock edge.
+
+Clock-to-output grows by about 0.3 ps for every ps of clock transition, and
+hold grows at the same rate, while setup falls more slowly. When the two ends
+of a path see the same edge the changes largely cancel. The cost comes from a
+mismatch, since a launch flop on a slow leaf and a capture flop on a sharp one
+differ by the full clock-to-output change. At 80 ps against 20 ps that is
+17.5 ps of setup (1.75% of the cycle) and 17 ps of hold, and the clock gates
+lose 8 ps of enable setup. At 160 ps the same mismatch would cost 32 ps, more
+than the setup uncertainty. The limit also sits on an index of the tables, so
+no figure at the limit is interpolated.
+
+The trees can meet it with room to spare. A leaf cluster has at most 24 sinks
+within 30 um, about 11 fF of flop clock pins (0.45 fF each) and 5 to 8 fF of
+wire. The smallest buffer that the tree builder may use, BUFx4, drives 17 fF
+with a rising edge of about 58 ps, and BUFx8 and BUFx12f give about 35 and
+24 ps. The trunk stages drive one to four buffers of 0.5 to 2.3 fF each over
+longer M5 wires, which keeps them well inside the limit as long as a stage
+spans less than about 150 um.
+
+The tree builder takes its aim at the registers from this limit unless it
+is given one. That aim (62 ps) left the nets above the partition's leaves
+at up to 89 ps, and at the top it cost the spine's paths up to 60 ps of
+skew, so both trees aim at 40 ps, about the libraries' own pace, and the
+limit stays a limit. ``check-clock-slew``
+measures every pin of both trees at each corner and mode on the final
+layouts of both revisions (``checks/clock_slew.tcl``), and the run record
+of each release gives the worst figures.
+
+
 Spine tracks
 ------------
 
@@ -381,6 +469,70 @@ partition and 2% at the top, since their drops add. Each SRAM is counted at
 2.5 mW at full access. The top's grid runs on M7 and above, drops to the
 partitions' M6 straps through V6, and is fed at an assumed bump array that
 the integration notes state.
+
+Decoupling
+----------
+
+Both levels carry decap cells of their own beside the clock buffers and the
+densest register groups. The cells go in before the detailed route, since
+their M1 shapes can come too close to the router's pin access when they are
+placed after it. The plain fillers go in with them.
+
+The amount comes from the charge that the clock tree and the registers
+draw at the rising clock edge. Release 1.0's power run (run 027) gives, at
+TT on the sustained workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock tree
+     - Registers
+     - Charge a cycle
+     - At the rising edge
+   * - ``demap_layer``
+     - 2.41 mW
+     - 5.94 mW
+     - 11.9 pC
+     - 6.0 pC
+   * - ``demap_top`` (own cells)
+     - 2.77 mW
+     - 5.13 mW
+     - 11.3 pC
+     - 5.6 pC
+
+The charge a cycle is the power divided by 0.7 V and 1 GHz. About half of
+it is drawn at the rising edge, when the tree's nets and the registers'
+master and slave stages switch together, well before the package can
+respond. We allow a droop of 10% of the supply (70 mV) at that edge, which
+asks for about 86 pF in a partition and 80 pF at the top. Part of it is
+there already: the nodes that do not switch in a cycle hold charge between
+the rails. A partition has about 24 pF of signal wire (its SPEF) and some
+48 pF of input pins (80,000 pins at about 0.6 fF), and we count half of
+that, 30 pF, since a held node couples the rails only through its driver.
+The top's longer wires give it about 50 pF. That leaves 56 pF of decap for
+a partition and 30 pF for the top.
+
+The kit's decap cells are cross-coupled pairs. By their fins at the gate
+capacitance of the kit's inverters (0.62 fF for six fins), DECAPx10 holds
+about 6.2 fF in 0.32 um2. The flow ranks bins of 5.4 um by their registers
+and clock buffers (each buffer counts for a leaf of 23 or 24 registers) and
+fills the free sites of the best bins, at most 60% of each bin's free
+width, so that repair and the router keep room. The pin channels (8 um
+along the pin edges) stay clear, as does the room of the profile-3 ECO
+(the step registers' box widened by the ECO's 20 um placement reach); at
+the top only the spine and the egress bay take decap, and the channels,
+the gap before the bay and the station rows stay clear.
+
+At that share a partition takes 30 pF (43 pF if nothing were kept clear),
+short of the 56 pF above, and the top takes its 30 pF. The estimated droop
+at the edge is then about 100 mV (14%) in a partition and 70 mV (10%) at
+the top. The run records give the cells placed. The kit has no timing or
+power view of the decap cells, so sign-off counts no leakage for them. With
+both devices on and no voltage across their channels, they leak through the
+gate only; the kit's tie cells, built the same way, give 0.29 pW a fin at
+TT, about 85 nW for the 30 pF of a partition. Sign-off has no dynamic drop
+analysis, so the droop figures are estimates that no run has checked.
 
 Sizes
 -----

@@ -53,7 +53,12 @@ foreach inst [$block getInsts] {
 }
 
 if {$routed} {
-  remove_fillers
+  # The decap stays where the base placed it, clear of the ECO's room.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
   global_route -start_incremental
 }
 
@@ -373,7 +378,7 @@ foreach inst [$block getInsts] {
 if {$routed} {
   write_db $results/final.odb
   write_def $results/final.def
-  write_verilog -remove_cells $fill_cells $results/final.v
+  write_verilog -remove_cells $physical_cells $results/final.v
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $results/final.spef
 } else {

@@ -44,7 +44,8 @@ foreach inst [$block getInsts] {
 # threshold-bank clock gates stay inside the tree.
 set_wire_rc -clock -layer $clock_wire_layer
 set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_slew $clock_slew_aim]
 if {[info exists ::env(PRE_CTS_TCL)]} {
   source $::env(PRE_CTS_TCL)
 }

@@ -31,18 +31,20 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/8_route.odb
 
 # Fill
-# Only the plain fillers go in after routing, since the decap cells carry M1
-# shapes that can come too close to the router's pin access.
+# Fillers and decap went in ahead of the detailed route. Only plain fillers
+# close any gap that the post-route repair left, since the decap cells carry
+# M1 shapes that can come too close to the routed pin access.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+report_decap $::env(REPORTS_DIR)/decap_final.txt
 
 # Final views
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells $fill_cells $::env(RESULTS_DIR)/final.v
+write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
 
 # Extracted timing in both modes
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -77,6 +77,49 @@ if {$step eq "global"} {
   exit
 }
 
+# Decap
+# It goes in ahead of the detailed route, since its M1 shapes can come too
+# close to the router's pin access when it is placed after. The pin channels
+# stay clear, and so does the room that the profile-3 ECO places its cells
+# in around the quantizer's step registers.
+source [file join [file dirname [info script]] eco_settings.tcl]
+set die [[ord::get_db_block] getCoreArea]
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns $value }]
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+set keepouts [list \
+  [list $die_x0 $die_y0 [expr {$die_x0 + $decap_edge_clearance}] $die_y1] \
+  [list [expr {$die_x1 - $decap_edge_clearance}] $die_y0 $die_x1 $die_y1]]
+set eco_box {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $eco_anchor [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [microns $x]
+  set y [microns $y]
+  if {![llength $eco_box]} {
+    set eco_box [list $x $y $x $y]
+  }
+  lassign $eco_box x0 y0 x1 y1
+  set eco_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+if {![llength $eco_box]} {
+  error "no ECO anchor registers ($eco_anchor)"
+}
+lassign $eco_box x0 y0 x1 y1
+lappend keepouts [list [expr {$x0 - $eco_max_displacement}] [expr {$y0 - $eco_max_displacement}] \
+  [expr {$x1 + $eco_max_displacement}] [expr {$y1 + $eco_max_displacement}]]
+place_decap [expr {$decap_target * 1000}] {} $keepouts $reports/decap.txt
+
+# Fill
+# The plain fillers go in with the decap. The post-route repair lays fill
+# on a copy of the design from the spacer cells that it finds placed, and
+# with the decap alone it found no cell for gaps of one site or of the
+# other flavours, and gave up its hold round.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1

@@ -60,10 +60,29 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_cluster_size 23
 set clock_cluster_diameter 30
 set clock_max_skew 30
+# The tree aims at 40 ps at the registers, about the libraries' own pace.
+# Unasked, it takes its aim from the SDC's clock-path limit (62 ps for 80),
+# and the nets above the leaves then reached 89 ps.
+set clock_slew_aim 40
 set clock_sram_buffer BUFx12f_ASAP7_75t_L
 # Hold is repaired to 10 ps, not to a few, because flat timing at the top
 # reads the partition's hold 4 to 6 ps worse than the partition alone.
 set hold_margin 10
+
+# decap, before detailed routing (sized in the plan, "Decoupling")
+# Capacitance in fF of each cell, from its fins at the gate capacitance of
+# the kit's inverters (0.62 fF for six fins).
+set decap_cells {
+  DECAPx10_ASAP7_75t_R 6.2
+  DECAPx6_ASAP7_75t_R 3.7
+  DECAPx4_ASAP7_75t_R 2.5
+  DECAPx2_ASAP7_75t_R 1.2
+  DECAPx1_ASAP7_75t_R 0.6
+}
+set decap_target 30.0
+set decap_bin 5.4
+set decap_share 0.6
+set decap_edge_clearance 8.0
 
 # routing
 set route_adjustment 0.25
@@ -73,3 +92,5 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
+# Cells left out of the netlists, which have no timing view
+set physical_cells [concat $fill_cells [dict keys $decap_cells]]

@@ -28,7 +28,7 @@ file mkdir $reports
 set_wire_rc -clock -layer $clock_wire_layer
 set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_sink_slew $clock_max_sink_slew]
+  -max_sink_slew $clock_max_sink_slew -max_slew $clock_slew_aim]
 if {[info exists ::env(PRE_CTS_TCL)]} {
   source $::env(PRE_CTS_TCL)
 }
@@ -111,6 +111,43 @@ dict for {half leaves} $pools {
   }
 }
 puts "bay leaf clusters: $moved leaves dealt out again"
+
+# Buffers that feed the bay's leaves
+# Each moves to the middle of its loads. Left where the tree builder put
+# it, one fed leaves 75 um up the bay, and the slew at their inputs went
+# over the clock-path limit.
+set feeds {}
+dict for {half leaves} $pools {
+  foreach leaf $leaves {
+    set feed [[[lindex $leaf 1] findITerm A] getNet]
+    if {$feed ne "NULL"} {
+      dict set feeds [$feed getName] $feed
+    }
+  }
+}
+foreach feed [dict values $feeds] {
+  set driver ""
+  set x_sum 0
+  set y_sum 0
+  set loads 0
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+    incr loads
+  }
+  if {$driver eq "" || !$loads || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set box [$driver getBBox]
+  $driver setLocation [expr {$x_sum / $loads - [$box dx] / 2}] [expr {$y_sum / $loads - [$box dy] / 2}]
+  $driver setPlacementStatus PLACED
+  puts "[$driver getName] moved to the middle of its [expr {$loads}] loads"
+}
 join_bay_group
 detailed_placement
 

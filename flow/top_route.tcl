@@ -187,6 +187,52 @@ if {$step eq "global"} {
   exit
 }
 
+# Decap
+# It goes in ahead of the detailed route, since its M1 shapes can come too
+# close to the router's pin access when it is placed after. Only the spine
+# and the egress bay take it: the channels, the gap before the bay and the
+# station rows stay clear, and so do the strips along the pin edges.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { microns $value }] \
+  core_x0 core_y0 core_x1 core_y1
+set spine_y0 $core_y0
+set spine_y1 $core_y1
+set columns_x1 $core_x0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$centre < ($core_y0 + $core_y1) / 2} {
+    set spine_y0 [expr {max($spine_y0, [microns [$box yMax]])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [microns [$box yMin]])}]
+  }
+  set columns_x1 [expr {max($columns_x1, [microns [$box xMax]])}]
+}
+set bay [lindex [[$block findRegion egress_bay] getBoundaries] 0]
+set areas [list \
+  [list $core_x0 $spine_y0 $columns_x1 $spine_y1] \
+  [list [microns [$bay xMin]] $core_y0 $core_x1 $core_y1]]
+set keepouts [list \
+  [list $core_x0 $core_y0 [expr {$core_x0 + $decap_edge_clearance}] $core_y1] \
+  [list [expr {$core_x1 - $decap_edge_clearance}] $core_y0 $core_x1 $core_y1]]
+foreach box [[$block findRegion repeater_stations] getBoundaries] {
+  lappend keepouts [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+}
+place_decap [expr {$decap_target * 1000}] $areas $keepouts $reports/decap.txt
+
+# Fill
+# The plain fillers go in with the decap. The post-route repair lays fill
+# on a copy of the design from the spacer cells that it finds placed, and
+# with the decap alone it finds no cell for gaps of one site or of the
+# other flavours.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1

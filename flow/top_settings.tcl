@@ -93,7 +93,26 @@ set clock_max_skew 30
 # the clusters came out long enough to miss the 60 ps register slew at TT,
 # so the slew at the registers is bounded at the slow corner as well.
 set clock_max_sink_slew 100
+# The tree aims at 40 ps at the registers, about the libraries' own pace.
+# Unasked, it takes its aim from the SDC's clock-path limit (62 ps for
+# 80), and the slower edges cost the spine's paths up to 60 ps of skew.
+set clock_slew_aim 40
 set hold_margin 10
+
+# decap, before detailed routing (sized in the plan, "Decoupling")
+# Capacitance in fF of each cell, from its fins at the gate capacitance of
+# the kit's inverters (0.62 fF for six fins).
+set decap_cells {
+  DECAPx10_ASAP7_75t_R 6.2
+  DECAPx6_ASAP7_75t_R 3.7
+  DECAPx4_ASAP7_75t_R 2.5
+  DECAPx2_ASAP7_75t_R 1.2
+  DECAPx1_ASAP7_75t_R 0.6
+}
+set decap_target 30.0
+set decap_bin 5.4
+set decap_share 0.6
+set decap_edge_clearance 8.0
 
 # routing
 # The spine's buses run on M4 and M6, where only a little room is kept back
@@ -106,3 +125,5 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
+# Cells left out of the netlists, which have no timing view
+set physical_cells [concat $fill_cells [dict keys $decap_cells]]
