@@ -181,20 +181,40 @@ $(sort $(handoff_inputs)):
 	@exit 1
 
 # Timing of the delivered folders
-# Each folder is timed by the router's timer from its own netlist, SPEF and
-# constraints with the kit's Liberty, and must give the worst setup (SS) and
-# hold (FF) of each mode within 1 ps of its sign-off report.
+# Each folder is timed from its own netlist, SPEF and constraints with the
+# kit's Liberty, and must give the worst setup (SS) and hold (FF) of each
+# mode within 1 ps of its sign-off report.
+#
+# OpenSTA times them, as sign-off does. laypnr's timer takes the early
+# clock arrival at a port delay's reference register for a setup check,
+# where OpenSTA takes the late one, and read the port-limited slacks 13 to
+# 29 ps lower (release 1.0.1). The kit's flop libraries put a condition on
+# the clock gate's arc, and OpenSTA passes no edge through a gate whose
+# test enable is held at 1, which left the gated registers untimed in shift
+# mode. The check reads copies of those libraries without that condition,
+# as sign-off does with its own copies.
 HANDOFF_TIMING_LINES = ^(mode|func|shift|HANDOFF)
+HANDOFF_LIBERTY := $(BUILD)/handoff-liberty
+handoff_unconditioned = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
+
+$(HANDOFF_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0 || { echo "$<: no clock-gate condition found"; rm -f $@; exit 1; }
+
+# SLOW_LIBS comes later from synth.mk, so the prerequisites below take
+# secondary expansion.
+HANDOFF_TIMING_LIBS = $(call handoff_unconditioned,$(SLOW_LIBS) $(FAST_LIBS))
 
 handoff_timing = env HANDOFF_FOLDER=$(1) PARTITION_FOLDER=$(dir $(1))demap_layer \
-  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-  $(LAYPNR_CHECK) checks/handoff_timing.tcl
+  SLOW_LIB_FILES="$(call handoff_unconditioned,$(SLOW_LIBS))" FAST_LIB_FILES="$(call handoff_unconditioned,$(FAST_LIBS))" \
+  timeout $(CHECK_TIMEOUT) sta -no_init -exit checks/handoff_timing.tcl
 
 # check_handoff (revision, level)
 define check_handoff
 .PHONY: check-handoff-$(1)-$(2)
 check-handoff: check-handoff-$(1)-$(2)
-check-handoff-$(1)-$(2):
+check-handoff-$(1)-$(2): $$$$(HANDOFF_TIMING_LIBS)
 	$$(call logged,handoff_$(1)_$(2),$$(call handoff_timing,$(HANDOFF_DIR)/$(1)/$(2)),^HANDOFF TIMING PASS,$$(HANDOFF_TIMING_LINES))
 endef
 $(foreach revision,base eco,$(foreach level,demap_layer demap_top,$(eval $(call check_handoff,$(revision),$(level)))))
@@ -203,7 +223,7 @@ $(foreach revision,base eco,$(foreach level,demap_layer demap_top,$(eval $(call 
 # by 10%, which costs about 100 ps of setup slack
 HANDOFF_BAD = $(CHECK_DIR)/bad/handoff_period_cut/demap_layer
 
-check-bad-handoff:
+check-bad-handoff: $$(HANDOFF_TIMING_LIBS)
 	$(call rejected,handoff_period_cut,rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) && \
 	  for file in $(abspath $(HANDOFF_DIR))/base/demap_layer/*; do ln -s $$file $(HANDOFF_BAD)/; done && \
 	  rm $(HANDOFF_BAD)/demap_layer_func_slow.sdc && \
