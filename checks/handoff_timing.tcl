@@ -42,8 +42,9 @@ if {[info exists ::env(HANDOFF_SCENE)]} {
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
 
+  # The search command gives seconds, as sign-off reads it
   set side [expr {$corner eq "slow" ? "max" : "min"}]
-  set slack [worst_slack -$side]
+  set slack [expr {[sta::worst_slack_cmd $side] * 1e12}]
   if {abs($slack) > 1e20} {
     fail "no constrained path in mode $mode at the $corner corner"
   }

@@ -11,9 +11,13 @@ sit in the west half and 2, 3, 6 and 7 in the east half, which is what the
 spine's pipeline registers assume. The top routes signals on M2 to M7 and its
 supply grid on M7 to M9, and is fed from an assumed array of bumps above M9.
 
-Unless a row says otherwise, the figures below are from the layout of run 026
-(``build/top/final.def``) and the sign-off groups that ran on it. Figures
-that rest on the typical-only SRAM model are marked as estimates.
+Unless a row says otherwise, the figures below are from the layouts of
+release 1.0.1 (run 028, ``build/top/final.def`` and ``build/layer/final.def``)
+and the sign-off run on them. Figures that rest on the typical-only SRAM
+model are marked as estimates. Release 1.0.1 keeps the floorplan, the pins
+and the repeater stations of release 1.0. It rebuilt both clock trees under
+a clock-path transition limit, placed decap cells in both levels and writes
+the hand-off constraints for each mode and corner.
 
 Floorplan
 ---------
@@ -123,7 +127,8 @@ these places:
 
 The longest unrepeated stretch of an egress word is one station span, about
 180 um of M6. The worst data transition of the top is at a station input
-(``station_2_4_3942/A``, 265.4 ps at SS against the 300 ps limit, run 026).
+(``station_2_4_53992/A``, 268.3 ps at SS against the 300 ps limit, run 028
+sign-off).
 
 Partition pins and edges
 ------------------------
@@ -239,7 +244,7 @@ The south pins reach the spine on M7 over the south row. The spine itself
 carries the broadcast and weight buses, the config bus, each partition's
 controls and status, the egress credits and the top's local logic on M4 and
 M6 (the implementation plan, section "Spine tracks", gives the measured
-track use). Global routing of run 026 left no gcell edge over capacity.
+track use). Global routing of run 028 left no gcell edge over capacity.
 
 Port timing
 -----------
@@ -273,59 +278,60 @@ and the worst setup slack.
      - Worst hold slack, FF
    * - Beam samples in
      - 400 ps
-     - 183.9 ps (``bs_data[29]``)
-     - 386 ps
-     - 48.6 ps
+     - 203.5 ps (``bs_data[23]``)
+     - 367 ps
+     - 27.4 ps
    * - ``bs_ready`` out
      - 400 ps
-     - 197.1 ps
-     - 373 ps
-     - 116.6 ps
+     - 149.4 ps
+     - 421 ps
+     - 99.3 ps
    * - Weight load in
      - 550 ps
-     - 57.2 ps (``wl_data[59]``)
-     - 363 ps
-     - 37.7 ps
+     - 91.2 ps (``wl_data[47]``)
+     - 329 ps
+     - 23.9 ps
    * - ``wl_ready`` out
      - 550 ps
-     - 146.0 ps
-     - 274 ps
-     - 78.5 ps
+     - 82.5 ps
+     - 338 ps
+     - 91.0 ps
    * - Egress out
      - 450 ps
-     - 178.7 ps (``eg_data[16]``)
-     - 341 ps
-     - 39.1 ps
+     - 141.0 ps (``eg_data[93]``)
+     - 379 ps
+     - 42.6 ps
    * - ``eg_ready`` in
      - 450 ps
-     - 21.3 ps
-     - 499 ps
-     - 26.4 ps
+     - 100.0 ps
+     - 420 ps
+     - 22.7 ps
    * - APB in
      - 5 ns
-     - 4435.8 ps (``psel``)
-     - 534 ps
-     - 19.3 ps
+     - 4464.9 ps (``psel``)
+     - 505 ps
+     - 19.9 ps
    * - APB out
      - 5 ns
-     - 4619.2 ps
-     - 351 ps
-     - 78.8 ps
+     - 4602.0 ps
+     - 368 ps
+     - 74.1 ps
 
 These per-interface figures come from a timing query that we ran on the
-layout of run 026 with the layout flow's extracted parasitics and the
-block's constraints (5% OCV), not from sign-off. Sign-off of the same layout
-(run 026), with its own extraction, reads a little less on the two tightest
-ports: 12.1 ps setup on ``eg_ready`` and 130.8 ps on ``wl_ready`` at SS,
-and 44.0 ps output hold on ``eg_data[35]`` at FF. The worst paths to
-``bs_ready`` and ``wl_ready`` start at the core reset synchronizer, which
-holds both low during reset.
+layout of run 028 with the layout flow's extracted parasitics and the
+block's constraints (5% OCV), not from sign-off. Sign-off of the same layout,
+with its own extraction, gives the block's worst setup path as 89.1 ps on
+``wl_data[47]`` at SS, 115.4 ps on ``wl_ready`` at SS, and 51.0 ps of output
+hold on ``eg_data[40]`` at FF. The worst path to ``wl_ready`` starts at the
+core reset synchronizer, which holds ``bs_ready`` and ``wl_ready`` low during
+reset. The worst path to ``bs_ready`` starts at a ready register of the
+broadcast.
 
 The scan ports and test controls get 40% of their clock period outside in
 shift mode (4 ns) and a token 10% in functional mode (100 ps on ``clk``,
 and 1 ns for ``scan_in[34]`` and ``scan_out[34]`` on ``pclk``). In shift
-mode the top has +4.10 ns of setup slack at SS and +10.3 ps of hold slack at
-FF (run 026 sign-off).
+mode the top has +4.14 ns of setup slack at SS and +9.8 ps of hold slack at
+FF (run 028 sign-off).
 
 Clock entry and latency
 -----------------------
@@ -338,6 +344,15 @@ views give as ``max_clock_tree_path`` and ``min_clock_tree_path``. For
 balancing at the chip, the figure to use is the mean arrival at the port
 registers, against which the port budgets are set.
 
+The constraints of both levels limit every pin of both clock trees to a
+transition of 80 ps, in both modes. The tree builder aims at 40 ps at the
+registers, in the partition and at the top alike. On the run 028 layouts at
+SS, the worst pin of a clock tree reads 64.4 ps in the partition (the input
+of an SRAM's clock buffer) and 67.3 ps at the top (67.1 ps on ``pclk``), and
+the registers' clock pins see at most 40.6 ps in the partition and 45.8 ps
+at the top. These are the worst of both modes and all three corners in our
+clock-path slew check of run 028.
+
 .. list-table::
    :header-rows: 1
 
@@ -347,44 +362,47 @@ registers, against which the port budgets are set.
      - FF
      - Source
    * - ``clk``, mean at the 296 port registers
-     - 419.5 ps
-     - 312.7 ps
-     - 252.4 ps
-     - run 026 sign-off
+     - 438.5 ps
+     - 325.0 ps
+     - 261.1 ps
+     - run 028 sign-off
    * - ``clk``, the top's 5,148 registers, range (mean)
-     - 391.3 to 426.0 ps (405.2)
+     - 408.7 to 468.0 ps (428.9)
      -
-     - 231.6 to 254.5 ps (241.1)
-     - clock report, run 026 layout
+     - 242.5 to 275.0 ps (254.0)
+     - clock report, run 028 layout
    * - ``clk``, the eight partition clock pins
-     - 232.6 to 246.0 ps
+     - 251.6 to 260.9 ps
      -
-     - 138.3 to 148.6 ps
-     - timing query, run 026 layout
+     - 149.1 to 156.3 ps
+     - timing query, run 028 layout
    * - ``clk``, inside a partition, pin to registers (mean)
-     - 182.4 to 197.8 ps (188.2)
+     - 182.1 to 199.8 ps (187.8)
      -
-     - 101.9 to 113.6 ps (106.5)
-     - clock report, run 026 partition
+     - 100.7 to 115.6 ps (106.0)
+     - clock report, run 028 partition
    * - ``pclk``, mean at the 65 port registers
-     - 120.7 ps
-     - 88.5 ps
-     - 71.0 ps
-     - run 026 sign-off
+     - 122.7 ps
+     - 88.8 ps
+     - 70.6 ps
+     - run 028 sign-off
    * - ``pclk``, all 70 registers, range (mean)
-     - 117.1 to 120.8 ps (119.2)
+     - 117.6 to 120.4 ps (119.2)
      -
-     - 67.8 to 70.8 ps (69.6)
-     - clock report, run 026 layout
+     - 67.0 to 69.3 ps (68.1)
+     - clock report, run 028 layout
 
-The tree reaches the partition pins of columns 2 and 3 first and those of
-the west column last. The pins lie within 14 ps of each other at SS and
-10 ps at FF. Port-register skew in sign-off is 20.6 ps for ``clk`` and
-2.0 ps for ``pclk`` at SS (limits 50 ps and 500 ps), and the clock slew at
-the registers is at most 27.0 ps at TT. The clock report takes the midpoint
-of the early and late arrival, so the 5% derates cancel, and the query ran
-without derates. Sign-off's figures come from its own extraction and read 1
-to 5% higher.
+The tree reaches the partition pins of column 1 (layers 1 and 5) first and
+those of column 2 (layers 2 and 6) last. The pins lie within 10 ps of each
+other at SS and 8 ps at FF. At the top's own registers ``clk`` spreads over
+59 ps at SS, against 35 ps in release 1.0, and the port registers lie within
+39 ps of the mean of all registers (the own check's limit is 50 ps).
+Port-register skew in sign-off is 36.4 ps for ``clk`` and 1.2 ps for
+``pclk`` at SS (limits 50 ps and 500 ps), and the clock slew at the
+registers is at most 29.7 ps at TT. The clock report takes the midpoint of
+the early and late arrival, so the 5% derates cancel. The query gives the
+late arrival with the derates removed. Sign-off's figures come from its own
+extraction and read 2.6 to 3.5% higher.
 
 Resets
 ------
@@ -451,10 +469,10 @@ The 35 chains hold 51,358 scan flops, every one of them on a chain. The
 chains invert at every flop, since the kit's scan flop has only an
 inverting output, so a chain of odd length gives the inverse of what was
 shifted in. Loading a pattern takes 2,573 shift cycles (25.7 us) for the
-two longest chains. The counts are those of our scan check on the run 026
-layout, which shifted data through all 35 chains of the routed netlist
-without a wrong bit. Chain 34 shifts on ``pclk``, so the tester must clock
-``pclk`` during shift as well.
+two longest chains. The counts are those of our scan check in run 028,
+which shifted data through all 35 chains of the routed netlist without a
+wrong bit. Chain 34 shifts on ``pclk``, so the tester must clock ``pclk``
+during shift as well.
 
 Power
 -----
@@ -490,7 +508,7 @@ three points on each of those two straps as the sources.
    * - Power on the workload, TT, whole block (estimate)
      - 266.8 mW: 256.0 mW in the partitions (32.0 mW each) and 10.8 mW in
        the top's own cells
-     - run 026 sign-off (power group)
+     - run 028 sign-off (power group)
    * - Current per rail at 0.70 V (estimate)
      - 381 mA, about 10.6 mA a bump
      - from the power above
@@ -499,20 +517,26 @@ three points on each of those two straps as the sources.
        top, since their drops add
      - specification
    * - Drop in a partition (estimate)
-     - 0.30% on VSS, 0.29% on VDD (2.1 mV)
-     - release run (run 027), sign-off's drop check
+     - 0.29% on VSS, 0.28% on VDD (2.1 mV)
+     - run 028, sign-off's drop check
    * - Drop at the top (estimate)
      - 1.60% on VSS, 1.57% on VDD (11.2 mV, near ``u_layer4``)
-     - release run (run 027), sign-off's drop check
+     - run 028, sign-off's drop check
    * - Drop at the top, the layout flow's own estimate
-     - 1.00% on VDD, 1.18% on VSS
-     - layout of run 026, partitions at 32.0 mW and the top's cells at the
-       timer's default activity
+     - 1.02% on VDD, 1.12% on VSS
+     - placed layout of run 028, partitions at 32.0 mW and the top's cells
+       at the timer's default activity
 
 The power is an estimate, because the SRAMs have a typical-only model and
 the activity comes from a run without cell delays. Each partition counts as
 one load at the power of its own run, so the drop analysis does not see
 where inside a partition its current flows.
+
+Each level carries 30.0 pF of decap, placed before detailed routing beside
+the clock buffers and the densest registers (``DECAPx1`` to ``DECAPx10``,
+8,791 cells in the partition and 8,265 in the top's own area, so 270 pF in
+the whole block). The decap cells are in the DEF and GDS of each level but
+not in its netlist. The static drop figures above do not depend on them.
 
 Supply grid
 -----------
@@ -571,16 +595,16 @@ holds them against the base top's netlist.
      - Base against ECO
    * - Partition GDS and netlist
      - differ: 145 cells added, 105 removed, none moved, one new register
-       (the history flop) on an existing clock leaf and scan chain (run 026
-       layout)
+       (the history flop) on an existing clock leaf and scan chain (run 028
+       layout). The ECO keeps the base partition's decap
    * - Partition LEF
      - same size, pins and M1 to M6 obstructions; only the obstructions of
        the threshold-voltage layers differ
    * - Partition Liberty (three corners)
      - differ, since the partition's timing changes (estimates, as for the
-       base). The ECO partition has +32.4 ps setup at SS and +13.2 ps hold
-       at FF, and draws 32.05 mW on the workload (estimate), against
-       +32.4 ps, +13.2 ps and 32.04 mW for the base (run 026)
+       base). In run 028 sign-off the ECO partition has +24.2 ps setup at SS
+       and +10.4 ps hold at FF, as the base has, and both draw 31.99 mW on
+       the workload (estimate)
    * - Top netlist, ports, clock tree and DEF
      - the same; the ECO top's DEF is a copy of the base one
    * - Top GDS
@@ -596,9 +620,8 @@ In the ECO revision, chain 3 of the partition holds the history flop, so it
 has 1,443 flops and gives the inverse of what was shifted in. Top chains 3,
 7, 11, 15, 19, 23, 27 and 31 therefore have 1,443 flops and invert, and the
 35 chains hold 51,366 scan flops. The other chains are as in the base, and
-loading still takes 2,573 shift cycles. ``make signoff`` runs the scan
-check through every chain of both revisions (the release run's record
-gives the figures).
+loading still takes 2,573 shift cycles. In run 028 the scan check shifted
+data through every chain of both revisions without a wrong bit.
 
 Views
 -----
@@ -619,7 +642,8 @@ with ``LEVEL`` standing for the level's name:
      - Source
    * - ``LEVEL.gds``
      -
-     - the level's merged GDS (``final.gds`` of the layout)
+     - the level's merged GDS (``final.gds`` of the layout), with the fill
+       and decap cells
    * - ``demap_layer.lef``
      -
      - the partition's abstract as the top reads it, with the free M6 bands
@@ -717,11 +741,11 @@ high and sets the 10 ns ``clk`` period, on the top's netlist and SPEF with
 the partition's models under the eight instances, as the top's sign-off
 times it.
 
-In the models of release 1.0 (run 027), each corner written in a session
-of its own, the clock-to-output of ``bs_ready`` reads 631.5 ps slow,
-483.3 ps typical and 395.4 ps fast at the first table entry, and the
-model's clock insertion 415.7, 314.5 and 257.3 ps, so the corners were not
-mixed.
+In the base top's models of release 1.0.1, each corner written in a
+session of its own from the run 028 layout, the clock-to-output of
+``bs_ready`` reads 650.7 ps slow, 481.3 ps typical and 384.6 ps fast at the
+first table entry, and the model's clock insertion (``max_clock_tree_path``)
+445.8, 332.9 and 268.2 ps, so the corners were not mixed.
 
 The ECO revision keeps the frozen top. Its netlist is the base top's, its
 GDS merges the ECO partition's layout, and its abstract and models are read
@@ -763,8 +787,8 @@ Note these limits of the views:
 - The top's abstract has not been read into a chip floorplan or router,
   and the models have not been compared with flat timing of the chip.
 - ``make handoff`` needs the reports and console logs of a whole
-  ``make signoff``, and fails without them. The release run (run 027) wrote
-  the views of release 1.0; their manifests are in ``runs/handoff/``.
+  ``make signoff``, and fails without them. The release run of release
+  1.0.1 (run 028) wrote the views that this page describes.
 
 The partition is timed at the top by its views alone. Flat timing across
 both levels is one of the project's own checks. It links both netlists
@@ -827,7 +851,7 @@ that corner, midway between early and late, lies nearest the mean. The
 timer adds that pin's clock latency to the delay, the late one to a maximum
 and the early one to a minimum. A beam-sample input of the top with
 ``-max 400`` at SS must thus arrive 400 ps after the late clock edge at the
-reference register, which comes a little after the mean arrival of 419.5 ps
+reference register, which comes a little after the mean arrival of 438.5 ps
 given in Clock entry and latency.
 
 The nearest register is a different one at each corner, so a file must be
@@ -857,23 +881,47 @@ that sources another or names an installation path.
 ``make check-bad-handoff`` shows it failing on a copy of the base
 partition's folder whose functional clock at SS is cut to 900 ps.
 
+Two things decide whether another timer reproduces these figures, and the
+check was first run without either. The kit's flop libraries put a
+condition on the clock arc of the clock gate (ICGx1), and OpenSTA passes no
+edge through a gate whose test enable is held at 1. In shift mode the
+registers behind the gates are then untimed, and the top's shift setup
+read 346 ps better than sign-off's. Read the flop libraries with that
+condition deleted, as sign-off does and as the check does:
+
+.. code-block:: none
+
+   sed '/when : "(ENA) + (!ENA \* SE)";/d' asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib > copy.lib
+
+Timers also differ on the arrival that they take at a port delay's
+reference register. OpenSTA, which sign-off runs, takes the late arrival
+for a setup check and the early one for a hold check. The layout tool's
+timer took the early arrival with pessimism removal for setup, and read
+the port-limited slacks of release 1.0.1 13 to 29 ps lower (the top's
+functional setup 59.8 ps against 89.1 ps). The check therefore runs
+OpenSTA, and with both measures every figure of the four folders equals
+sign-off's (release 1.0.1, run 028).
+
 What was run
 ------------
 
-On the layout of run 026, sign-off ran its slack, electrical, clocks,
-routing, placement and grid groups on the top, all passing, and the power,
-bench, size, slack, constrained and exceptions groups with ``--record`` on
-the partition, the ECO partition and the top, all passing. Our scan, clock,
-reset X and flat timing checks ran on the same layouts and pass (flat
-timing: +15.7 ps setup at SS and +10.4 ps hold at FF in functional mode).
+Release 1.0.1 was built and signed off by its release run (run 028), which
+ran ``make signoff RELEASE=1`` and then ``make handoff RUN=028`` in a clean
+clone. Sign-off passed every check of all four configurations under the
+release bars, and our own checks (scan shift, reset X, SLVT share, clock
+report, flat timing and clock-path slew) passed on both revisions, with
+every check rejecting its bad input. Flat timing gave +17.2 ps setup at SS
+and +10.2 ps hold at FF in functional mode. The sign-off and clock report
+figures above come from the reports and logs of that run.
+
 The partition pins' clock arrivals and the per-interface slacks above come
 from a timing query on the layout flow's parasitics, which is not one of the
-recorded checks.
-The pin directions, the partition pin groups, the tap cell counts, the
-extent of the top's SPEF and the SRAM references in the GDS were read from
-the files of run 026 without running a tool.
+recorded checks. The layout flow's own drop estimate comes from its report
+stage, run again on the placed top of run 028, since ``make signoff`` does
+not run that stage. The top's timing model figures in Views were read from
+the base revision's models that run 028 delivered. The pin positions and
+directions, the partition pin groups, the station, tap and decap cell
+counts, the extent of the top's SPEF and the SRAM references in the GDS
+were read from the files of run 028.
 
-The release run (run 027) rebuilt this layout unchanged from a clean
-checkout and ran every sign-off check of all four configurations under the
-release bars, all passing, then wrote the hand-off views. The views that it
-wrote were not read into a chip floorplan or timer.
+The views were not read into a chip floorplan or timer.
