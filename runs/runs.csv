@@ -31,3 +31,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 027,2026-12-25,demap_top,release,0.012,0.000,0.010,0,0,3592,19438,5d84b25,same run; SIGNOFF PASS under the release bars; 27 of 30 mutants; drop 1.60%; 266.8 mW; 243510 cells placed over both levels (runs/027-release.rst)
 027,2026-12-25,demap_layer-eco,release,0.032,0.000,0.013,,0,4274,28049,5d84b25,same run; SIGNOFF PASS under the release bars; 145 added 105 removed 0 moved; step loop 260 ps (runs/027-release.rst)
 027,2026-12-25,demap_top-eco,release,0.012,0.000,0.010,0,0,3592,19438,5d84b25,same run; frozen top; SIGNOFF PASS under the release bars; then make handoff RUN=027 (runs/027-release.rst)
+028,2026-12-26,demap_layer,release,0.024,0.000,0.010,,0,4219,27346,782f867,release 1.0.1; SIGNOFF PASS under the release bars; clock-path limit 80 ps (worst 64.4 ps); decap 30.0 pF; 31.99 mW (runs/028-release-1.0.1.rst)
+028,2026-12-26,demap_top,release,0.089,0.000,0.010,0,0,3604,19669,782f867,same run; SIGNOFF PASS under the release bars; clock pins at most 67.3 ps; decap 30.0 pF; 266.8 mW; drop 1.60%
+028,2026-12-26,demap_layer-eco,release,0.024,0.000,0.010,,0,4223,27386,782f867,same run; SIGNOFF PASS under the release bars; 145 added 105 removed 0 moved; step loop 166 ps
+028,2026-12-26,demap_top-eco,release,0.089,0.000,0.010,0,0,3604,19669,782f867,same run; frozen top; SIGNOFF PASS; then make handoff RUN=028 with every folder timed afresh within 0.000 ps of sign-off
