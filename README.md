@@ -176,4 +176,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff RELEASE=1` | the same, with every sign-off run held to the release bars (`--release`), under which nothing may stay open |
 | `make handoff RUN=NNN` | after `make signoff`, the hand-off views of both revisions and levels in `build/handoff/`, each folder with a manifest (see `doc/integration.rst`, section "Views"), then each folder timed afresh against its sign-off report (`make check-handoff`) |
 
-Build outputs go to `build/`, which is never committed.
+Build outputs go to `build/`, which is never committed. CI passed 11 of 11
+steps with an empty HOME on a clean clone of 3b83d3d, which holds the
+release commit and its run records, in about 15 minutes.
