@@ -470,6 +470,55 @@ partition and 2% at the top, since their drops add. Each SRAM is counted at
 partitions' M6 straps through V6, and is fed at an assumed bump array that
 the integration notes state.
 
+Release 1.0.1 draws 32.0 mW in a partition and 266.8 mW over the chip at
+TT on the sustained workload (run 029 gives the breakdown). Of a
+partition's power, 10.0 mW is the specification's allowance for the SRAMs,
+which no measure moves, and 10.6 mW is the SRAM model's charge on every
+clock edge, selected or not. The standard cells take 10.8 mW, of which the
+registers take 5.9 mW and the clock tree 2.4 mW. Most enable-loaded
+registers hold their value through a multiplexer and are clocked every
+cycle. The next release aims at 227 mW for the chip and at 9.25 mW for a
+partition's standard cells (15% below release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Where it acts
+     - Expected saving
+   * - SRAM clock only on access: one clock gate in front of each SRAM,
+       opened by its select
+     - the two weight SRAMs that this workload never selects and the third
+       at 1.5% of cycles; the symbol SRAM already sits behind the datapath
+       gate
+     - 10.3 mW a partition, 82 mW over the chip (an estimate of the
+       typical-only model)
+   * - Clock gates on register banks that load seldom, one gate per group
+       that shares a load enable, with the test enable on ``test_mode``
+     - weight queue (1,184 flops, under 0.1% of cycles), staged and
+       combiner weight words (512, under 1%), input FIFO (432, 7%), output
+       FIFO (264, 1.4%), symbol buffer (416, under 2%)
+     - 4.5 mW a partition, 36 mW over the chip
+   * - The same at the top
+     - egress buffers (2,048 flops, 1.3%), the skid FIFO and the APB read
+       data
+     - 3.6 mW
+   * - Vt and size recovery by slack on the routed database
+     - repair buffers (0.8 mW) and leakage (0.01 mW); the cells are already
+       91% RVT
+     - under 1 mW a partition
+   * - The tree's own share
+     - buffers above the leaves, which the gates do not stop
+     - under 0.4 mW a partition
+
+The SRAM gates alone bring the chip to about 184 mW, but only the bank
+gates move the partition's standard cells, to about 6.4 mW. Each measure is
+judged on a trial layout before it goes into a release. A gate in front of
+an SRAM delays its clock, which the tree must balance; the flow today hangs
+each SRAM on a leaf buffer of its own after the tree is built, and must
+hang the gate there instead. The top counts each partition at its own
+sign-off figure, so its configuration takes the new partition power.
+
 Decoupling
 ----------
 
