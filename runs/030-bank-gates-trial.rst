@@ -13,9 +13,12 @@ patch's hunks are untouched, and the patch still applies). It is not on
 main: it goes into the next release with the SRAM gates of the plan
 ("Power").
 
-The patched RTL passed the ten bench runs in Verilator and in four-state
-simulation with the locked bench, and the synthesized partition was proved
-equal to it. Synthesis gave 24,785 cells (24,669 before) with 55 clock
+The patched RTL passed the ten bench runs of the locked bench in
+Verilator. A further form that also dropped the registers' own enables
+(5,500 fewer hold multiplexers, 19,260 cells, but registers that load every
+cycle in test mode) passed them too, and passed the four-state runs and
+the equivalence proof of its synthesized partition; those two were not
+repeated on the form that was laid out. Synthesis gave 24,785 cells (24,669 before) with 55 clock
 gates (6 before). The partition was then laid out with the release 1.0.1
 flow and sign-off's slack, electrical, clocks and power checks run on it.
 
