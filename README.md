@@ -119,6 +119,11 @@ Open, and weaknesses:
 - The top's two scan chains on `clk` hold 2,573 flops, 1.8 times a
   partition chain, which sets the shift length of a pattern.
 - The hand-off views were not read into a chip floorplan.
+- Power recovery for the next release is under way: run 029 breaks release
+  1.0.1's power down by group, unit and bank load share, `doc/plan.rst`
+  ("Power") gives the measures, and run 030 trialled clock gates on the
+  partition's register banks (31.99 to 27.69 mW a partition) outside main.
+  The SRAM clock gates, the top's gates and a release are still to come.
 
 ## Own checks
 
