@@ -147,7 +147,8 @@ netlists of both revisions. Each one is seen to fail on a bad input
 
 - `doc/plan.rst`: the implementation plan, with rates, pipeline, clocks,
   port budgets, floorplans, the repeater stations, the design rules, the
-  clock-path transition limit, the spine's tracks and the decoupling.
+  clock-path transition limit, the spine's tracks, the decoupling and
+  the power measures.
 - `doc/interface.rst`: ports, registers, block format and the exact
   arithmetic, written to verify from.
 - `doc/design_review.rst`: the review findings and the test or run that
