@@ -35,3 +35,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 028,2026-12-26,demap_top,release,0.089,0.000,0.010,0,0,3604,19669,782f867,same run; SIGNOFF PASS under the release bars; clock pins at most 67.3 ps; decap 30.0 pF; 266.8 mW; drop 1.60%
 028,2026-12-26,demap_layer-eco,release,0.024,0.000,0.010,,0,4223,27386,782f867,same run; SIGNOFF PASS under the release bars; 145 added 105 removed 0 moved; step loop 166 ps
 028,2026-12-26,demap_top-eco,release,0.089,0.000,0.010,0,0,3604,19669,782f867,same run; frozen top; SIGNOFF PASS; then make handoff RUN=028 with every folder timed afresh within 0.000 ps of sign-off
+029,2026-12-26,demap_layer,analysis,,,,,,,,85fac2a,power breakdown of release 1.0.1 (run 028 data) by group unit and bank load share; plan of measures (runs/029-power-breakdown.rst)
+030,2026-12-26,demap_layer,trial,0.054,0.000,0.011,,,,28919,944e885,49 clock gates on register banks (runs/030-bank-gates.patch; not on main); 27.69 mW from 31.99; standard cells 6.53 mW (runs/030-bank-gates-trial.rst)
