@@ -514,9 +514,12 @@ partition's standard cells (15% below release 1.0).
 The SRAM gates alone bring the chip to about 184 mW, but only the bank
 gates move the partition's standard cells, to about 6.4 mW. Each measure is
 judged on a trial layout before it goes into a release. A gate in front of
-an SRAM delays its clock, which the tree must balance; the flow today hangs
-each SRAM on a leaf buffer of its own after the tree is built, and must
-hang the gate there instead. The top counts each partition at its own
+an SRAM cannot drive its 25 fF clock pin (the ICGx1 gives about 350 ps at
+SS), so the leaf buffer that the flow hangs each SRAM on after the tree
+goes behind the gate, and the gate takes the buffer's place on the feed of
+the nearest leaf. Run 030 tried both gates on the partition: 31.99 mW
+became 27.69 mW with the bank gates and 17.29 mW with the SRAM gates too,
+the standard cells 6.43 mW. The top counts each partition at its own
 sign-off figure, so its configuration takes the new partition power.
 
 Decoupling

@@ -1,5 +1,5 @@
-Run 030: trial of clock gates on the partition's register banks
-===============================================================
+Run 030: trial of clock gates on the partition's register banks and SRAMs
+=========================================================================
 
 Run 029 found that most of the partition's enable-loaded registers are
 clocked every cycle, and that the largest banks load in under 2% of cycles
@@ -10,8 +10,7 @@ each register's own enable, so that every register loads exactly as
 before. The RTL change is ``runs/030-bank-gates.patch`` (49 gates over
 2,983 flops in six partition modules; the quantizer and the profile-3
 patch's hunks are untouched, and the patch still applies). It is not on
-main: it goes into the next release with the SRAM gates of the plan
-("Power").
+main; it goes into the next release.
 
 The patched RTL passed the ten bench runs of the locked bench in
 Verilator. A further form that also dropped the registers' own enables
@@ -60,6 +59,55 @@ the top unchanged, the figure would be about 232 mW, still above the
 029's estimate, an estimate of the typical-only model) are the next
 measure. The tree grew from 291 to 413 buffers, with a latency of 224 to
 242 ps and a skew of 18 ps (partition tree before: 205 to 213 ps and 8 ps).
+
+SRAM gates
+----------
+
+The second step (``runs/030-sram-gates.patch``, on top of the first) puts
+a clock gate inside the SRAM wrapper, opened by the SRAM's select, with its
+test enable on ``test_mode``. The gate's ICGx1 would give an edge of about
+350 ps at the SRAM's 25 fF clock pin at SS, so the flow keeps the leaf
+buffer that each SRAM already gets after the tree and puts it behind the
+gate: before the tree the gate's clock input comes off the tree in place of
+the SRAM pin, and afterwards the gate hangs on the feed of the nearest leaf
+and drives the SRAM through the buffer. The ten bench runs of the locked
+bench passed in Verilator, and the partition was laid out and judged as
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, TT power)
+     - Release 1.0.1
+     - Bank gates
+     - Bank and SRAM gates
+   * - Partition power
+     - 31.99 mW
+     - 27.69 mW
+     - 17.29 mW
+   * - SRAM model, charge on every clock edge
+     - 10.64 mW
+     - 10.64 mW
+     - 0.34 mW
+   * - Standard cells
+     - 10.83 mW
+     - 6.53 mW
+     - 6.43 mW
+   * - Setup, SS / hold, FF
+     - +24.2 / +10.4 ps
+     - +54.0 / +11.5 ps
+     - +35.7 / +11.4 ps
+   * - Worst clock-tree pin, SS
+     - 64.4 ps
+     -
+     - 52.5 ps
+
+The SRAM figure is an estimate of the kit's typical-only model, which
+charges each clock edge whether the SRAM is selected or not; the 10.0 mW
+allowance that sign-off adds for the SRAMs is unchanged. With each
+partition at 17.29 mW and the top unchanged, the chip would come to about
+149 mW against the target of 227 mW, once the top's configuration takes
+the new partition power.
 
 Not run: the whole sign-off (bench, mutants, coverage, equivalence,
 gatesim, DRC, LVS and the rest), the top and the profile-3 ECO on the

@@ -37,3 +37,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 028,2026-12-26,demap_top-eco,release,0.089,0.000,0.010,0,0,3604,19669,782f867,same run; frozen top; SIGNOFF PASS; then make handoff RUN=028 with every folder timed afresh within 0.000 ps of sign-off
 029,2026-12-26,demap_layer,analysis,,,,,,,,85fac2a,power breakdown of release 1.0.1 (run 028 data) by group unit and bank load share; plan of measures (runs/029-power-breakdown.rst)
 030,2026-12-26,demap_layer,trial,0.054,0.000,0.011,,,,28919,944e885,49 clock gates on register banks (runs/030-bank-gates.patch; not on main); 27.69 mW from 31.99; standard cells 6.53 mW (runs/030-bank-gates-trial.rst)
+030,2026-12-26,demap_layer,trial,0.036,0.000,0.011,,,,,944e885,same run second step: SRAM clock gates (runs/030-sram-gates.patch); 17.29 mW; standard cells 6.43 mW

@@ -122,8 +122,9 @@ Open, and weaknesses:
 - Power recovery for the next release is under way: run 029 breaks release
   1.0.1's power down by group, unit and bank load share, `doc/plan.rst`
   ("Power") gives the measures, and run 030 trialled clock gates on the
-  partition's register banks (31.99 to 27.69 mW a partition) outside main.
-  The SRAM clock gates, the top's gates and a release are still to come.
+  partition's register banks and SRAMs outside main (31.99 to 17.29 mW a
+  partition, standard cells 10.83 to 6.43 mW). The top's gates, the whole
+  sign-off of the change and a release are still to come.
 
 ## Own checks
 
