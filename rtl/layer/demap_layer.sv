@@ -133,6 +133,7 @@ module demap_layer #(
   layer_input u_input (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_mode         (test_mode),
     .bs_valid          (bs_valid),
     .bs_data           (bs_data),
     .bs_sos            (bs_sos),
@@ -170,6 +171,7 @@ module demap_layer #(
   layer_weights u_weights (
     .clk           (clk),
     .rst_n         (reset_n),
+    .test_mode     (test_mode),
     .wq_valid      (wq_valid),
     .wq_addr       (wq_addr),
     .wq_data       (wq_data),
@@ -203,6 +205,7 @@ module demap_layer #(
   layer_combiner u_combiner (
     .clk                  (gclk),
     .rst_n                (reset_n),
+    .test_mode            (test_mode),
     .gate_open            (gate_open),
     .head_valid           (head_valid),
     .head_data            (head_data),
@@ -274,6 +277,7 @@ module demap_layer #(
   layer_symbuf u_symbuf (
     .clk                  (gclk),
     .rst_n                (reset_n),
+    .test_mode            (test_mode),
     .element_valid        (element_valid),
     .element_i            (element_i),
     .element_q            (element_q),

@@ -174,6 +174,7 @@ module layer_back #(
   layer_packer u_packer (
     .clk          (gclk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .flow         (flow),
     .code_valid   (code_valid),
     .code         (code),
@@ -194,6 +195,7 @@ module layer_back #(
   layer_out_fifo u_out_fifo (
     .clk        (gclk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .word_valid (word_valid),
     .word       (word),
     .word_first (word_first),

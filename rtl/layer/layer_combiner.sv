@@ -7,6 +7,7 @@
 module layer_combiner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        gate_open,
   // FIFO head
   input  logic        head_valid,
@@ -107,9 +108,30 @@ module layer_combiner (
     end
   end
 
+  // Weight words, one gated clock each
+  for (genvar index = 0; index < 4; index++) begin : g_weights
+    logic        word_load;
+    logic        word_clk;
+    logic [63:0] word;
+
+    assign word_load = swap && beam[2:1] == 2'(index);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (word_load),
+      .test_en (test_mode),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (word_load)
+        word <= next_weights[index];
+    end
+
+    assign weights[index] = word;
+  end
+
   always_ff @(posedge clk) begin
-    if (swap)
-      weights[beam[2:1]] <= next_weights[beam[2:1]];
     if (group_started) begin
       gain <= next_gain;
       mod <= next_mod;

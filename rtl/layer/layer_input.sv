@@ -6,6 +6,7 @@
 module layer_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // beam-sample pins
   input  logic        bs_valid,
   input  logic [31:0] bs_data,
@@ -147,9 +148,26 @@ module layer_input (
   logic [3:0]  count;
   logic [3:0]  count_next;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_index] <= {block_last, block_first, group_first, symbol_start, beat_data};
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [35:0] value;
+
+    assign entry_write = push && write_index == 4'(index);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_write),
+      .test_en (test_mode),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write)
+        value <= {block_last, block_first, group_first, symbol_start, beat_data};
+    end
+
+    assign entry[index] = value;
   end
 
   assign count_next = count + 4'(push) - 4'(pop);

@@ -2,6 +2,7 @@
 module layer_out_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // words from the packer
   input  logic        word_valid,
   input  logic [63:0] word,
@@ -38,9 +39,26 @@ module layer_out_fifo (
   assign ew_first = send && head_first;
   assign ew_last = send && head_last;
 
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      entry[write_pointer] <= {word_last, word_first, word};
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [65:0] value;
+
+    assign entry_write = word_valid && write_pointer == 2'(index);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_write),
+      .test_en (test_mode),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write)
+        value <= {word_last, word_first, word};
+    end
+
+    assign entry[index] = value;
   end
 
   // Flow is registered, and the packer may write a word in the cycle that

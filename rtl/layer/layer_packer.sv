@@ -7,6 +7,7 @@
 module layer_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        flow,
   // codes, right-aligned
   input  logic        code_valid,
@@ -79,8 +80,20 @@ module layer_packer (
   end
 
   // Open word
-  always_ff @(posedge clk) begin
-    if (flow && code_valid) begin
+  logic code_load;
+  logic open_clk;
+
+  assign code_load = flow && code_valid;
+
+  clock_gate u_open_gate (
+    .clk     (clk),
+    .en      (code_load),
+    .test_en (test_mode),
+    .gclk    (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    if (code_load) begin
       open_word <= word_full ? {61'd0, merged[66:64]} : merged[63:0];
       fill <= filled[5:0];
       odd_words <= base_odd ^ word_full;

@@ -8,6 +8,7 @@
 module layer_symbuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // combined elements
   input  logic        element_valid,
   input  logic [15:0] element_i,
@@ -92,7 +93,16 @@ module layer_symbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic writer_clk;
+
+  clock_gate u_writer_gate (
+    .clk     (clk),
+    .en      (element_valid),
+    .test_en (test_mode),
+    .gclk    (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk) begin
     if (element_valid) begin
       pair_low <= element;
       word_address <= write_pointer;
@@ -193,11 +203,28 @@ module layer_symbuf (
   logic        block_sent;
   logic        block_gone;
 
-  always_ff @(posedge clk) begin
-    if (start_valid)
-      descriptor[descriptor_write] <= '{tag: pending_tag, index: pending_index, profile: pending_profile,
-                                        mods: pending_mods, prbs: pending_prbs, start: start_step,
-                                        llrs: pending_llrs};
+  for (genvar index = 0; index < DESCRIPTORS; index++) begin : g_descriptor
+    logic        descriptor_load;
+    logic        descriptor_clk;
+    descriptor_t value;
+
+    assign descriptor_load = start_valid && descriptor_write == 2'(index);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (descriptor_load),
+      .test_en (test_mode),
+      .gclk    (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      if (descriptor_load)
+        value <= '{tag: pending_tag, index: pending_index, profile: pending_profile,
+                   mods: pending_mods, prbs: pending_prbs, start: start_step,
+                   llrs: pending_llrs};
+    end
+
+    assign descriptor[index] = value;
   end
 
   assign block_sent = transfer && re_first;
@@ -328,8 +355,28 @@ module layer_symbuf (
       read_gain <= read_data[11:0];
       read_mod <= read_data[17:16];
     end
-    if (word_push)
-      words[word_in] <= {return_last, return_first, read_mod, read_gain, read_data};
+  end
+
+  for (genvar index = 0; index < READ_AHEAD; index++) begin : g_words
+    logic        word_load;
+    logic        word_clk;
+    logic [79:0] value;
+
+    assign word_load = word_push && word_in == 2'(index);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (word_load),
+      .test_en (test_mode),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (word_load)
+        value <= {return_last, return_first, read_mod, read_gain, read_data};
+    end
+
+    assign words[index] = value;
   end
 
   logic [79:0] head;

@@ -7,6 +7,7 @@
 module layer_weights (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // weight-write pins
   input  logic        wq_valid,
   input  logic [9:0]  wq_addr,
@@ -57,9 +58,27 @@ module layer_weights (
   logic [63:0] head_data;
   logic        write;
 
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      queue[queue_write] <= {word_address, word_data};
+  // Queue entries, one gated clock each
+  for (genvar index = 0; index < DEPTH; index++) begin : g_queue
+    logic        entry_write;
+    logic        entry_clk;
+    logic [73:0] entry;
+
+    assign entry_write = word_valid && queue_write == 4'(index);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_write),
+      .test_en (test_mode),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write)
+        entry <= {word_address, word_data};
+    end
+
+    assign queue[index] = entry;
   end
 
   assign head_valid = queue_count != 5'd0;
@@ -222,14 +241,33 @@ module layer_weights (
   end
 
   always_ff @(posedge clk) begin
-    if (return_valid) begin
-      if (return_word == 3'd4) begin
-        next_gain <= return_data[11:0];
-        next_mod <= return_data[17:16];
-      end else begin
-        next_weights[return_word[1:0]] <= return_data;
-      end
+    if (return_valid && return_word == 3'd4) begin
+      next_gain <= return_data[11:0];
+      next_mod <= return_data[17:16];
     end
+  end
+
+  // Staged weight words, one gated clock each
+  for (genvar index = 0; index < 4; index++) begin : g_next_weights
+    logic        word_load;
+    logic        word_clk;
+    logic [63:0] word;
+
+    assign word_load = return_valid && return_word != 3'd4 && return_word[1:0] == 2'(index);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (word_load),
+      .test_en (test_mode),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (word_load)
+        word <= return_data;
+    end
+
+    assign next_weights[index] = word;
   end
 
 endmodule
