@@ -326,6 +326,7 @@ module layer_symbuf (
 
   sram_256x64 u_sym (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (word_write || read_issue),
     .we    (word_write),
     .addr  (word_write ? word_address : read_pointer),

@@ -189,6 +189,7 @@ module layer_weights (
 
   sram_256x64 u_wt0 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (bank_enable[0]),
     .we    (bank_write[0]),
     .addr  (bank_address[0]),
@@ -198,6 +199,7 @@ module layer_weights (
 
   sram_256x64 u_wt1 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (bank_enable[1]),
     .we    (bank_write[1]),
     .addr  (bank_address[1]),
@@ -207,6 +209,7 @@ module layer_weights (
 
   sram_256x64 u_wt2 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (bank_enable[2]),
     .we    (bank_write[2]),
     .addr  (bank_address[2]),
