@@ -34,8 +34,21 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm $sram_clock_pin]
-  lappend sram_clocks $pin [$pin getNet]
-  $pin disconnect
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    lappend sram_clocks $pin [$pin getNet] ""
+    $pin disconnect
+  } else {
+    # A gated SRAM keeps its gate, which comes off the tree in its place
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_clocks $pin [$gate_clock getNet] $gate
+    $gate_clock disconnect
+  }
 }
 
 # Tree
@@ -89,7 +102,7 @@ proc net_driver {net} {
 }
 
 set sram_buffer [$db findMaster $clock_sram_buffer]
-foreach {pin root} $sram_clocks {
+foreach {pin root gate} $sram_clocks {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -107,7 +120,14 @@ foreach {pin root} $sram_clocks {
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect $feed
+  } else {
+    [$gate findITerm CLK] connect $feed
+    set gated [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
+  }
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
@@ -120,6 +140,10 @@ foreach {pin root} $sram_clocks {
   }
   $buffer setLocation $buffer_x [expr {$y - [dbu 2.0]}]
   $buffer setPlacementStatus PLACED
+  if {$gate ne ""} {
+    $gate setLocation $buffer_x [expr {$y - [dbu 4.0]}]
+    $gate setPlacementStatus PLACED
+  }
   puts "[$sram getName] clocked by clkbuf_sram_$name from [$feed getName]"
 }
 detailed_placement

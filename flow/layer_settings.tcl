@@ -81,7 +81,10 @@ set decap_cells {
 }
 set decap_target 30.0
 set decap_bin 5.4
-set decap_share 0.6
+# With the banks and SRAMs gated, the bins that rank highest hold more clock
+# gates and less free room: at 60% of it the partition took 27.3 pF, at 70%
+# 29.5 pF after repair (run 030).
+set decap_share 0.7
 set decap_edge_clearance 8.0
 
 # routing
