@@ -61,7 +61,7 @@ set bump_rows 4
 set supply_volts 0.7
 set ir_budget_pct 2.0
 # Power of one partition, from its own sign-off run on the workload.
-set partition_power_mw 32.0
+set partition_power_mw 17.3
 
 # scan
 # Chains 0 to 31 belong to the partitions. The top adds two on clk and one
