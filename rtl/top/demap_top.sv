@@ -270,6 +270,7 @@ module demap_top (
   top_egress u_egress (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .ew_valid    (ew_valid),
     .ew_data     (ew_data),
     .ew_first    (ew_first),

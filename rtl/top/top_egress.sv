@@ -9,6 +9,7 @@
 module top_egress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // block words from the partitions
   input  logic [7:0]       ew_valid,
@@ -72,12 +73,38 @@ module top_egress (
   end
 
   // Buffer writes
+  // Each buffer word loads in about 1% of cycles on the sustained workload,
+  // so each has a clock gate of its own, with the test enable on test_mode.
+  // The word keeps its own enable, so it loads exactly as before.
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+    for (genvar word = 0; word < WORDS; word++) begin : g_word
+      logic        word_write;
+      logic        word_clk;
+      logic [63:0] value;
+
+      assign word_write = word_valid[layer] && write_index[layer] == 2'(word);
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (word_write),
+        .test_en (test_mode),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (word_write)
+          value <= word_data[layer];
+      end
+
+      assign buffer[layer][word] = value;
+    end
+  end
+
   // Only the first flag of an even word and the last flag of an odd word can
   // be set, so each beat keeps one of each.
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < LAYERS; layer++) begin
       if (word_valid[layer]) begin
-        buffer[layer][write_index[layer]] <= word_data[layer];
         if (write_index[layer][0])
           beat_last[layer][write_index[layer][1]] <= word_last[layer];
         else
