@@ -32,6 +32,42 @@ set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
 if {[info exists ::env(PRE_CTS_TCL)]} {
   source $::env(PRE_CTS_TCL)
 }
+# Clock gates beside their registers
+# Global placement leaves each gate by its enable logic, up to the bay's
+# height from the registers that it clocks, and the tree builder's balance
+# missed by up to 26 ps at FF on the egress buffers' gates. Each gate named
+# by placed_gates moves to the middle of its registers before the tree is
+# built (then within 16 ps).
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match $placed_gates [$inst getName]]} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+    incr loads
+  }
+  if {!$loads} {
+    continue
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x_sum / $loads - [$box dx] / 2}] [expr {$y_sum / $loads - [$box dy] / 2}]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+puts "clock gates moved beside their registers: $gates_moved"
+join_bay_group
+detailed_placement
+
 clock_tree_synthesis {*}$cts_args
 
 # Leaf clusters of the egress bay
@@ -49,37 +85,46 @@ foreach row [$block getRows] {
   }
 }
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set pools {north {} south {}}
+set pools {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
     continue
   }
+  # Only registers are dealt out: a buffer or a clock gate on a leaf stays
+  # there, since the tree builder hung it at the depth that balances its
+  # branch (moved by height, the egress buffers' gates came up to 95 ps late).
   set driver ""
   set sinks {}
+  set outside 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } else {
-      lappend sinks $iterm
+      continue
     }
-  }
-  set heights {}
-  set outside 0
-  foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     if {$x < $bay_left} {
       set outside 1
     }
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  set heights {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
     lappend heights $y
   }
   if {$driver eq "" || $outside || [llength $sinks] == 0} {
     continue
   }
   set half [expr {[lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]] > $middle ? "north" : "south"}]
-  dict lappend pools $half [list $net $driver $sinks]
+  # A leaf behind a clock gate is named after the gate's net, and its
+  # registers are dealt out only among the leaves of the same net.
+  regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> root
+  dict lappend pools [list $half $root] [list $net $driver $sinks]
 }
 set moved 0
-dict for {half leaves} $pools {
+dict for {pool leaves} $pools {
   set sinks {}
   foreach leaf $leaves {
     foreach iterm [lindex $leaf 2] {
@@ -117,7 +162,7 @@ puts "bay leaf clusters: $moved leaves dealt out again"
 # it, one fed leaves 75 um up the bay, and the slew at their inputs went
 # over the clock-path limit.
 set feeds {}
-dict for {half leaves} $pools {
+dict for {pool leaves} $pools {
   foreach leaf $leaves {
     set feed [[[lindex $leaf 1] findITerm A] getNet]
     if {$feed ne "NULL"} {
