@@ -37,8 +37,11 @@ if {[info exists ::env(PRE_CTS_TCL)]} {
 # height from the registers that it clocks, and the tree builder's balance
 # missed by up to 26 ps at FF on the egress buffers' gates. Each gate named
 # by placed_gates moves to the middle of its registers before the tree is
-# built (then within 16 ps).
+# built (then within 16 ps). The ICGx1 of the RTL gave 102 ps at the input
+# of its branch's first buffer at SS, over the clock-path limit, so each of
+# these gates takes the master named by placed_gate_master.
 set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $placed_gate_master]
 set gates_moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![string match $placed_gates [$inst getName]]} {
@@ -59,6 +62,7 @@ foreach inst [$block getInsts] {
   if {!$loads} {
     continue
   }
+  $inst swapMaster $gate_master
   set box [$inst getBBox]
   $inst setLocation [expr {$x_sum / $loads - [$box dx] / 2}] [expr {$y_sum / $loads - [$box dy] / 2}]
   $inst setPlacementStatus PLACED

@@ -91,6 +91,7 @@ set clock_cluster_diameter 30
 set clock_max_skew 30
 # clock gates moved beside their registers before the tree is built
 set placed_gates u_egress.*
+set placed_gate_master ICGx3_ASAP7_75t_R
 # The bay's registers stand in a strip 21.6 um wide and 170 um tall, where
 # the clusters came out long enough to miss the 60 ps register slew at TT,
 # so the slew at the registers is bounded at the slow corner as well.
