@@ -129,9 +129,16 @@ by a maximum delay of one ``clk`` period in the constraints, with no hold
 check.
 
 Clock gates are instances of ``clock_gate`` (the kit's ICG with its test
-enable). There is one for each layer's datapath, one for each bank of the
-threshold table in each partition and the top, and every gate is open while
-its unit is in reset and in test mode.
+enable on ``test_mode``). There is one for each layer's datapath and one for
+each bank of the threshold table in each partition and the top. Since
+release 1.1 (see "Power") each partition also has one for each group of
+registers that shares a load enable in the input FIFO, the weight queue, the
+staged and combiner weight words, the symbol buffer, the output FIFO and the
+packer (49 gates), one inside each SRAM wrapper, opened by the SRAM's
+select, and the top has one for each word of the egress buffers (32 gates). A register behind one
+of these gates keeps its own load enable, so it loads exactly as before in
+every mode. Every gate is open in test mode, and the threshold gates also
+while their unit is in reset.
 
 Resets
 ~~~~~~
