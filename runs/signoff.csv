@@ -16,7 +16,7 @@ demap_layer-eco,bench_llr_per_kcycle,1000
 demap_layer-eco,cell_area_um2,4353.98
 demap_layer-eco,core_area_um2,12965.7
 demap_layer-eco,die_area_um2,13504.1
-demap_layer-eco,eco_cells_added_or_moved,147
+demap_layer-eco,eco_cells_added_or_moved,137
 demap_layer-eco,excepted_endpoints,0
 demap_layer-eco,exceptions,4
 demap_layer-eco,hold_slack_ns,0.005156
