@@ -524,10 +524,41 @@ judged on a trial layout before it goes into a release. A gate in front of
 an SRAM cannot drive its 25 fF clock pin (the ICGx1 gives about 350 ps at
 SS), so the leaf buffer that the flow hangs each SRAM on after the tree
 goes behind the gate, and the gate takes the buffer's place on the feed of
-the nearest leaf. Run 030 tried both gates on the partition: 31.99 mW
-became 27.69 mW with the bank gates and 17.29 mW with the SRAM gates too,
-the standard cells 6.43 mW. The top counts each partition at its own
-sign-off figure, so its configuration takes the new partition power.
+the nearest leaf. The top counts each partition at its own sign-off figure,
+so its configuration takes the new partition power.
+
+Release 1.1 takes the first three measures (runs 030 to 032). Sign-off at
+TT on the workload gives, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving, partition
+     - Saving, chip
+   * - Bank gates (49 a partition), with the tree that they shrink
+     - 4.30 mW (31.99 to 27.69 mW, run 030)
+     - 34.4 mW
+   * - SRAM gates (an estimate of the SRAM model)
+     - 10.40 mW (27.69 to 17.29 mW, run 030)
+     - 83.2 mW
+   * - Egress gates at the top (32)
+     -
+     - 3.0 mW (149.19 to 146.19 mW, run 031)
+   * - Release 1.0 to 1.1
+     - 32.04 to 17.29 mW; standard cells 10.88 to 6.43 mW (-40.9%)
+     - 266.79 to 146.19 mW (-45.2%)
+
+The egress gates needed two changes to the top's tree steps (run 031):
+the bay's leaf re-dealing now moves registers only, and only among the
+leaves of the same gate, and the gates stand beside their registers, as
+ICGx3, before the tree is built. The APB read data and the skid FIFO were
+left ungated (under 0.2 mW together by run 029), and Vt and size recovery
+and the tree's own share were not tried. The gates cost hold buffers on
+scan paths: a chain stitched by location passes from ungated to gated
+registers, whose clocks differ by a few tens of ps at FF in shift mode with
+every gate open. The partition holds 2,319 hold buffers (1,080 in release
+1.0.1) and the top 3,558 (736); ordering the chains by gate was not tried.
 
 Decoupling
 ----------
@@ -577,7 +608,9 @@ capacitance of the kit's inverters (0.62 fF for six fins), DECAPx10 holds
 about 6.2 fF in 0.32 um2. The flow ranks bins of 5.4 um by their registers
 and clock buffers (each buffer counts for a leaf of 23 or 24 registers) and
 fills the free sites of the best bins, at most 60% of each bin's free
-width, so that repair and the router keep room. The pin channels (8 um
+width at the top and 70% in a partition (60% before release 1.1, whose
+clock gates take room in the ranked bins), so that repair and the router
+keep room. The pin channels (8 um
 along the pin edges) stay clear, as does the room of the profile-3 ECO
 (the step registers' box widened by the ECO's 20 um placement reach); at
 the top only the spine and the egress bay take decap, and the channels,
@@ -592,6 +625,40 @@ both devices on and no voltage across their channels, they leak through the
 gate only; the kit's tie cells, built the same way, give 0.29 pW a fin at
 TT, about 85 nW for the 30 pF of a partition. Sign-off has no dynamic drop
 analysis, so the droop figures are estimates that no run has checked.
+
+The clock gates of release 1.1 (see "Power") cut the charge at the edge.
+Its sign-off power run (run 031) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock tree
+     - Registers
+     - Charge a cycle
+     - At the rising edge
+     - Decap placed
+     - Estimated droop
+   * - ``demap_layer``
+     - 1.30 mW
+     - 2.69 mW
+     - 5.7 pC
+     - 2.8 pC
+     - 29.5 pF
+     - 48 mV (6.8%)
+   * - ``demap_top`` (own cells)
+     - 1.89 mW
+     - 2.80 mW
+     - 6.7 pC
+     - 3.4 pC
+     - 29.3 pF
+     - 42 mV (6.0%)
+
+A 10% droop now asks for 41 pF in a partition, of which the idle nodes
+give 30 pF, and 48 pF at the top, which its idle nodes cover. The decap
+that both levels carry is therefore above what that droop needs. The
+droop is the charge at the edge over the decap and the idle nodes'
+30 pF (partition) or 50 pF (top), as above.
 
 Sizes
 -----
