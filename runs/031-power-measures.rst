@@ -3,7 +3,7 @@ Run 031: the power measures of release 1.1 on main
 
 Run 030 tried clock gates on the partition's register banks and in front of
 its SRAMs on a copy of the repository. This run puts both on main, adds the
-third measure of the plan (``doc/plan.rst``, "Power"), clock gates on the
+third measure of the implementation plan (section "Power"), clock gates on the
 egress buffers at the top, lays out both levels and both revisions, and
 records the sign-off figures of the four configurations. The release run
 that signs them off under the release bars is run 032.

@@ -38,3 +38,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 029,2026-12-26,demap_layer,analysis,,,,,,,,85fac2a,power breakdown of release 1.0.1 (run 028 data) by group unit and bank load share; plan of measures (runs/029-power-breakdown.rst)
 030,2026-12-26,demap_layer,trial,0.054,0.000,0.011,,,,28919,944e885,49 clock gates on register banks (runs/030-bank-gates.patch; not on main); 27.69 mW from 31.99; standard cells 6.53 mW (runs/030-bank-gates-trial.rst)
 030,2026-12-26,demap_layer,trial,0.036,0.000,0.011,,,,,944e885,same run second step: SRAM clock gates (runs/030-sram-gates.patch); 17.29 mW; standard cells 6.43 mW
+031,2026-12-26,demap_layer,record,0.036,0.000,0.011,,0,4349,28840,c53ffb7,bank and SRAM clock gates on main (49 + 4); 17.29 mW; standard cells 6.43 mW; figures recorded for the release (runs/031-power-measures.rst)
+031,2026-12-26,demap_top,record,0.031,0.000,0.009,0,0,3894,22697,c53ffb7,32 egress gates as ICGx3 beside their registers; bay leaves deal out registers only per gate; chip 146.19 mW from 149.19 without the top gates
+031,2026-12-26,demap_layer-eco,record,0.036,0.000,0.005,,0,4354,28889,c53ffb7,profile-3 ECO on the gated partition; 137 added 88 removed 0 moved; 17.30 mW
+032,2026-12-26,demap_layer,release,0.036,0.000,0.011,,0,4349,28840,fec8574,release 1.1 from a clean clone; SIGNOFF PASS under the release bars; 17.29 mW (runs/032-release-1.1.rst)
+032,2026-12-26,demap_top,release,0.031,0.000,0.009,0,0,3894,22697,fec8574,same run; SIGNOFF PASS; chip 146.19 mW (release 1.0: 266.79)
+032,2026-12-26,demap_layer-eco,release,0.036,0.000,0.005,,0,4354,28889,fec8574,same run; SIGNOFF PASS; 137 added 88 removed 0 moved
+032,2026-12-26,demap_top-eco,release,0.031,0.000,0.009,0,0,3894,22697,fec8574,same run; frozen top; SIGNOFF PASS; then make handoff RUN=032
