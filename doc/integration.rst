@@ -12,12 +12,14 @@ spine's pipeline registers assume. The top routes signals on M2 to M7 and its
 supply grid on M7 to M9, and is fed from an assumed array of bumps above M9.
 
 Unless a row says otherwise, the figures below are from the layouts of
-release 1.0.1 (run 028, ``build/top/final.def`` and ``build/layer/final.def``)
+release 1.1 (run 032, ``build/top/final.def`` and ``build/layer/final.def``)
 and the sign-off run on them. Figures that rest on the typical-only SRAM
-model are marked as estimates. Release 1.0.1 keeps the floorplan, the pins
-and the repeater stations of release 1.0. It rebuilt both clock trees under
-a clock-path transition limit, placed decap cells in both levels and writes
-the hand-off constraints for each mode and corner.
+model are marked as estimates. Release 1.1 keeps the floorplan, the pins,
+the repeater stations, the clock-path limit, the decap and the hand-off
+constraints of release 1.0.1, and adds clock gates for power: on the
+partition's register banks, in front of each SRAM and on the top's egress
+buffers. The ports and their behaviour are unchanged; the implementation
+plan, section "Power", gives the measures.
 
 Floorplan
 ---------
@@ -127,7 +129,7 @@ these places:
 
 The longest unrepeated stretch of an egress word is one station span, about
 180 um of M6. The worst data transition of the top is at a station input
-(``station_2_4_53992/A``, 268.3 ps at SS against the 300 ps limit, run 028
+(``station_0_3_21424/A``, 260.1 ps at SS against the 300 ps limit, run 032
 sign-off).
 
 Partition pins and edges
@@ -135,7 +137,9 @@ Partition pins and edges
 
 All 237 signal pins of ``demap_layer`` are on M5 on its south edge (in its
 own frame), which faces the spine. The supply pins are its M6 straps. The x
-positions are the left edges of the 24 nm pins.
+positions are the left edges of the 24 nm pins, from run 032; the layout
+flow places them from the netlist, and 158 of them moved between releases
+1.0.1 and 1.1; the groups keep their order along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -150,16 +154,16 @@ positions are the left edges of the 24 nm pins.
      - ``bs_*``
      - 53.38 to 57.79
    * - Clock, reset, test
-     - ``clk`` (86.40), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+     - ``clk`` (87.26), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 57.89 to 115.68
    * - Status
      - ``sos_err``, ``sym_start``, ``sym_slot``
-     - 115.78 to 116.74
+     - 115.78 to 118.37
    * - Egress
-     - ``ew_*``, outputs except the input ``ew_credit`` (133.06), with the
-       status output ``drained`` (124.99) among them
-     - 124.70 to 148.13
+     - ``ew_*``, outputs except the input ``ew_credit`` (132.96), with the
+       status output ``drained`` (127.49) among them
+     - 127.49 to 153.31
    * - Supply
      - ``VDD``, ``VSS`` on M6, six strap pairs across the full width
      - 0 to 173.664
@@ -173,7 +177,8 @@ Top pins
 --------
 
 Every signal pin is on the die's edge. Spans are the pin centres, in the
-top's frame. The widths and the meaning of each port are given in the
+top's frame. The layout flow places the pins from the netlist, so several
+moved between release 1.0.1 and 1.1 (run 032 gives the positions below). The widths and the meaning of each port are given in the
 Interface specification, section "Top-level ports".
 
 .. list-table::
@@ -186,22 +191,22 @@ Interface specification, section "Top-level ports".
      - Pins
    * - Beam samples (``bs_*``)
      - west, within the spine
-     - y = 81.32 to 90.32
+     - y = 80.99 to 86.74
      - M4 (28), M6 (16)
      - 44 (43 in, 1 out)
    * - Weight load (``wl_*``)
      - west, within the spine
-     - y = 83.92 to 91.60
-     - M4 (36), M6 (32)
+     - y = 84.37 to 90.68
+     - M4 (44), M6 (24)
      - 68 (67 in, 1 out)
    * - Egress (``eg_*``)
      - east, within the spine
-     - y = 80.46 to 88.34
-     - M4 (88), M6 (47)
+     - y = 80.66 to 89.24
+     - M4 (77), M6 (58)
      - 135 (1 in, 134 out)
    * - APB (``psel`` to ``pslverr``)
      - south, the middle 200 um
-     - x = 270.22 to 470.03
+     - x = 270.16 to 470.03
      - M7
      - 81 (47 in, 34 out)
    * - ``clk``
@@ -211,27 +216,27 @@ Interface specification, section "Top-level ports".
      - 1 (in)
    * - ``pclk``
      - south
-     - x = 277.26
+     - x = 301.71
      - M7
      - 1 (in)
    * - ``rst_n``, ``presetn``
      - south
-     - x = 270.16, 272.02
+     - x = 306.70, 305.04
      - M7
      - 2 (in)
    * - ``test_mode``, ``scan_en``
      - south
-     - x = 121.62, 588.62
+     - x = 351.89, 325.97
      - M7
      - 2 (in)
    * - ``scan_in``, ``scan_out`` 0 to 31
      - south, near the partitions' chain ends
-     - x = 59.02 to 642.00
+     - x = 59.02 to 650.70
      - M7
      - 64 (32 in, 32 out)
    * - ``scan_in``, ``scan_out`` 32 to 34
      - south, near the ends of each chain
-     - x = 10.06 to 562.06
+     - x = 10.06 to 561.68
      - M7
      - 6 (3 in, 3 out)
    * - ``VDD``, ``VSS``
@@ -244,7 +249,7 @@ The south pins reach the spine on M7 over the south row. The spine itself
 carries the broadcast and weight buses, the config bus, each partition's
 controls and status, the egress credits and the top's local logic on M4 and
 M6 (the implementation plan, section "Spine tracks", gives the measured
-track use). Global routing of run 028 left no gcell edge over capacity.
+track use). Global routing of run 032 left no gcell edge over capacity.
 
 Port timing
 -----------
@@ -278,60 +283,59 @@ and the worst setup slack.
      - Worst hold slack, FF
    * - Beam samples in
      - 400 ps
-     - 203.5 ps (``bs_data[23]``)
-     - 367 ps
-     - 27.4 ps
+     - 153.4 ps (``bs_data[13]``)
+     - 417 ps
+     - 46.5 ps
    * - ``bs_ready`` out
      - 400 ps
-     - 149.4 ps
-     - 421 ps
-     - 99.3 ps
+     - 102.7 ps
+     - 467 ps
+     - 115.6 ps
    * - Weight load in
      - 550 ps
-     - 91.2 ps (``wl_data[47]``)
-     - 329 ps
-     - 23.9 ps
+     - 48.3 ps (``wl_valid``)
+     - 372 ps
+     - 46.3 ps
    * - ``wl_ready`` out
      - 550 ps
-     - 82.5 ps
-     - 338 ps
-     - 91.0 ps
+     - 71.9 ps
+     - 348 ps
+     - 88.7 ps
    * - Egress out
      - 450 ps
-     - 141.0 ps (``eg_data[93]``)
-     - 379 ps
-     - 42.6 ps
+     - 133.9 ps (``eg_data[76]``)
+     - 386 ps
+     - 43.0 ps
    * - ``eg_ready`` in
      - 450 ps
-     - 100.0 ps
-     - 420 ps
-     - 22.7 ps
+     - 57.5 ps
+     - 462 ps
+     - 25.5 ps
    * - APB in
      - 5 ns
-     - 4464.9 ps (``psel``)
-     - 505 ps
-     - 19.9 ps
+     - 4519.7 ps (``psel``)
+     - 450 ps
+     - 16.9 ps
    * - APB out
      - 5 ns
-     - 4602.0 ps
-     - 368 ps
-     - 74.1 ps
+     - 4579.1 ps
+     - 391 ps
+     - 73.9 ps
 
 These per-interface figures come from a timing query that we ran on the
-layout of run 028 with the layout flow's extracted parasitics and the
+layout of run 032 with the layout flow's extracted parasitics and the
 block's constraints (5% OCV), not from sign-off. Sign-off of the same layout,
-with its own extraction, gives the block's worst setup path as 89.1 ps on
-``wl_data[47]`` at SS, 115.4 ps on ``wl_ready`` at SS, and 51.0 ps of output
-hold on ``eg_data[40]`` at FF. The worst path to ``wl_ready`` starts at the
-core reset synchronizer, which holds ``bs_ready`` and ``wl_ready`` low during
-reset. The worst path to ``bs_ready`` starts at a ready register of the
-broadcast.
+with its own extraction, gives the block's worst setup path as 30.8 ps on
+``wl_data[56]`` at SS, into its port register in the weight steering
+(release 1.0.1: 89.1 ps on ``wl_data[47]``). The worst paths to
+``wl_ready`` and to ``bs_ready`` start at the core reset synchronizer, which
+holds both low during reset.
 
 The scan ports and test controls get 40% of their clock period outside in
 shift mode (4 ns) and a token 10% in functional mode (100 ps on ``clk``,
 and 1 ns for ``scan_in[34]`` and ``scan_out[34]`` on ``pclk``). In shift
-mode the top has +4.14 ns of setup slack at SS and +9.8 ps of hold slack at
-FF (run 028 sign-off).
+mode the top has +4.08 ns of setup slack at SS and +9.4 ps of hold slack at
+FF (run 032 sign-off).
 
 Clock entry and latency
 -----------------------
@@ -346,12 +350,13 @@ registers, against which the port budgets are set.
 
 The constraints of both levels limit every pin of both clock trees to a
 transition of 80 ps, in both modes. The tree builder aims at 40 ps at the
-registers, in the partition and at the top alike. On the run 028 layouts at
-SS, the worst pin of a clock tree reads 64.4 ps in the partition (the input
-of an SRAM's clock buffer) and 67.3 ps at the top (67.1 ps on ``pclk``), and
-the registers' clock pins see at most 40.6 ps in the partition and 45.8 ps
-at the top. These are the worst of both modes and all three corners in our
-clock-path slew check of run 028.
+registers, in the partition and at the top alike. On the run 032 layouts at
+SS, the worst pin of a clock tree reads 52.5 ps in the partition (the clock
+input of the symbol SRAM's gate) and 72.2 ps at the top (the input of a
+leaf buffer behind an egress gate; 57.3 ps on ``pclk``), and the registers'
+clock pins see at most 38.1 ps in the partition and 40.7 ps at the top.
+These are the worst of both modes and all three corners in our clock-path
+slew check of run 032.
 
 .. list-table::
    :header-rows: 1
@@ -362,44 +367,45 @@ clock-path slew check of run 028.
      - FF
      - Source
    * - ``clk``, mean at the 296 port registers
-     - 438.5 ps
-     - 325.0 ps
-     - 261.1 ps
-     - run 028 sign-off
+     - 480.5 ps
+     - 356.2 ps
+     - 285.5 ps
+     - run 032 sign-off
    * - ``clk``, the top's 5,148 registers, range (mean)
-     - 408.7 to 468.0 ps (428.9)
+     - 448.3 to 508.4 ps (465.9)
      -
-     - 242.5 to 275.0 ps (254.0)
-     - clock report, run 028 layout
+     - 259.7 to 299.6 ps (274.4)
+     - clock report, run 032 layout
    * - ``clk``, the eight partition clock pins
-     - 251.6 to 260.9 ps
+     - 195.7 to 209.7 ps
      -
-     - 149.1 to 156.3 ps
-     - timing query, run 028 layout
+     - 112.2 to 127.5 ps
+     - timing query, run 032 layout
    * - ``clk``, inside a partition, pin to registers (mean)
-     - 182.1 to 199.8 ps (187.8)
+     - 232.7 to 251.4 ps (242.9)
      -
-     - 100.7 to 115.6 ps (106.0)
-     - clock report, run 028 partition
-   * - ``pclk``, mean at the 65 port registers
-     - 122.7 ps
-     - 88.8 ps
-     - 70.6 ps
-     - run 028 sign-off
+     - 129.0 to 145.2 ps (136.4)
+     - clock report, run 032 partition
+   * - ``pclk``, mean at the port registers
+     - 103.1 ps
+     - 74.4 ps
+     - 58.5 ps
+     - run 032 sign-off
    * - ``pclk``, all 70 registers, range (mean)
-     - 117.6 to 120.4 ps (119.2)
+     - 102.0 to 103.8 ps (103.0)
      -
-     - 67.0 to 69.3 ps (68.1)
-     - clock report, run 028 layout
+     - 57.2 to 58.7 ps (58.0)
+     - clock report, run 032 layout
 
-The tree reaches the partition pins of column 1 (layers 1 and 5) first and
-those of column 2 (layers 2 and 6) last. The pins lie within 10 ps of each
-other at SS and 8 ps at FF. At the top's own registers ``clk`` spreads over
-59 ps at SS, against 35 ps in release 1.0, and the port registers lie within
-39 ps of the mean of all registers (the own check's limit is 50 ps).
-Port-register skew in sign-off is 36.4 ps for ``clk`` and 1.2 ps for
-``pclk`` at SS (limits 50 ps and 500 ps), and the clock slew at the
-registers is at most 29.7 ps at TT. The clock report takes the midpoint of
+Release 1.1's clock gates made the partition's tree deeper, by about
+55 ps at SS from the pin to its registers, and the top's tree reaches the
+partition pins that much earlier. At SS the tree reaches the partition pins
+of column 1 (layers 1 and 5) first and those of column 0 (layers 0 and 4)
+last; the pins lie within 14 ps of each other at SS and 15 ps at FF. At the
+top's own registers ``clk`` spreads over 60 ps at SS, and the port
+registers lie within 23.3 ps of the mean of all registers (the own check's
+limit is 50 ps). Port-register skew in sign-off is 20.7 ps at SS (limit
+50 ps), and the clock slew at the registers is at most 28.2 ps at TT. The clock report takes the midpoint of
 the early and late arrival, so the 5% derates cancel. The query gives the
 late arrival with the derates removed. Sign-off's figures come from its own
 extraction and read 2.6 to 3.5% higher.
@@ -469,7 +475,7 @@ The 35 chains hold 51,358 scan flops, every one of them on a chain. The
 chains invert at every flop, since the kit's scan flop has only an
 inverting output, so a chain of odd length gives the inverse of what was
 shifted in. Loading a pattern takes 2,573 shift cycles (25.7 us) for the
-two longest chains. The counts are those of our scan check in run 028,
+two longest chains. The counts are those of our scan check in run 032,
 which shifted data through all 35 chains of the routed netlist without a
 wrong bit. Chain 34 shifts on ``pclk``, so the tester must clock ``pclk``
 during shift as well.
@@ -506,25 +512,25 @@ three points on each of those two straps as the sources.
      - Value
      - Source
    * - Power on the workload, TT, whole block (estimate)
-     - 266.8 mW: 256.0 mW in the partitions (32.0 mW each) and 10.8 mW in
-       the top's own cells
-     - run 028 sign-off (power group)
+     - 146.2 mW: 138.4 mW in the partitions (17.3 mW each) and 7.8 mW in
+       the top's own cells (release 1.0.1: 266.8 mW)
+     - run 032 sign-off (power group)
    * - Current per rail at 0.70 V (estimate)
-     - 381 mA, about 10.6 mA a bump
+     - 209 mA, about 5.8 mA a bump
      - from the power above
    * - Static drop budget
      - 3% of the supply per rail, shared as 1% in a partition and 2% at the
        top, since their drops add
      - specification
    * - Drop in a partition (estimate)
-     - 0.29% on VSS, 0.28% on VDD (2.1 mV)
-     - run 028, sign-off's drop check
+     - 0.31% on VSS, 0.30% on VDD (2.2 mV)
+     - run 032, sign-off's drop check
    * - Drop at the top (estimate)
-     - 1.60% on VSS, 1.57% on VDD (11.2 mV, near ``u_layer4``)
-     - run 028, sign-off's drop check
+     - 0.87% on VSS, 0.85% on VDD (6.1 mV, near ``u_layer4``)
+     - run 032, sign-off's drop check
    * - Drop at the top, the layout flow's own estimate
-     - 1.02% on VDD, 1.12% on VSS
-     - placed layout of run 028, partitions at 32.0 mW and the top's cells
+     - 0.93% on VDD, 0.97% on VSS
+     - placed layout of run 032, partitions at 17.3 mW and the top's cells
        at the timer's default activity
 
 The power is an estimate, because the SRAMs have a typical-only model and
@@ -532,10 +538,10 @@ the activity comes from a run without cell delays. Each partition counts as
 one load at the power of its own run, so the drop analysis does not see
 where inside a partition its current flows.
 
-Each level carries 30.0 pF of decap, placed before detailed routing beside
-the clock buffers and the densest registers (``DECAPx1`` to ``DECAPx10``,
-8,791 cells in the partition and 8,265 in the top's own area, so 270 pF in
-the whole block). The decap cells are in the DEF and GDS of each level but
+Each level carries about 30 pF of decap, placed before detailed routing
+beside the clock buffers and the densest registers (``DECAPx1`` to
+``DECAPx10``: 29.5 pF in 9,192 cells in the partition and 29.3 pF in 8,579
+cells in the top's own area, so 265 pF in the whole block; run 032). The decap cells are in the DEF and GDS of each level but
 not in its netlist. The static drop figures above do not depend on them.
 
 Supply grid
@@ -594,17 +600,17 @@ holds them against the base top's netlist.
    * - View
      - Base against ECO
    * - Partition GDS and netlist
-     - differ: 145 cells added, 105 removed, none moved, one new register
-       (the history flop) on an existing clock leaf and scan chain (run 028
+     - differ: 137 cells added, 88 removed, none moved, one new register
+       (the history flop) on an existing clock leaf and scan chain (run 032
        layout). The ECO keeps the base partition's decap
    * - Partition LEF
      - same size, pins and M1 to M6 obstructions; only the obstructions of
        the threshold-voltage layers differ
    * - Partition Liberty (three corners)
      - differ, since the partition's timing changes (estimates, as for the
-       base). In run 028 sign-off the ECO partition has +24.2 ps setup at SS
-       and +10.4 ps hold at FF, as the base has, and both draw 31.99 mW on
-       the workload (estimate)
+       base). In run 032 sign-off the ECO partition has +35.7 ps setup at SS,
+       as the base has, and +5.2 ps hold at FF (the base: +11.4 ps), and it
+       draws 17.30 mW on the workload (the base: 17.29 mW; estimates)
    * - Top netlist, ports, clock tree and DEF
      - the same; the ECO top's DEF is a copy of the base one
    * - Top GDS
@@ -620,7 +626,7 @@ In the ECO revision, chain 3 of the partition holds the history flop, so it
 has 1,443 flops and gives the inverse of what was shifted in. Top chains 3,
 7, 11, 15, 19, 23, 27 and 31 therefore have 1,443 flops and invert, and the
 35 chains hold 51,366 scan flops. The other chains are as in the base, and
-loading still takes 2,573 shift cycles. In run 028 the scan check shifted
+loading still takes 2,573 shift cycles. In run 032 the scan check shifted
 data through every chain of both revisions without a wrong bit.
 
 Views
@@ -741,11 +747,12 @@ high and sets the 10 ns ``clk`` period, on the top's netlist and SPEF with
 the partition's models under the eight instances, as the top's sign-off
 times it.
 
-In the base top's models of release 1.0.1, each corner written in a
-session of its own from the run 028 layout, the clock-to-output of
-``bs_ready`` reads 650.7 ps slow, 481.3 ps typical and 384.6 ps fast at the
-first table entry, and the model's clock insertion (``max_clock_tree_path``)
-445.8, 332.9 and 268.2 ps, so the corners were not mixed.
+In the base top's models of release 1.1, each corner written in a session
+of its own from the run 032 layout, the clock-to-output of ``bs_ready``
+reads 719.5 ps slow, 531.6 ps typical and 423.2 ps fast at the first table
+entry, and the model's clock insertion (``max_clock_tree_path``) 485.9,
+362.9 and 293.1 ps, so the corners were not mixed (release 1.0.1: 650.7,
+481.3 and 384.6 ps; 445.8, 332.9 and 268.2 ps).
 
 The ECO revision keeps the frozen top. Its netlist is the base top's, its
 GDS merges the ECO partition's layout, and its abstract and models are read
@@ -788,7 +795,7 @@ Note these limits of the views:
   and the models have not been compared with flat timing of the chip.
 - ``make handoff`` needs the reports and console logs of a whole
   ``make signoff``, and fails without them. The release run of release
-  1.0.1 (run 028) wrote the views that this page describes.
+  1.1 (run 032) wrote the views that this page describes.
 
 The partition is timed at the top by its views alone. Flat timing across
 both levels is one of the project's own checks. It links both netlists
@@ -900,28 +907,34 @@ timer took the early arrival with pessimism removal for setup, and read
 the port-limited slacks of release 1.0.1 13 to 29 ps lower (the top's
 functional setup 59.8 ps against 89.1 ps). The check therefore runs
 OpenSTA, and with both measures every figure of the four folders equals
-sign-off's (release 1.0.1, run 028).
+sign-off's (release 1.0.1, run 028; release 1.1, run 032).
 
 What was run
 ------------
 
-Release 1.0.1 was built and signed off by its release run (run 028), which
-ran ``make signoff RELEASE=1`` and then ``make handoff RUN=028`` in a clean
+Release 1.1 was built and signed off by its release run (run 032), which
+ran ``make signoff RELEASE=1`` and then ``make handoff RUN=032`` in a clean
 clone. Sign-off passed every check of all four configurations under the
 release bars, and our own checks (scan shift, reset X, SLVT share, clock
 report, flat timing and clock-path slew) passed on both revisions, with
-every check rejecting its bad input. Flat timing gave +17.2 ps setup at SS
-and +10.2 ps hold at FF in functional mode. The sign-off and clock report
-figures above come from the reports and logs of that run.
+every check rejecting its bad input. Flat timing gave +30.0 ps setup at SS
+and +2.9 ps hold at FF in functional mode (the ``eg_ready`` input, whose
+budget flat timing references to a register inside ``u_layer3``). The
+sign-off and clock report figures above come from the reports and logs of
+that run.
 
 The partition pins' clock arrivals and the per-interface slacks above come
 from a timing query on the layout flow's parasitics, which is not one of the
-recorded checks. The layout flow's own drop estimate comes from its report
-stage, run again on the placed top of run 028, since ``make signoff`` does
-not run that stage. The top's timing model figures in Views were read from
-the base revision's models that run 028 delivered. The pin positions and
-directions, the partition pin groups, the station, tap and decap cell
-counts, the extent of the top's SPEF and the SRAM references in the GDS
-were read from the files of run 028.
+recorded checks; we ran it on the layouts of main at commit c53ffb7, whose
+DEFs and netlists equal run 032's byte for byte. The layout flow's own drop
+estimate comes from its report stage, run again on that placed top, since
+``make signoff`` does not run that stage. The top's timing model figures in
+Views were read from the base revision's models that run 032 delivered. The
+pin positions and directions and the partition pin groups were read from
+the DEFs of run 032, and the decap counts from its reports. The station and
+tap cell counts, the extent of the top's SPEF and the SRAM references in the
+GDS were read from the files of run 028 and not read again; release 1.1
+kept the stations' rows and cells (every station cell has the same master,
+place and orientation in both DEFs).
 
 The views were not read into a chip floorplan or timer.
