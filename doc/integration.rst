@@ -366,7 +366,7 @@ slew check of run 032.
      - TT
      - FF
      - Source
-   * - ``clk``, mean at the 296 port registers
+   * - ``clk``, mean at the 295 port registers
      - 480.5 ps
      - 356.2 ps
      - 285.5 ps
@@ -386,7 +386,7 @@ slew check of run 032.
      -
      - 129.0 to 145.2 ps (136.4)
      - clock report, run 032 partition
-   * - ``pclk``, mean at the port registers
+   * - ``pclk``, mean at the 65 port registers
      - 103.1 ps
      - 74.4 ps
      - 58.5 ps
