@@ -100,6 +100,17 @@ module top_regs (
                          && thresh_column != 3'd7;
   assign is_sos        = aligned && reg_addr[11:5] == 7'b0000010;
 
+  // Revision field
+  // Bits 7:0 of ID come from tie cells that synthesis and layout keep, so a
+  // later revision can change them in metal.
+  logic [7:0] revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    revision_tie #(.VALUE(ID_VALUE[index])) u_tie (
+      .value (revision[index])
+    );
+  end
+
   // Read mux and checks
   always_comb begin
     hit        = 1'b1;
@@ -113,7 +124,7 @@ module top_regs (
     end else begin
       case (reg_addr)
         ADDR_ID: begin
-          read_value = ID_VALUE;
+          read_value = {ID_VALUE[31:8], revision};
           read_only  = 1'b1;
         end
         ADDR_LAYER_EN: read_value = 32'(layer_en);
