@@ -28,6 +28,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
+# Revision ties
+# Each bit of the top's revision field keeps its module's ports, so the read
+# mux sees a wire and not a constant, and both tie cells of a bit stay.
+if {$top eq "demap_top"} {
+    set_keep_hierarchy -ports revision_tie
+    set_dont_touch [get_cells -hierarchical {u_low u_high}]
+}
+
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/${top}_io.sdc
 read_sdc -read_dir /opt/signoff constraints/${top}.sdc
