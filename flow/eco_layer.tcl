@@ -290,8 +290,10 @@ check_placement -verbose
 
 # New registers on the tree and the chains
 # Each takes the clock leaf and scan enable of the nearest step register,
-# and goes into the scan link whose two ends lie nearest to it. Chains invert
-# at every flop, so the chain behind it changes polarity.
+# and goes into the scan link whose two ends lie nearest to it, on that leaf
+# where the leaf has one, since the chains are ordered by leaf. Spare flops
+# stay out of it. Chains invert at every flop, so the chain behind it
+# changes polarity.
 proc distance {inst x y} {
   lassign [center $inst] inst_x inst_y
   expr {abs($inst_x - $x) + abs($inst_y - $y)}
@@ -300,11 +302,11 @@ proc distance {inst x y} {
 set links {}
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   foreach iterm [[$scan_input getNet] getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "QN"} {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "QN" && ![string match spare_* [[$iterm getInst] getName]]} {
       lappend links [list [$iterm getInst] $inst]
     }
   }
@@ -319,7 +321,18 @@ foreach flop $new_registers {
     dict set touched [$net getName] $net
   }
 
-  set link [lindex [lsort -integer -index 1 [lmap link $links {
+  set leaf [[$flop findITerm CLK] getNet]
+  set same_leaf [lmap link $links {
+    lassign $link from to
+    if {[[$from findITerm CLK] getNet] ne $leaf || [[$to findITerm CLK] getNet] ne $leaf} continue
+    set link
+  }]
+  if {[llength $same_leaf]} {
+    set candidates $same_leaf
+  } else {
+    set candidates $links
+  }
+  set link [lindex [lsort -integer -index 1 [lmap link $candidates {
     lassign $link from to
     list $link [expr {[distance $from $x $y] + [distance $to $x $y]}]
   }]] 0 0]

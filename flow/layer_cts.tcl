@@ -148,6 +148,31 @@ foreach {pin root gate} $sram_clocks {
 }
 detailed_placement
 
+# Chains by leaf
+# The stitch put the flops of one clock gate together. Now that the leaves
+# stand, the flops of one leaf follow each other too, so that in shift mode
+# a link crosses leaves only where its chain moves on.
+source [file join [file dirname [info script]] scan_order.tcl]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [scan_chain_flops $block ${scan_in_port}\[$chain\]]
+  set leaves {}
+  foreach flop $flops {
+    dict set leaves $flop [[[$flop findITerm CLK] getNet] getName]
+  }
+  set order [scan_group_by $flops $leaves]
+  scan_restitch $block $order
+  if {[scan_chain_flops $block ${scan_in_port}\[$chain\]] ne $order} {
+    error "scan chain $chain lost its order on restitching"
+  }
+  set crossings 0
+  foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+    if {[dict get $leaves $previous] ne [dict get $leaves $flop]} {
+      incr crossings
+    }
+  }
+  puts "scan chain $chain: [llength $order] flops on [llength [lsort -unique [dict values $leaves]]] leaves, $crossings links between leaves"
+}
+
 # Constraints again, now against the tree
 set ::clock_tree_built 1
 read_constraints

@@ -41,6 +41,25 @@ set test_mode_port test_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 
+# spare cells (derived in the plan, "Spare cells")
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R 3
+  INVx1_ASAP7_75t_R 4
+  XOR2x1_ASAP7_75t_R 2
+  AO22x1_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 2
+  AO21x1_ASAP7_75t_R 3
+  OA21x2_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 1
+}
+set spare_tie_fanout 20
+set spare_cluster_rows 3
+set spare_pitch 30.0
+set spare_reach 21.0
+set spare_point_step 2.0
+
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
 set min_routing_layer M2

@@ -2,12 +2,27 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] layer_settings.tcl]
 
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+
 load_stage 3_pdn
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# Spare cells
+# Fixed before the first placement, over the whole core
+set core [$block getCoreArea]
+set spare_regions [list [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]]
+set spare_points [spare_row_points $spare_regions $spare_point_step]
+set centres [spare_centres $spare_regions $spare_points $spare_pitch $spare_reach]
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set spares [insert_spares $centres $spare_mix $spare_tie_fanout $spare_cluster_rows \
+  [[$block findBTerm $clock_port] getNet] $scan_enable_net]
+lassign [spare_reach $spare_points [lmap inst $spares { lassign [$inst getLocation] x y; list $x $y }]] worst point
+puts [format "spares: %d cells in %d clusters, every row point within %.1f um of a spare" \
+  [llength $spares] [llength $centres] [microns $worst]]
 
 global_placement -density $place_density
-
-set block [ord::get_db_block]
 
 # Scan flops and their clock
 set flops {}
@@ -27,11 +42,22 @@ foreach flop $flops {
   }
 }
 
+# Clock root of each flop: the clock port's net or a clock gate's output
+proc clock_roots {flops} {
+  set roots {}
+  foreach flop $flops {
+    dict set roots $flop [[[$flop findITerm CLK] getNet] getName]
+  }
+  return $roots
+}
+
 # Order
 # The flops are cut into chain_count slices of equal count from west to
 # east. Each slice is walked in an even number of columns about 10 um wide,
 # up the first, down the next, so that every chain starts and ends near the
-# south edge where its scan ports are.
+# south edge where its scan ports are. The flops of one clock gate then
+# follow each other, so that in shift mode few links join registers whose
+# clocks arrive apart.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -60,7 +86,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend order {*}[lmap entry $entries { lindex $entry 0 }]
     set upward [expr {!$upward}]
   }
-  lappend chains $order
+  lappend chains [scan_group_by $order [clock_roots $order]]
 }
 
 # Stitch

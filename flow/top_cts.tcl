@@ -200,6 +200,30 @@ foreach feed [dict values $feeds] {
 join_bay_group
 detailed_placement
 
+# Chains by leaf
+# As in the partition, the flops of one leaf follow each other within the
+# chain's run of each clock gate. Only the top's own chains hold flops.
+source [file join [file dirname [info script]] scan_order.tcl]
+foreach chain [dict keys $top_chains] {
+  set flops [scan_chain_flops $block ${scan_in_port}\[$chain\]]
+  set leaves {}
+  foreach flop $flops {
+    dict set leaves $flop [[[$flop findITerm CLK] getNet] getName]
+  }
+  set order [scan_group_by $flops $leaves]
+  scan_restitch $block $order
+  if {[scan_chain_flops $block ${scan_in_port}\[$chain\]] ne $order} {
+    error "scan chain $chain lost its order on restitching"
+  }
+  set crossings 0
+  foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+    if {[dict get $leaves $previous] ne [dict get $leaves $flop]} {
+      incr crossings
+    }
+  }
+  puts "scan chain $chain: [llength $order] flops on [llength [lsort -unique [dict values $leaves]]] leaves, $crossings links between leaves"
+}
+
 # Constraints again, now against the tree
 set ::clock_tree_built 1
 read_constraints

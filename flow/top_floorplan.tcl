@@ -11,6 +11,27 @@ read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Revision ties
+# In a first trial, repair removed four of the tie-low cells together with
+# the inverters that they fed, which left those bits with no cell to rewire,
+# so each tie and its wire are kept from here on.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_regs\.g_revision\\?\[[0-9]+\\?\]\.u_tie\.u_(low|high)$} [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr revision_ties
+}
+if {$revision_ties != 16} {
+  error "found $revision_ties revision tie cells, expected 16"
+}
+
 # Outline
 # Two rows of four partitions with plain channels between them, and the
 # spine between the rows. The spine height comes from the count of buses

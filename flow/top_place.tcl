@@ -136,6 +136,26 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 
+# Revision ties
+# Placement puts each bit's used tie cell by its load. The tie of the other
+# value goes beside it, so that a metal revision moves the bit on M1 and M2.
+set block [ord::get_db_block]
+set revision_ties 0
+foreach low [$block getInsts] {
+  if {![regexp {^(u_regs\.g_revision\\?\[[0-9]+\\?\]\.u_tie)\.u_low$} [$low getName] -> prefix]} {
+    continue
+  }
+  set high [$block findInst $prefix.u_high]
+  lassign [$low getLocation] x y
+  $high setOrient [$low getOrient]
+  $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+  $high setPlacementStatus PLACED
+  incr revision_ties
+}
+if {$revision_ties != 8} {
+  error "found $revision_ties revision ties, expected 8"
+}
+
 # Legal placement
 join_bay_group
 detailed_placement

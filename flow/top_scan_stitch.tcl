@@ -2,6 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] top_settings.tcl]
 
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+
 load_stage 3_pdn
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -101,6 +104,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cells
+# Fixed before the first placement, over the spine and the egress bay. The
+# channels between partitions stay plain.
+set spine_bottom [expr {$core_margin + [microns [[[ord::get_db] findMaster $partition_master] getHeight]]}]
+set spare_regions [list \
+  [list [microns [$core xMin]] $spine_bottom [microns [$core xMax]] [expr {$spine_bottom + $spine_height}]] \
+  [list [microns $bay_left] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]]
+set spare_points [spare_row_points $spare_regions $spare_point_step]
+set centres [spare_centres $spare_regions $spare_points $spare_pitch $spare_reach]
+set spares [insert_spares $centres $spare_mix $spare_tie_fanout $spare_cluster_rows \
+  [[$block findBTerm $clock_port] getNet] [[$block findBTerm $scan_enable_port] getNet]]
+lassign [spare_reach $spare_points [lmap inst $spares { lassign [$inst getLocation] x y; list $x $y }]] worst point
+puts [format "spares: %d cells in %d clusters, every row point within %.1f um of a spare" \
+  [llength $spares] [llength $centres] [microns $worst]]
+
 global_placement -density $place_density
 
 # Scan flops by clock
@@ -138,7 +156,8 @@ foreach inst [$block getInsts] {
 # Order
 # The flops of a clock are cut into as many slices of equal count from west
 # to east as that clock has chains, and each slice is walked from west to
-# east in columns about 10 um wide, up one and down the next. A chain that
+# east in columns about 10 um wide, up one and down the next, and the flops
+# of one clock gate are then put together. A chain that
 # would end on a synchronizer's first stage takes that flop one place
 # earlier, so the stage never drives a scan port.
 set column_width [dbu 10.0]
@@ -165,6 +184,11 @@ dict for {clock entries} $flops {
       lappend order {*}[lmap entry $entries_in_column { lindex $entry 0 }]
       set upward [expr {!$upward}]
     }
+    set roots {}
+    foreach flop $order {
+      dict set roots $flop [[[$flop findITerm CLK] getNet] getName]
+    }
+    set order [scan_group_by $order $roots]
     if {[string match $sync_first_stage [string map {\\ {}} [[lindex $order end] getName]]]} {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
     }

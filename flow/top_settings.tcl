@@ -82,6 +82,25 @@ set max_routing_layer M7
 set min_clock_layer M4
 set place_density 0.45
 
+# spare cells (derived in the plan, "Spare cells"), in the spine and the bay
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 3
+  XOR2x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 2
+  OA21x2_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+}
+set spare_tie_fanout 20
+set spare_cluster_rows 3
+set spare_pitch 36.0
+set spare_reach 21.0
+set spare_point_step 2.0
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
