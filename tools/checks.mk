@@ -1,6 +1,6 @@
 # Own checks beside sign-off, in Poppy and laypnr's timer, and their bad inputs
 
-.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-clocks check-flat check-bad \
+.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-spares check-clocks check-flat check-bad \
   check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -83,6 +83,34 @@ check-slvt:
 	$(call logged,slvt_layer_synth,python3 checks/slvt_share.py --netlist $(BUILD)/synth/demap_layer/synth.v --top demap_layer,^SLVT PASS,$(SLVT_LINES))
 	$(call logged,slvt_top_synth,python3 checks/slvt_share.py --netlist $(BUILD)/synth/demap_top/synth.v --top demap_top,^SLVT PASS,$(SLVT_LINES))
 	$(call logged,slvt_chip,python3 checks/slvt_share.py --netlist $(TOP_CHECK_NETLIST) $(LAYER_FINAL_NETLIST) --top demap_top,^SLVT PASS,$(SLVT_LINES))
+
+# Spare cells
+SPARE_LAYER_DEF ?= $(BUILD)/layer/final.def
+SPARE_TOP_DEF ?= $(BUILD)/top/final.def
+SPARE_ECO_LAYER_DEF ?= $(ECO_LAYER_FINAL_DEF)
+SPARE_ECO_TOP_DEF ?= $(BUILD)/eco/top/final.def
+SPARE_ECO_VIEWS ?= $(BUILD)/eco/layer/views
+SPARE_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECK_PLATFORM)/lef/fakeram_256x64.lef
+SPARE_LINES = ^(design|type|all|share|clusters|cluster|c[0-9]|rows judged|largest|flops|  chain|inputs|logic|revision|[0-9]+ more|SPARES)|_ASAP7_
+
+# spare_run (DEF, revision, partition LEF)
+spare_run = python3 checks/spare_cells.py --def $(1) --revision $(2) --lef $(SPARE_LEFS) $(3)
+
+# spare_fault (fault): the routed partition with one spare fault, checked
+spare_fault = python3 $(CASES)/spare_faults.py $(1) $(SPARE_LAYER_DEF) $(CHECK_DIR)/bad/spare_$(1).def && \
+  $(call spare_run,$(CHECK_DIR)/bad/spare_$(1).def,bad,$(LAYER_VIEWS)/demap_layer.lef)
+
+# spare_top_fault (fault): the routed top with one fault, checked
+spare_top_fault = python3 $(CASES)/spare_faults.py $(1) $(SPARE_TOP_DEF) $(CHECK_DIR)/bad/spare_$(1).def && \
+  $(call spare_run,$(CHECK_DIR)/bad/spare_$(1).def,bad,$(LAYER_VIEWS)/demap_layer.lef)
+
+check-spares:
+	$(call logged,spares_layer,$(call spare_run,$(SPARE_LAYER_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
+	$(call logged,spares_top,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
+	$(call logged,eco_spares_layer,$(call spare_run,$(SPARE_ECO_LAYER_DEF),eco,$(SPARE_ECO_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
+	$(call logged,eco_spares_top,$(call spare_run,$(SPARE_ECO_TOP_DEF),eco,$(SPARE_ECO_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
 
 # Timer inputs
 # SLOW_LIBS and FAST_LIBS come from the synthesis and layout rules.
@@ -184,6 +212,13 @@ check-bad: $(CELL_MODELS)
 	$(call rejected,xcheck_no_reset_edge,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_RTL),+core_reset_cycles=0),XCHECK FAIL)
 	$(call rejected,xcheck_unreset_drained,$(call xcheck_run,-DXCHECK_LAYER,$(CASES)/xcheck_unreset_drained.v),drained unknown)
 	$(call rejected,slvt_heavy,python3 checks/slvt_share.py --def $(CASES)/slvt_heavy.def,SLVT FAIL)
+	$(call logged,bad_spares_good,$(call spare_run,$(SPARE_LAYER_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
+	$(call rejected,spare_cluster_removed,$(call spare_fault,cluster_removed),row points lie farther than 25 um from a cluster)
+	$(call rejected,spare_clock_from_port,$(call spare_fault,clock_from_port),CLK is on net clk. driven straight from port clk)
+	$(call rejected,spare_clock_undriven,$(call spare_fault,clock_undriven),CLK is on net spare_clock_open. which has no driver)
+	$(call rejected,spare_input_open,$(call spare_fault,input_open),spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is open)
+	$(call logged,bad_spares_top_good,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
+	$(call rejected,spare_revision_tie_moved,$(call spare_top_fault,revision_tie_moved),revision bit 0: ties [0-9.]+ um apart. more than 5 um)
 	$(call rejected,clock_skew,env $(CHECK_LEFS) ADDITIONAL_LEFS= PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  DESIGN_FILE=$(CASES)/clock_skew.v DESIGN_NAME=clock_skew SDC_FILES=$(CASES)/clock_skew.sdc \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \

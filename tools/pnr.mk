@@ -73,7 +73,7 @@ $(LAYER_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(LAYER_COMMON) $(LAYER_DIR)/1_
 $(LAYER_DIR)/3_pdn.odb: flow/layer_pdn.tcl $(LAYER_COMMON) $(LAYER_DIR)/2_scan_swap.odb
 	$(call laypnr_stage,flow/layer_pdn.tcl,3_pdn)
 
-$(LAYER_DIR)/4_scan_stitch.odb: flow/scan_stitch.tcl $(LAYER_COMMON) $(LAYER_DIR)/3_pdn.odb
+$(LAYER_DIR)/4_scan_stitch.odb: flow/scan_stitch.tcl flow/spares.tcl flow/scan_order.tcl $(LAYER_COMMON) $(LAYER_DIR)/3_pdn.odb
 	$(call laypnr_stage,flow/scan_stitch.tcl,4_scan_stitch)
 
 $(LAYER_DIR)/5_place.odb: flow/layer_place.tcl $(LAYER_COMMON) $(LAYER_DIR)/4_scan_stitch.odb
@@ -121,7 +121,7 @@ layer-route: $(LAYER_DIR)/8_route.odb
 layer-finish: $(LAYER_DIR)/final.gds
 layer-image: $(LAYER_DIR)/reports/demap_layer_routed.png
 
-$(LAYER_DIR)/6_cts.odb: flow/layer_cts.tcl tools/laypnr_pre_cts.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_place.odb
+$(LAYER_DIR)/6_cts.odb: flow/layer_cts.tcl flow/scan_order.tcl tools/laypnr_pre_cts.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_place.odb
 	$(call laypnr_stage,flow/layer_cts.tcl,6_cts)
 
 $(LAYER_DIR)/7_global_route.odb: flow/layer_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb

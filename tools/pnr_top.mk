@@ -51,7 +51,7 @@ $(TOP_DIR)/2_scan_swap.odb: flow/top_scan_swap.tcl $(TOP_COMMON) $(TOP_DIR)/1_fl
 $(TOP_DIR)/3_pdn.odb: flow/top_pdn.tcl $(TOP_COMMON) $(TOP_DIR)/2_scan_swap.odb
 	$(call top_stage,flow/top_pdn.tcl,3_pdn)
 
-$(TOP_DIR)/4_scan_stitch.odb: flow/top_scan_stitch.tcl $(TOP_COMMON) $(TOP_DIR)/3_pdn.odb
+$(TOP_DIR)/4_scan_stitch.odb: flow/top_scan_stitch.tcl flow/spares.tcl flow/scan_order.tcl $(TOP_COMMON) $(TOP_DIR)/3_pdn.odb
 	$(call top_stage,flow/top_scan_stitch.tcl,4_scan_stitch)
 
 $(TOP_DIR)/5_place.odb: flow/top_place.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/4_scan_stitch.odb
@@ -65,7 +65,7 @@ $(TOP_DIR)/reports/summary.txt: flow/top_report.tcl $(TOP_COMMON) $(TOP_DIR)/5_p
 	  rm -f $@; echo "constraints that match nothing"; exit 1; fi
 	@cat $@
 
-$(TOP_DIR)/6_cts.odb: flow/top_cts.tcl tools/laypnr_pre_cts.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/5_place.odb
+$(TOP_DIR)/6_cts.odb: flow/top_cts.tcl flow/scan_order.tcl tools/laypnr_pre_cts.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/5_place.odb
 	$(call top_stage,flow/top_cts.tcl,6_cts)
 
 $(TOP_DIR)/7_global_route.odb: flow/top_route.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/6_cts.odb
