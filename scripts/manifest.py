@@ -26,8 +26,35 @@ def sha256(path):
     return checksums[path]
 
 
-def git(*arguments):
-    return subprocess.run(["git", *arguments], check=True, capture_output=True, text=True).stdout.strip()
+def git(root, *arguments):
+    return subprocess.run(["git", *arguments], cwd=root, check=True, capture_output=True,
+                          text=True).stdout.strip()
+
+
+def default_root():
+    root = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
+    return root if os.path.isfile(os.path.join(root, "Makefile")) else os.getcwd()
+
+
+class Relative:
+    """Paths named from the repository root, also for files under the target of its build link."""
+
+    def __init__(self, root):
+        self.root = os.path.realpath(root)
+        self.bases = [(self.root, "")]
+        build = os.path.join(root, "build")
+        if os.path.islink(build):
+            self.bases.insert(0, (os.path.realpath(build), "build"))
+
+    # Only the folders are resolved. A file that is itself a link keeps its
+    # own name, which is the name that sign-off reports list.
+    def __call__(self, path):
+        folder, name = os.path.split(os.path.abspath(path))
+        full = os.path.join(os.path.realpath(folder), name)
+        for base, prefix in self.bases:
+            if full == base or full.startswith(base + os.sep):
+                return os.path.normpath(os.path.join(prefix, os.path.relpath(full, base)))
+        raise ValueError(f"{path} lies neither in {self.root} nor in the target of its build link")
 
 
 def main():
@@ -41,7 +68,10 @@ def main():
     parser.add_argument("--made", action="append", default=[], metavar="FILE=PATH[+PATH]",
                         help="a file of the folder made from these paths")
     parser.add_argument("--out", default="MANIFEST.tsv")
+    parser.add_argument("--root", default=default_root(),
+                        help="repository that every written path is named from (the folder above scripts/)")
     options = parser.parse_args()
+    relative = Relative(options.root)
 
     manifest = os.path.join(options.folder, options.out)
     if os.path.exists(manifest):
@@ -54,12 +84,32 @@ def main():
             return 1
         with open(report) as stream:
             for path, checksum in json.load(stream).get("inputs", {}).items():
+                if not os.path.isabs(path):
+                    path = os.path.join(options.root, path)
+                try:
+                    path = relative(path)
+                except ValueError:
+                    pass
                 judged.setdefault(path, set()).add(checksum)
 
+    # Sources are opened by the path given and written by their name from
+    # the root, which is also how sign-off reports list their inputs.
     sources = {}
+    located = {}
+    unplaced = []
     for entry in options.copy + options.made:
         name, _, paths = entry.partition("=")
-        sources[name] = paths.split("+")
+        sources[name] = []
+        for path in paths.split("+"):
+            try:
+                sources[name].append(relative(path))
+                located[sources[name][-1]] = path
+            except ValueError as error:
+                unplaced.append(f"{name}: {error}")
+    if unplaced:
+        for error in unplaced:
+            print(f"manifest: {error}", file=sys.stderr)
+        return 1
 
     # Every source that sign-off read must still be the file that it read.
     # A file rebuilt after the run would otherwise be handed off as signed off.
@@ -68,9 +118,9 @@ def main():
     for name, paths in sources.items():
         known = [path for path in paths if path in judged]
         for path in known:
-            if not os.path.isfile(path):
+            if not os.path.isfile(located[path]):
                 errors.append(f"{name}: source {path} is missing")
-            elif judged[path] != {sha256(path)}:
+            elif judged[path] != {sha256(located[path])}:
                 errors.append(f"{name}: {path} differs from the file that sign-off read")
         checked[name] = ",".join(known) if known else "-"
 
@@ -80,8 +130,8 @@ def main():
         if os.path.isfile(copy) and os.path.isfile(path) and sha256(copy) != sha256(path):
             errors.append(f"{name}: differs from {path}")
 
-    commit = git("rev-parse", "HEAD")
-    tree = "clean" if git("status", "--porcelain") == "" else "modified"
+    commit = git(options.root, "rev-parse", "HEAD")
+    tree = "clean" if git(options.root, "status", "--porcelain") == "" else "modified"
 
     rows = []
     for name in sorted(os.listdir(options.folder)):
