@@ -204,7 +204,7 @@ with_test_controls_free {
 }
 repair_timing -setup
 with_test_controls_free {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_args
 }
 detailed_placement
 check_placement -verbose

@@ -61,7 +61,7 @@ if {$step eq "global"} {
   }
   repair_timing -setup
   with_test_controls_free {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_args
   }
   detailed_placement
   check_placement -verbose

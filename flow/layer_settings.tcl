@@ -87,6 +87,11 @@ set clock_sram_buffer BUFx12f_ASAP7_75t_L
 # Hold is repaired to 10 ps, not to a few, because flat timing at the top
 # reads the partition's hold 4 to 6 ps worse than the partition alone.
 set hold_margin 10
+# Options of the hold repair that the tool's hook adds
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+  source $::env(HOLD_REPAIR_TCL)
+}
 
 # decap, before detailed routing (sized in the plan, "Decoupling")
 # Capacitance in fF of each cell, from its fins at the gate capacitance of

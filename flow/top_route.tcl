@@ -158,7 +158,7 @@ if {$step eq "global"} {
     }
     repair_timing -setup
     with_test_controls_free {
-      repair_timing -hold -hold_margin $hold_margin
+      repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_args
     }
     join_bay_group
     detailed_placement

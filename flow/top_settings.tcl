@@ -120,6 +120,11 @@ set clock_max_sink_slew 100
 # 80), and the slower edges cost the spine's paths up to 60 ps of skew.
 set clock_slew_aim 40
 set hold_margin 10
+# Options of the hold repair that the tool's hook adds
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+  source $::env(HOLD_REPAIR_TCL)
+}
 
 # decap, before detailed routing (sized in the plan, "Decoupling")
 # Capacitance in fF of each cell, from its fins at the gate capacitance of
