@@ -44,6 +44,7 @@ LAYER_ENV = $(PNR_ENV) \
   FAST_LIB_FILES="$(FAST_LIBS)" \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
   PRE_CTS_TCL=tools/laypnr_pre_cts.tcl \
+  HOLD_REPAIR_TCL=tools/laypnr_hold_repair.tcl \
   POST_ROUTE_TCL=tools/laypnr_post_route.tcl
 
 LAYER_ABSTRACT := $(LAYER_DIR)/demap_layer.lef
@@ -58,7 +59,7 @@ define laypnr_run
 endef
 laypnr_stage = $(call laypnr_run,$(1),$(2),$(LAYER_ENV),$(LAYER_DIR))
 
-LAYER_COMMON := flow/common.tcl flow/layer_settings.tcl
+LAYER_COMMON := flow/common.tcl flow/layer_settings.tcl tools/laypnr_hold_repair.tcl
 
 layer-floorplan: $(LAYER_DIR)/3_pdn.odb
 layer-place: $(LAYER_DIR)/5_place.odb

@@ -7,7 +7,7 @@
 TOP_DIR := $(BUILD)/top
 TOP_NETLIST := $(BUILD)/synth/demap_top/synth.v
 TOP_SDC := constraints/demap_top_io.sdc constraints/demap_top.sdc
-TOP_COMMON := flow/common.tcl flow/top_settings.tcl
+TOP_COMMON := flow/common.tcl flow/top_settings.tcl tools/laypnr_hold_repair.tcl
 
 # The partition as the top sees it
 TOP_LAYER_LEF := $(LAYER_VIEWS)/demap_layer.lef
@@ -28,6 +28,7 @@ TOP_ENV = $(PNR_ENV) \
   REPORTS_DIR=$(TOP_DIR)/reports \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
   PRE_CTS_TCL=tools/laypnr_pre_cts.tcl \
+  HOLD_REPAIR_TCL=tools/laypnr_hold_repair.tcl \
   PRE_REPAIR_TCL=tools/laypnr_pre_repair.tcl \
   POST_ROUTE_TCL=tools/laypnr_post_route.tcl
 
