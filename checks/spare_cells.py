@@ -547,13 +547,18 @@ def judged_points(layout, masters, sites, level, partition, step):
         if spine_high <= spine_low:
             raise DefError("the partition rows overlap, so there is no spine")
         scope = (f"spine rows with y from {spine_low / dbu:.2f} to {spine_high / dbu:.2f} um "
-                 f"({len(south)} partitions south, {len(north)} north), bay rows east of x {bay_left / dbu:.2f} um")
+                 f"({len(south)} partitions south, {len(north)} north), bay rows east of x {bay_left / dbu:.2f} um, "
+                 f"no repeater station rows")
 
         def wanted(x, y):
             return (spine_low < y < spine_high and core_left <= x <= core_right) or x > bay_left
 
     points = []
     for name, site, x, y, count, step_x, orient in layout.rows:
+        # The repeater stations' rows lie in the channels and the gap before
+        # the bay, which stay plain.
+        if level == "top" and name.startswith("station_row"):
+            continue
         if site not in sites:
             raise DefError(f"row {name} uses site {site}, which no LEF defines")
         site_width, site_height = (round(value * dbu) for value in sites[site])
