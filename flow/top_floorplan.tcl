@@ -110,36 +110,25 @@ puts "rows: [llength [$block getRows]], bay from [microns $bay_left] um"
 # Pins
 # Beam samples and weight load enter the spine from the west and egress
 # leaves it to the east. APB, clocks, resets and test are on the south edge,
-# the core clock at its middle, and rise to the spine on M7. The APB pins
-# keep to the middle of that edge, near the register file.
-set center [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$spine_bottom-$spine_top
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:$spine_bottom-$spine_top
-set_io_pin_constraint -pin_names [get_ports $clock_port] -region bottom:[expr {$center - 0.5}]-[expr {$center + 0.5}]
-set_io_pin_constraint -pin_names [get_ports $pins_apb] \
-  -region bottom:[expr {$center - $apb_span / 2}]-[expr {$center + $apb_span / 2}]
-
-# The partitions' chains run by RTL to the scan ports 0 to 31, which go
-# where the wire is shortest. The top's own chains are stitched after
-# placement, west to east, and nothing joins their ports yet, so each port
-# is held near the end of the spine where its chain will start or stop.
-set south_pins {pclk presetn rst_n scan_en test_mode}
-for {set chain 0} {$chain < [lindex [dict keys $top_chains] 0]} {incr chain} {
-  lappend south_pins ${scan_in_port}\[$chain\] ${scan_out_port}\[$chain\]
+# the core clock at its middle, and rise to the spine on M7. Every pin
+# stands where release 1.1 put it, since the chip's floorplan takes them
+# from there. The pin placer assigns them from the netlist, and the top's
+# next netlist moved 343 of the 404 by up to 199 um.
+source [file join [file dirname [info script]] top_pins.tcl]
+set tech [$db getTech]
+foreach {name layer x_low y_low x_high y_high} $frozen_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+  $bpin setPlacementStatus PLACED
 }
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
-
-set quarter [expr {$die_width / 4}]
-set top_scan_regions [list \
-  32 [list 10 $quarter] [list [expr {$center - $quarter}] [expr {$center - 10}]] \
-  33 [list [expr {$center + 10}] [expr {$center + $quarter}]] [list [expr {$die_width - $quarter}] [expr {$die_width - 10}]] \
-  34 [list [expr {$center - $apb_span / 2}] $center] [list $center [expr {$center + $apb_span / 2}]]]
-foreach {chain in_span out_span} $top_scan_regions {
-  set_io_pin_constraint -pin_names [get_ports ${scan_in_port}\[$chain\]] -region bottom:[join $in_span -]
-  set_io_pin_constraint -pin_names [get_ports ${scan_out_port}\[$chain\]] -region bottom:[join $out_span -]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin"
+  }
 }
-
-place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 1 -min_distance_in_tracks -corner_avoidance 10 \
-  -exclude top:*
 
 save_stage 1_floorplan
