@@ -43,7 +43,7 @@ top-finish: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 top-image: $(TOP_DIR)/reports/demap_top_routed.png
 
-$(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl flow/top_pins.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)
 	$(call top_stage,flow/top_floorplan.tcl,1_floorplan)
 
 $(TOP_DIR)/2_scan_swap.odb: flow/top_scan_swap.tcl $(TOP_COMMON) $(TOP_DIR)/1_floorplan.odb
@@ -99,3 +99,17 @@ $(TOP_DIR)/reports/demap_top_routed.png: flow/top_finish.tcl $(TOP_DIR)/final.de
 	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit flow/top_finish.tcl \
 	  > $(TOP_DIR)/logs/9_image.log 2>&1 || { tail -20 $(TOP_DIR)/logs/9_image.log; exit 1; }
 	@test -s $@ || { tail -20 $(TOP_DIR)/logs/9_image.log; exit 1; }
+
+# Hold buffers of both levels by the path that each repairs, the stage that
+# added it and the clock arrivals at FF in shift mode
+HOLD_STUDY := $(BUILD)/holdstudy
+.PHONY: hold-study
+
+hold-study: $(LAYER_DIR)/final.def $(TOP_DIR)/final.def
+	@mkdir -p $(HOLD_STUDY)/layer $(HOLD_STUDY)/top
+	env $(LAYER_ENV) SIGNOFF_MODE=shift HOLD_STUDY_DIR=$(HOLD_STUDY)/layer timeout 1800 \
+	  laypnr -threads 4 -no_init -exit scripts/hold_paths.tcl > $(HOLD_STUDY)/layer/paths.log 2>&1
+	python3 scripts/hold_table.py --study $(HOLD_STUDY)/layer --layout $(LAYER_DIR)
+	env $(TOP_ENV) SIGNOFF_MODE=shift HOLD_STUDY_DIR=$(HOLD_STUDY)/top timeout 1800 \
+	  laypnr -threads 4 -no_init -exit scripts/hold_paths.tcl > $(HOLD_STUDY)/top/paths.log 2>&1
+	python3 scripts/hold_table.py --study $(HOLD_STUDY)/top --layout $(TOP_DIR)
