@@ -56,7 +56,7 @@ signoff-eco: layer-finish layer-views top-gds
 	$(call signoff_run,$(BUILD)/signoff-configs/demap_top_eco.toml,demap_top_eco)
 
 signoff-checks: layer-finish top-gds eco-layer eco-views eco-top
-	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-spares check-clocks check-flat \
+	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat \
 	  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco \
 	  check-clock-slew check-clock-slew-eco check-bad check-bad-clock-slew
 
