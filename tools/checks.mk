@@ -1,6 +1,6 @@
 # Own checks beside sign-off, in Poppy and laypnr's timer, and their bad inputs
 
-.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-spares check-clocks check-flat check-bad \
+.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat check-bad \
   check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -112,6 +112,15 @@ check-spares:
 	$(call logged,eco_spares_layer,$(call spare_run,$(SPARE_ECO_LAYER_DEF),eco,$(SPARE_ECO_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
 	$(call logged,eco_spares_top,$(call spare_run,$(SPARE_ECO_TOP_DEF),eco,$(SPARE_ECO_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
 
+# Hold buffers
+# Half of release 1.1's count (2,319 in the partition, 3,558 at the top) on
+# each final netlist, both revisions of the partition
+HOLD_LINES = ^ *[0-9]+ |HOLD BUFFERS
+
+check-hold-buffers:
+	$(call logged,hold_buffers_layer,python3 scripts/hold_buffers.py --max 1159 $(LAYER_FINAL_NETLIST) $(ECO_LAYER_FINAL_NETLIST),^HOLD BUFFERS PASS,$(HOLD_LINES))
+	$(call logged,hold_buffers_top,python3 scripts/hold_buffers.py --max 1779 $(TOP_FINAL_NETLIST),^HOLD BUFFERS PASS,$(HOLD_LINES))
+
 # Timer inputs
 # SLOW_LIBS and FAST_LIBS come from the synthesis and layout rules.
 CHECK_LEFS = TECH_LEF=$(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -219,6 +228,8 @@ check-bad: $(CELL_MODELS)
 	$(call rejected,spare_input_open,$(call spare_fault,input_open),spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is open)
 	$(call logged,bad_spares_top_good,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
 	$(call rejected,spare_revision_tie_moved,$(call spare_top_fault,revision_tie_moved),revision bit 0: ties [0-9.]+ um apart. more than 5 um)
+	$(call rejected,hold_buffers_over,python3 scripts/hold_buffers.py --max 0 $(LAYER_FINAL_NETLIST),HOLD BUFFERS FAIL: .* over 0)
+	$(call rejected,hold_buffers_truncated,python3 scripts/hold_buffers.py --max 1159 $(CASES)/hold_truncated.v,cannot count: last module has no endmodule)
 	$(call rejected,clock_skew,env $(CHECK_LEFS) ADDITIONAL_LEFS= PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  DESIGN_FILE=$(CASES)/clock_skew.v DESIGN_NAME=clock_skew SDC_FILES=$(CASES)/clock_skew.sdc \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
