@@ -1,6 +1,6 @@
 # Own checks beside sign-off, in Poppy and laypnr's timer, and their bad inputs
 
-.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat check-bad \
+.PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat check-bad check-bad-layout \
   check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -221,14 +221,6 @@ check-bad: $(CELL_MODELS)
 	$(call rejected,xcheck_no_reset_edge,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_RTL),+core_reset_cycles=0),XCHECK FAIL)
 	$(call rejected,xcheck_unreset_drained,$(call xcheck_run,-DXCHECK_LAYER,$(CASES)/xcheck_unreset_drained.v),drained unknown)
 	$(call rejected,slvt_heavy,python3 checks/slvt_share.py --def $(CASES)/slvt_heavy.def,SLVT FAIL)
-	$(call logged,bad_spares_good,$(call spare_run,$(SPARE_LAYER_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
-	$(call rejected,spare_cluster_removed,$(call spare_fault,cluster_removed),row points lie farther than 25 um from a cluster)
-	$(call rejected,spare_clock_from_port,$(call spare_fault,clock_from_port),CLK is on net clk. driven straight from port clk)
-	$(call rejected,spare_clock_undriven,$(call spare_fault,clock_undriven),CLK is on net spare_clock_open. which has no driver)
-	$(call rejected,spare_input_open,$(call spare_fault,input_open),spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is open)
-	$(call logged,bad_spares_top_good,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
-	$(call rejected,spare_revision_tie_moved,$(call spare_top_fault,revision_tie_moved),revision bit 0: ties [0-9.]+ um apart. more than 5 um)
-	$(call rejected,hold_buffers_over,python3 scripts/hold_buffers.py --max 0 $(LAYER_FINAL_NETLIST),HOLD BUFFERS FAIL: .* over 0)
 	$(call rejected,hold_buffers_truncated,python3 scripts/hold_buffers.py --max 1159 $(CASES)/hold_truncated.v,cannot count: last module has no endmodule)
 	$(call rejected,clock_skew,env $(CHECK_LEFS) ADDITIONAL_LEFS= PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  DESIGN_FILE=$(CASES)/clock_skew.v DESIGN_NAME=clock_skew SDC_FILES=$(CASES)/clock_skew.sdc \
@@ -243,3 +235,18 @@ check-bad: $(CELL_MODELS)
 	  SDC_FILES=$(CASES)/flat_top.sdc SIGNOFF_MODE=func \
 	  $(LAYPNR_CHECK) checks/flat_timing.tcl,FLAT FAIL: negative slack)
 	@echo "check-bad: every check rejected its bad input"
+
+# Bad inputs made from the routed layouts
+# The good layouts must pass first, so each faulty copy fails on its fault
+# alone. These need the routed DEFs and netlists, so CI, which stops at
+# placement, leaves them to make signoff.
+check-bad-layout:
+	$(call logged,bad_spares_good,$(call spare_run,$(SPARE_LAYER_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
+	$(call rejected,spare_cluster_removed,$(call spare_fault,cluster_removed),row points lie farther than 25 um from a cluster)
+	$(call rejected,spare_clock_from_port,$(call spare_fault,clock_from_port),CLK is on net clk. driven straight from port clk)
+	$(call rejected,spare_clock_undriven,$(call spare_fault,clock_undriven),CLK is on net spare_clock_open. which has no driver)
+	$(call rejected,spare_input_open,$(call spare_fault,input_open),spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is open)
+	$(call logged,bad_spares_top_good,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
+	$(call rejected,spare_revision_tie_moved,$(call spare_top_fault,revision_tie_moved),revision bit 0: ties [0-9.]+ um apart. more than 5 um)
+	$(call rejected,hold_buffers_over,python3 scripts/hold_buffers.py --max 0 $(LAYER_FINAL_NETLIST),HOLD BUFFERS FAIL: .* over 0)
+	@echo "check-bad-layout: every check rejected its bad input"
