@@ -58,7 +58,7 @@ signoff-eco: layer-finish layer-views top-gds
 signoff-checks: layer-finish top-gds eco-layer eco-views eco-top
 	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat \
 	  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco \
-	  check-clock-slew check-clock-slew-eco check-bad check-bad-clock-slew
+	  check-clock-slew check-clock-slew-eco check-bad check-bad-layout check-bad-clock-slew
 
 # Hand-off views of both revisions, from the layouts and the sign-off runs
 # already in build/. It runs no sign-off and fails where a report is missing.
