@@ -227,6 +227,7 @@ foreach chain [dict keys $top_chains] {
 # Constraints again, now against the tree
 set ::clock_tree_built 1
 read_constraints
+tighten_input_hold
 estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1 > $reports/cts_skew_$corner.rpt

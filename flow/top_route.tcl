@@ -20,6 +20,7 @@ if {$step eq "global"} {
 }
 set ::clock_tree_built 1
 read_constraints
+tighten_input_hold
 
 # Repair settings of the router
 if {[info exists ::env(PRE_REPAIR_TCL)]} {

@@ -120,6 +120,18 @@ set clock_max_sink_slew 100
 # 80), and the slower edges cost the spine's paths up to 60 ps of skew.
 set clock_slew_aim 40
 set hold_margin 10
+# Flat timing references the input budgets to the register nearest the
+# mean clock arrival of all registers, the partitions' included, which at FF
+# stood 18.4 ps ahead of the top's own reference (run 033) and left the
+# eg_ready, bs_data and wl_data paths up to 7.6 ps short of hold. The flow
+# repairs the data inputs' hold against a reference this much earlier, in
+# its own timing only.
+set input_hold_extra 12
+proc tighten_input_hold {} {
+  set ports [get_ports [concat $::pins_west $::pins_east] -filter "direction == input"]
+  set_input_delay {*}[at_mean_arrival $::clock_port] -min [expr {-$::input_hold_extra}] $ports
+  puts "input hold: [llength $ports] data inputs repaired $::input_hold_extra ps earlier"
+}
 # Options of the hold repair that the tool's hook adds
 set hold_repair_args {}
 if {[info exists ::env(HOLD_REPAIR_TCL)]} {
