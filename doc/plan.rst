@@ -186,11 +186,119 @@ Scan
 ----
 
 Every flop but the reset synchronizers is a scan flop. Each partition has
-four chains of about equal length, stitched by location after a first global
-placement, and chain j of ``u_layerk`` is top chain 4k+j. The top's own flops
-form three more chains, two on ``clk`` and one on ``pclk``, so the top has 35.
-No chain mixes clocks or ends on a synchronizer's first stage. The kit's scan
-flop has only an inverting output, so chains invert.
+four chains of equal length (within one flop), stitched after a first global
+placement and ordered by clock gate and leaf (see "Scan chains and hold"),
+and chain j of ``u_layerk`` is top chain 4k+j. The top's own flops form three
+more chains, two on ``clk`` and one on ``pclk``, so the top has 35. No chain
+mixes clocks or ends on a synchronizer's first stage. The kit's scan flop has
+only an inverting output, so chains invert.
+
+Scan chains and hold
+--------------------
+
+Release 1.1's clock gates raised the hold buffers from 1,080 to 2,319 in a
+partition and from 736 to 3,558 at the top. Run 033 traced each buffer of
+release 1.1 to the path that it repairs and read the clock arrivals at FF
+in shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path repaired
+     - Partition
+     - Top
+   * - Scan link inside one leaf
+     - 3
+     - 4
+   * - Scan link across leaves behind one gate
+     - 32
+     - 117
+   * - Scan link between two gates, or gated and ungated
+     - 1,331
+     - 1,990
+   * - Functional path
+     - 535
+     - 467
+   * - Path to or from a partition pin
+     - n/a
+     - 730
+   * - Port
+     - 418
+     - 250
+
+The gated branches do not arrive far from the ungated tree. In the
+partition the means of the 55 gates lie between 119 and 130 ps at FF, the
+ungated tree latest, and the median skew across a buffered link is 2 ps.
+What changed is the number of links between roots. The chains were
+stitched by location, so with 55 roots in place of 6 they crossed from one
+root to another on 1,331 links (448 in release 1.0.1), and each such link
+has little common clock path, so the derates leave it at about +8 ps
+without a buffer, under the 10 ps hold margin. The repair also padded
+ends that already met the margin. At the top's global route it put in
+1,098 buffers for 26 ends under the margin, four of them on the
+``wl_first`` input path, which then missed setup by 1.5 ps.
+
+The fix follows from that:
+
+- The stitch still cuts the flops into slices of equal count from west to
+  east and walks each slice in columns, but then puts the flops of each
+  clock gate together, in the order of their first flop. The first and the
+  last flop keep their places next to the scan ports, so chains, clocks,
+  ports and pins stay as they were.
+- After the tree is built, each chain is regrouped by leaf in the same way,
+  before any repair. A partition chain now crosses leaves about 100 times
+  in 1,451 flops.
+- Hold repair, at the tree, at global route and after routing, mends only
+  the ends under the margin and pads no others.
+- The profile-3 history flop joins a scan link whose two ends lie on its
+  own leaf.
+
+Balancing the gated branches was not needed. After the fix, the gates'
+mean arrivals in a partition lie between 106 and 115 ps at FF around the
+ungated tree's 110 ps, and only 12 buffers of the partition and 21 of the
+top sit on scan links. The counts, each from ``scripts/hold_buffers.py`` on
+the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Chains by gate and leaf (run 033)
+     - Also repair of misses only (run 033)
+     - Target
+   * - ``demap_layer``, tree stage
+     - 1,259
+     - 688
+     - 598
+     -
+   * - ``demap_layer``, final
+     - 2,319
+     - 1,075
+     - 659
+     - at most 1,159
+   * - ``demap_top``, tree stage
+     - 916
+     - 242
+     - 103
+     -
+   * - ``demap_top``, final
+     - 3,558
+     - 1,440
+     - 242
+     - at most 1,779
+
+What remains in the partition are functional paths (365) and ports (282),
+and at the top the partitions' pins (112) and the ports (91). The top's
+data inputs are
+repaired against a reference 12 ps earlier than the SDC's, in the flow's
+timing only. Flat timing takes their budgets against the mean clock
+arrival of all registers, the partitions' included, which at FF lies
+18.4 ps ahead of the top's own, and without that margin five of them
+missed hold flat by up to 7.6 ps (run 033).
+For release 1.1, run 033 estimated that a partition's registers launch
+about 23 ps before the top's registers that capture them at FF (from the
+mean latency inside the partition). We did not trace the cause.
 
 Floorplan of the partition
 --------------------------
@@ -555,10 +663,10 @@ leaves of the same gate, and the gates stand beside their registers, as
 ICGx3, before the tree is built. The APB read data and the skid FIFO were
 left ungated (under 0.2 mW together by run 029), and Vt and size recovery
 and the tree's own share were not tried. The gates cost hold buffers on
-scan paths: a chain stitched by location passes from ungated to gated
-registers, whose clocks differ by a few tens of ps at FF in shift mode with
-every gate open. The partition holds 2,319 hold buffers (1,080 in release
-1.0.1) and the top 3,558 (736); ordering the chains by gate was not tried.
+scan paths, because a chain stitched by location passed from one gate's
+registers to another's on most links. The partition held 2,319 hold
+buffers (1,080 in release 1.0.1) and the top 3,558 (736). Release 1.2 cut
+them to 659 and 242 (see "Scan chains and hold").
 
 Decoupling
 ----------
@@ -659,6 +767,117 @@ give 30 pF, and 48 pF at the top, which its idle nodes cover. The decap
 that both levels carry is therefore above what that droop needs. The
 droop is the charge at the edge over the decap and the idle nodes'
 30 pF (partition) or 50 pF (top), as above.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found late can be mended by
+changing metal masks only. They stand in clusters, each with two scan flops
+and enough gates for a small counter, a few and/or/mux terms, inversions
+and a buffer. The profile-3 ECO (run 032) needed mostly two-level and-or
+terms (30 OA21, 21 AO21, 17 AO332, 16 AO32, 12 OA332), ten inverters and a
+few OR2 and AND gates, and one flop, so a cluster holds AO21, OA21, AO22 and
+AOI22 terms, NAND2 and NOR2 to build wider ones, inverters, XOR2 for a
+counter's sum, and one buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Partition cluster
+     - Top cluster
+   * - SDFHx1 (scan flop)
+     - 2
+     - 2
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - 2 each
+   * - INVx1
+     - 4
+     - 3
+   * - XOR2x1
+     - 2
+     - 1
+   * - AO22x1, AOI22x1
+     - 2 each
+     - 1 each
+   * - AO21x1
+     - 3
+     - 2
+   * - OA21x2
+     - 3
+     - 1
+   * - BUFx2
+     - 1
+     - 1
+   * - TIELOx1, TIEHIx1
+     - 3 and 1
+     - 2 and 1
+   * - All
+     - 29
+     - 19
+
+Two clusters of a partition make a 4-bit counter with its enable and
+clear. The partition has 18 clusters (522 cells, 1.9% of its 27,617
+placed cells) and the top 26 (494 cells, 2.6% of 19,227), in release 1.2's
+layouts.
+
+Placement
+~~~~~~~~~
+
+The clusters go in before the first global placement, at fixed places. In
+a partition they cover the whole core. At the top they cover the spine and
+the egress bay, and the channels between partitions, the gap before the
+bay and the station rows stay plain. A grid of pitch 30 um (partition) or
+36 um (top) is laid over each region, each grid point is moved onto the
+nearest row point that no macro covers, and any row point still over
+21 um from a cluster gets a cluster of its own. The cells of a cluster are
+packed over the nearest rows around that point, each where it lands
+nearest. Soft blockages (the SRAM pin channels) may take a cluster, since
+the rows between two SRAMs would otherwise lie too far from one. The
+largest distance from a row point to a cluster's nearest cell is 20.4 um
+in a partition and 19.8 um at the top, within the 25 um that we allow.
+
+Ties and keeping
+~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the D input of every spare flop go to a
+tie-low cell of the cluster, at most 20 pins to one, and one tie-high cell
+stands by with its output open. Outputs of the gates are open. The gates,
+the tie cells and the tie nets are dont_touch, so no repair sizes, buffers
+or removes them, and all spare cells are fixed in place, so legalization,
+decap and fill place around them. The spare flops take ``clk`` and
+``scan_en`` when they are inserted. The tree builder hangs each on its
+nearest leaf and the stitch puts it into a chain like any other flop, so a
+flop taken by a fix is already clocked, balanced and tested. The ECO
+leaves spares alone. ``checks/spare_cells.py`` reads each routed DEF and
+fails if a cluster, a tie or a flop's leaf or chain is missing.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` (now 0x00) come from one ``revision_tie`` each, a
+TIELOx1 that drives the read logic and a TIEHIx1 with its output open.
+Synthesis keeps the module's ports and both cells. The layout keeps both
+ties and the wire of the used one from the floorplan on, and places the
+unused one beside the used one after global placement, at most 1.5 um
+away. A revision that changes a bit moves the wire from one tie's output
+pin to the other's on M1 and M2.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix starts from the release's routed database (``final.odb`` of the
+level). No cell is added, removed, moved or resized, so diffusion, poly and
+the cells' own layouts stay, and only routing layers and their vias change.
+For each spare that the fix uses, its inputs are taken off the tie nets and
+put on their new nets, and its output goes to its loads. The wires of every
+net whose pins changed are removed (``odb::dbWire_destroy``), and an
+incremental global route (``global_route -start_incremental`` and
+``-end_incremental``) and a detailed route connect those nets while every
+other wire stays. A taken flop is already on a leaf and in a chain. If it
+must leave the chain, its neighbours' link is joined in metal. The fix is
+then signed off with its start as the frozen base layers.
 
 Sizes
 -----
