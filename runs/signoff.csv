@@ -1,56 +1,56 @@
 name,figure,value
 demap_layer,bench_llr_per_kcycle,1000
-demap_layer,cell_area_um2,4348.94
+demap_layer,cell_area_um2,4263.06
 demap_layer,core_area_um2,12965.7
 demap_layer,die_area_um2,13504.1
 demap_layer,excepted_endpoints,0
 demap_layer,exceptions,4
-demap_layer,hold_slack_ns,0.011352
+demap_layer,hold_slack_ns,0.007809
 demap_layer,period_ns,1
-demap_layer,power_mw,17.2912
-demap_layer,setup_slack_ns,0.035738
+demap_layer,power_mw,17.1707
+demap_layer,setup_slack_ns,0.025437
 demap_layer,synth_cells,24766
-demap_layer,timed_endpoints,23936
-demap_layer,wire_length_um,154879
+demap_layer,timed_endpoints,24008
+demap_layer,wire_length_um,148929
 demap_layer-eco,bench_llr_per_kcycle,1000
-demap_layer-eco,cell_area_um2,4353.98
+demap_layer-eco,cell_area_um2,4267.8
 demap_layer-eco,core_area_um2,12965.7
 demap_layer-eco,die_area_um2,13504.1
-demap_layer-eco,eco_cells_added_or_moved,137
+demap_layer-eco,eco_cells_added_or_moved,135
 demap_layer-eco,excepted_endpoints,0
 demap_layer-eco,exceptions,4
-demap_layer-eco,hold_slack_ns,0.005156
+demap_layer-eco,hold_slack_ns,0.007809
 demap_layer-eco,period_ns,1
-demap_layer-eco,power_mw,17.2994
-demap_layer-eco,setup_slack_ns,0.035741
+demap_layer-eco,power_mw,17.1776
+demap_layer-eco,setup_slack_ns,0.025435
 demap_layer-eco,synth_cells,24844
-demap_layer-eco,timed_endpoints,23940
-demap_layer-eco,wire_length_um,155461
+demap_layer-eco,timed_endpoints,24012
+demap_layer-eco,wire_length_um,149509
 demap_top,bench_llr_per_kcycle,1000
-demap_top,cell_area_um2,3894.04
+demap_top,cell_area_um2,3612.43
 demap_top,core_area_um2,125917
 demap_top,die_area_um2,127884
 demap_top,excepted_endpoints,10044
 demap_top,exceptions,12
-demap_top,hold_slack_ns,0.009387
+demap_top,hold_slack_ns,0.01002
 demap_top,max_delays_ns,11
 demap_top,period_ns,1
-demap_top,power_mw,146.185
-demap_top,setup_slack_ns,0.030756
-demap_top,synth_cells,13504
-demap_top,timed_endpoints,23962
-demap_top,wire_length_um,492026
+demap_top,power_mw,146.071
+demap_top,setup_slack_ns,0.018314
+demap_top,synth_cells,13244
+demap_top,timed_endpoints,24066
+demap_top,wire_length_um,487716
 demap_top-eco,bench_llr_per_kcycle,1000
-demap_top-eco,cell_area_um2,3894.04
+demap_top-eco,cell_area_um2,3612.43
 demap_top-eco,core_area_um2,125917
 demap_top-eco,die_area_um2,127884
 demap_top-eco,excepted_endpoints,10044
 demap_top-eco,exceptions,12
-demap_top-eco,hold_slack_ns,0.009387
+demap_top-eco,hold_slack_ns,0.01002
 demap_top-eco,max_delays_ns,11
 demap_top-eco,period_ns,1
-demap_top-eco,power_mw,146.181
-demap_top-eco,setup_slack_ns,0.030756
-demap_top-eco,synth_cells,13504
-demap_top-eco,timed_endpoints,23962
-demap_top-eco,wire_length_um,492026
+demap_top-eco,power_mw,146.068
+demap_top-eco,setup_slack_ns,0.018314
+demap_top-eco,synth_cells,13244
+demap_top-eco,timed_endpoints,24066
+demap_top-eco,wire_length_um,487716
