@@ -46,6 +46,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 032,2026-12-26,demap_layer-eco,release,0.036,0.000,0.005,,0,4354,28889,fec8574,same run; SIGNOFF PASS; 137 added 88 removed 0 moved
 032,2026-12-26,demap_top-eco,release,0.031,0.000,0.009,0,0,3894,22697,fec8574,same run; frozen top; SIGNOFF PASS; then make handoff RUN=032
 033,2026-12-26,demap_layer,signoff,0.025,0.000,0.008,,0,4263,27617,42b1af8,chains by clock gate and leaf and hold repair of misses only: 659 hold buffers (release 1.1: 2319); 18 spare clusters (522 cells); SIGNOFF PASS without --release (runs/033-hold-buffers-and-spares.rst)
-033,2026-12-26,demap_top,signoff,0.018,0.000,0.010,0,0,3612,19227,42b1af8,same run; top pins as in release 1.1 and data inputs repaired 12 ps earlier: 242 hold buffers (3558); 26 spare clusters (494 cells); revision ties 1.37 um apart; figures recorded
+033,2026-12-26,demap_top,signoff,0.018,0.000,0.010,0,0,3612,19226,42b1af8,same run; top pins as in release 1.1 and data inputs repaired 12 ps earlier: 242 hold buffers (3558); 26 spare clusters (494 cells); revision ties 1.37 um apart; figures recorded
 033,2026-12-26,demap_layer-eco,signoff,0.025,0.000,0.008,,0,4268,27664,42b1af8,same run; SIGNOFF PASS; 135 added 88 removed 0 moved; no spare used
-033,2026-12-26,demap_top-eco,signoff,0.018,0.000,0.010,0,0,3612,19227,42b1af8,same run; frozen top; figures recorded; flat timing func +8.9 / +7.0 ps
+033,2026-12-26,demap_top-eco,signoff,0.018,0.000,0.010,0,0,3612,19226,42b1af8,same run; frozen top; figures recorded; flat timing func +8.9 / +7.0 ps
+034,2026-12-26,demap_layer,release,0.025,0.000,0.008,,0,4263,27617,5077334,release 1.2 from a clean clone; SIGNOFF PASS under the release bars; 659 hold buffers; 522 spare cells (runs/034-release-1.2.rst)
+034,2026-12-26,demap_top,release,0.018,0.000,0.010,0,0,3612,19226,5077334,same run; SIGNOFF PASS; 242 hold buffers; 494 spare cells; chip 146.07 mW
+034,2026-12-26,demap_layer-eco,release,0.025,0.000,0.008,,0,4268,27664,5077334,same run; SIGNOFF PASS; 135 added 88 removed 0 moved; no spare used
+034,2026-12-26,demap_top-eco,release,0.018,0.000,0.010,0,0,3612,19226,5077334,same run; frozen top; SIGNOFF PASS; then make handoff RUN=034
