@@ -819,7 +819,7 @@ counter's sum, and one buffer:
 
 Two clusters of a partition make a 4-bit counter with its enable and
 clear. The partition has 18 clusters (522 cells, 1.9% of its 27,617
-placed cells) and the top 26 (494 cells, 2.6% of 19,227), in release 1.2's
+placed cells) and the top 26 (494 cells, 2.6% of 19,226), in release 1.2's
 layouts.
 
 Placement
