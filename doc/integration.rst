@@ -12,14 +12,16 @@ spine's pipeline registers assume. The top routes signals on M2 to M7 and its
 supply grid on M7 to M9, and is fed from an assumed array of bumps above M9.
 
 Unless a row says otherwise, the figures below are from the layouts of
-release 1.1 (run 032, ``build/top/final.def`` and ``build/layer/final.def``)
-and the sign-off run on them. Figures that rest on the typical-only SRAM
-model are marked as estimates. Release 1.1 keeps the floorplan, the pins,
-the repeater stations, the clock-path limit, the decap and the hand-off
-constraints of release 1.0.1, and adds clock gates for power: on the
-partition's register banks, in front of each SRAM and on the top's egress
-buffers. The ports and their behaviour are unchanged; the implementation
-plan, section "Power", gives the measures.
+release 1.2 (run 034, ``build/top/final.def`` and ``build/layer/final.def``)
+and the sign-off runs on them. Figures that rest on the typical-only SRAM
+model are marked as estimates. Release 1.2 keeps the floorplan, the pins,
+the repeater stations, the supply grid, the clock gates, the clock-path
+limit and the constraints of release 1.1. It adds spare cells at both
+levels and a revision field that a metal-only fix can change (see Spare
+cells and revision field), orders the scan chains by clock gate and leaf, and
+repairs hold only at the ends that miss their margin. A partition therefore
+holds 659 hold buffers (release 1.1: 2,319) and the top 242 (3,558). The
+ports and their behaviour are unchanged, and ``ID`` still reads 0x444D0100.
 
 Floorplan
 ---------
@@ -62,7 +64,8 @@ row's words arrive in its north half and the south row's in its south half.
 
 The channels and the gap hold the repeater stations' repeaters and taps and
 nothing else (apart from filler). The spine runs across them at full width,
-and its rows there hold spine logic like the rest of the spine.
+and its rows there hold spine logic like the rest of the spine. The top's
+spare cells stand in the spine and the bay only.
 
 Repeater stations
 -----------------
@@ -128,18 +131,22 @@ these places:
      - as channel 3
 
 The longest unrepeated stretch of an egress word is one station span, about
-180 um of M6. The worst data transition of the top is at a station input
-(``station_0_3_21424/A``, 260.1 ps at SS against the 300 ps limit, run 032
-sign-off).
+180 um of M6. Release 1.2 keeps every station cell of release 1.1 with the
+same master, place and orientation. The worst data transition of the top is
+at a station input. Sign-off of release 1.1 read 260.1 ps at SS
+(``station_0_3_21424/A``) against the 300 ps limit. The layout flow's timer
+and parasitics, which read lower than sign-off there, give the worst
+station input 194.5 ps at SS in release 1.2 (``station_4_3_36640/A``) and
+221.3 ps in release 1.1.
 
 Partition pins and edges
 ------------------------
 
 All 237 signal pins of ``demap_layer`` are on M5 on its south edge (in its
 own frame), which faces the spine. The supply pins are its M6 straps. The x
-positions are the left edges of the 24 nm pins, from run 032; the layout
-flow places them from the netlist, and 158 of them moved between releases
-1.0.1 and 1.1; the groups keep their order along the edge.
+positions are the left edges of the 24 nm pins. The floorplan places them
+from the netlist, and release 1.2 placed every one on the layer and box
+that it had in release 1.1 (compared pin by pin on the two DEFs).
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +184,11 @@ Top pins
 --------
 
 Every signal pin is on the die's edge. Spans are the pin centres, in the
-top's frame. The layout flow places the pins from the netlist, so several
-moved between release 1.0.1 and 1.1 (run 032 gives the positions below). The widths and the meaning of each port are given in the
-Interface specification, section "Top-level ports".
+top's frame. From release 1.2 on, the top's floorplan takes every signal pin
+from the layout of release 1.1 (``flow/top_pins.tcl``) instead of placing
+it from the netlist, so all 404 pins keep the layer and box of release 1.1
+(compared pin by pin on the two DEFs). The widths and the meaning of each
+port are given in the Interface specification, section "Top-level ports".
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +258,7 @@ The south pins reach the spine on M7 over the south row. The spine itself
 carries the broadcast and weight buses, the config bus, each partition's
 controls and status, the egress credits and the top's local logic on M4 and
 M6 (the implementation plan, section "Spine tracks", gives the measured
-track use). Global routing of run 032 left no gcell edge over capacity.
+track use). Global routing of run 034 left no gcell edge over capacity.
 
 Port timing
 -----------
@@ -283,59 +292,74 @@ and the worst setup slack.
      - Worst hold slack, FF
    * - Beam samples in
      - 400 ps
-     - 153.4 ps (``bs_data[13]``)
-     - 417 ps
-     - 46.5 ps
+     - 205.0 ps (``bs_data[4]``)
+     - 365 ps
+     - 25.9 ps
    * - ``bs_ready`` out
      - 400 ps
-     - 102.7 ps
-     - 467 ps
-     - 115.6 ps
+     - 127.3 ps
+     - 443 ps
+     - 133.8 ps
    * - Weight load in
      - 550 ps
-     - 48.3 ps (``wl_valid``)
-     - 372 ps
-     - 46.3 ps
+     - 115.4 ps (``wl_valid``)
+     - 305 ps
+     - 24.0 ps
    * - ``wl_ready`` out
      - 550 ps
-     - 71.9 ps
-     - 348 ps
-     - 88.7 ps
+     - 95.1 ps
+     - 325 ps
+     - 87.2 ps
    * - Egress out
      - 450 ps
-     - 133.9 ps (``eg_data[76]``)
-     - 386 ps
-     - 43.0 ps
+     - 162.4 ps (``eg_data[7]``)
+     - 358 ps
+     - 32.3 ps
    * - ``eg_ready`` in
      - 450 ps
-     - 57.5 ps
-     - 462 ps
-     - 25.5 ps
+     - 50.1 ps
+     - 470 ps
+     - 26.2 ps
    * - APB in
      - 5 ns
-     - 4519.7 ps (``psel``)
-     - 450 ps
-     - 16.9 ps
+     - 4393.0 ps (``psel``)
+     - 577 ps
+     - 19.2 ps
    * - APB out
      - 5 ns
-     - 4579.1 ps
-     - 391 ps
-     - 73.9 ps
+     - 4666.6 ps
+     - 303 ps
+     - 74.9 ps
 
 These per-interface figures come from a timing query that we ran on the
-layout of run 032 with the layout flow's extracted parasitics and the
-block's constraints (5% OCV), not from sign-off. Sign-off of the same layout,
-with its own extraction, gives the block's worst setup path as 30.8 ps on
-``wl_data[56]`` at SS, into its port register in the weight steering
-(release 1.0.1: 89.1 ps on ``wl_data[47]``). The worst paths to
-``wl_ready`` and to ``bs_ready`` start at the core reset synchronizer, which
-holds both low during reset.
+layout of run 034 with the layout flow's extracted parasitics and the
+block's constraints (5% OCV), not from sign-off. The same query on the
+layout of release 1.1 gives that release's figures to within 3.2 ps. Sign-off
+of the run 034 layout, with its own extraction, gives the top's worst setup
+slack at SS as 18.3 ps inside the egress merge (``u_egress.count[2][1]`` to
+``u_egress.eg_data[107]``), and 106.8 ps on its worst path to an output.
+That is the path of the table from the core reset synchronizer to
+``wl_ready``, which the synchronizer holds low during reset. The worst path
+to ``bs_ready`` starts at its own register in the broadcast, and the worst
+APB output path at the APB reset synchronizer.
+
+Hold repair no longer pads paths that already meet its margin, so the
+hold slacks of the beam-sample and weight-load inputs are about 20 ps lower
+than in release 1.1. The layout
+flow repairs the top's data inputs for hold against a reference 12 ps
+earlier than the constraints give, in its own timing only, so the input
+hold slacks above include that much extra margin. We did this
+because flat timing references the input budgets to the mean clock arrival
+of all registers, the partitions' included, which at FF lies 18.4 ps ahead
+of the top's own (run 033). Flat timing of run 034 reads +8.9 ps setup at
+SS on the egress path above and +7.0 ps hold at FF on ``wl_data[58]``, in
+functional mode and in both revisions.
 
 The scan ports and test controls get 40% of their clock period outside in
 shift mode (4 ns) and a token 10% in functional mode (100 ps on ``clk``,
 and 1 ns for ``scan_in[34]`` and ``scan_out[34]`` on ``pclk``). In shift
-mode the top has +4.08 ns of setup slack at SS and +9.4 ps of hold slack at
-FF (run 032 sign-off).
+mode the top has +4.17 ns of setup slack at SS and +10.0 ps of hold slack at
+FF (run 034 sign-off).
 
 Clock entry and latency
 -----------------------
@@ -350,13 +374,13 @@ registers, against which the port budgets are set.
 
 The constraints of both levels limit every pin of both clock trees to a
 transition of 80 ps, in both modes. The tree builder aims at 40 ps at the
-registers, in the partition and at the top alike. On the run 032 layouts at
-SS, the worst pin of a clock tree reads 52.5 ps in the partition (the clock
-input of the symbol SRAM's gate) and 72.2 ps at the top (the input of a
-leaf buffer behind an egress gate; 57.3 ps on ``pclk``), and the registers'
-clock pins see at most 38.1 ps in the partition and 40.7 ps at the top.
-These are the worst of both modes and all three corners in our clock-path
-slew check of run 032.
+registers, in the partition and at the top alike. On the run 034 layouts at
+SS, the worst pin of a clock tree reads 59.6 ps in the partition (the clock
+input of the symbol SRAM's gate) and 67.8 ps at the top (the clock input of
+an egress gate, and 59.0 ps on ``pclk`` at its root buffer), and the
+registers' clock pins see at most 39.2 ps in the partition and 40.8 ps at
+the top. These are the worst of both modes and all three corners in our
+clock-path slew check of run 034.
 
 .. list-table::
    :header-rows: 1
@@ -366,49 +390,61 @@ slew check of run 032.
      - TT
      - FF
      - Source
-   * - ``clk``, mean at the 295 port registers
-     - 480.5 ps
-     - 356.2 ps
-     - 285.5 ps
-     - run 032 sign-off
-   * - ``clk``, the top's 5,148 registers, range (mean)
-     - 448.3 to 508.4 ps (465.9)
+   * - ``clk``, mean at the top's 297 port registers
+     - 408.6 ps
      -
-     - 259.7 to 299.6 ps (274.4)
-     - clock report, run 032 layout
+     - 241.7 ps
+     - clock report, run 034 layout
+   * - ``clk``, the top's 5,200 registers, range (mean)
+     - 392.3 to 445.5 ps (410.4)
+     -
+     - 233.0 to 260.5 ps (242.6)
+     - clock report, run 034 layout
    * - ``clk``, the eight partition clock pins
-     - 195.7 to 209.7 ps
+     - 177.6 to 191.1 ps
      -
-     - 112.2 to 127.5 ps
-     - timing query, run 032 layout
-   * - ``clk``, inside a partition, pin to registers (mean)
-     - 232.7 to 251.4 ps (242.9)
+     - 101.4 to 113.2 ps
+     - timing query, run 034 layout
+   * - ``clk``, inside a partition, pin to its 5,804 registers, range (mean)
+     - 200.3 to 223.5 ps (212.6)
      -
-     - 129.0 to 145.2 ps (136.4)
-     - clock report, run 032 partition
-   * - ``pclk``, mean at the 65 port registers
-     - 103.1 ps
-     - 74.4 ps
+     - 114.4 to 125.6 ps (119.4)
+     - clock report, run 034 partition
+   * - ``clk``, inside a partition, pin to its 221 port registers (mean)
+     - 211.9 ps
+     - 152.1 ps
+     - 119.4 ps
+     - run 034 sign-off
+   * - ``pclk``, mean at the 66 port registers
+     - 103.6 ps
+     -
      - 58.5 ps
-     - run 032 sign-off
+     - clock report, run 034 layout
    * - ``pclk``, all 70 registers, range (mean)
-     - 102.0 to 103.8 ps (103.0)
+     - 102.6 to 104.2 ps (103.6)
      -
-     - 57.2 to 58.7 ps (58.0)
-     - clock report, run 032 layout
+     - 57.8 to 59.1 ps (58.5)
+     - clock report, run 034 layout
 
-Release 1.1's clock gates made the partition's tree deeper, by about
-55 ps at SS from the pin to its registers, and the top's tree reaches the
-partition pins that much earlier. At SS the tree reaches the partition pins
-of column 1 (layers 1 and 5) first and those of column 0 (layers 0 and 4)
-last; the pins lie within 14 ps of each other at SS and 15 ps at FF. At the
-top's own registers ``clk`` spreads over 60 ps at SS, and the port
-registers lie within 23.3 ps of the mean of all registers (the own check's
-limit is 50 ps). Port-register skew in sign-off is 20.7 ps at SS (limit
-50 ps), and the clock slew at the registers is at most 28.2 ps at TT. The clock report takes the midpoint of
-the early and late arrival, so the 5% derates cancel. The query gives the
-late arrival with the derates removed. Sign-off's figures come from its own
-extraction and read 2.6 to 3.5% higher.
+The clock report takes the midpoint of the early and late arrival, so the
+5% derates cancel. The query gives the late arrival with the derates
+removed. Sign-off's figures come from its own extraction and read higher.
+In the partition its port-register mean at SS is 3.8% above the clock
+report's (204.2 ps), and at the top of release 1.1 the difference was 2.6
+to 3.5%.
+
+Against release 1.1, the partition's tree is about 30 ps shorter at SS from
+the pin to its registers (a mean of 212.6 ps against 242.9 ps), and the
+top's own registers see ``clk`` about 55 ps earlier (410.4 ps against 465.9
+ps). By the same clock report, the mean at the top's port registers, which
+the chip balances to, moves from 470.1 to 408.6 ps at SS and from 277.4 to
+241.7 ps at FF. At SS the tree reaches the partition pins of column 2
+(layers 2 and 6) first and those of column 0 (layers 0 and 4) last. The pins
+lie within 13.5 ps of each other at SS and 11.9 ps at FF. At the top's own
+registers ``clk`` spreads over 53.2 ps at SS, and the port registers lie
+within 17.9 ps of the mean of all registers (the check's limit is 50 ps). In
+the partition they lie within 12.3 ps of it, and sign-off gives the
+partition's port-register skew as 12.5 ps at SS (limit 50 ps).
 
 Resets
 ------
@@ -460,25 +496,32 @@ also opens every clock gate. In functional mode both must be held low.
      - Out of ``scan_in``
    * - 0 to 31 (chain j of ``u_layerk`` is chain 4k+j)
      - ``clk``
-     - 1,442
-     - same value
+     - 1,451
+     - inverted
    * - 32 and 33 (the top)
      - ``clk``
-     - 2,573
+     - 2,599
      - inverted
    * - 34 (the top)
      - ``pclk``
      - 68
      - same value
 
-The 35 chains hold 51,358 scan flops, every one of them on a chain. The
+The 35 chains hold 51,698 scan flops, every one of them on a chain. The
 chains invert at every flop, since the kit's scan flop has only an
 inverting output, so a chain of odd length gives the inverse of what was
-shifted in. Loading a pattern takes 2,573 shift cycles (25.7 us) for the
-two longest chains. The counts are those of our scan check in run 032,
-which shifted data through all 35 chains of the routed netlist without a
-wrong bit. Chain 34 shifts on ``pclk``, so the tester must clock ``pclk``
-during shift as well.
+shifted in. Note that the partition chains now have odd length and invert
+(release 1.1: 1,442 flops, not inverted). Loading a pattern takes 2,599
+shift cycles (26.0 us) for the two longest chains. The counts are those of
+our scan check in run 034, which shifted data through all 35 chains of the
+routed netlist without a wrong bit. Chain 34 shifts on ``pclk``, so the
+tester must clock ``pclk`` during shift as well.
+
+Within each partition and within the top's ``clk`` chains, the flops are
+grouped by clock gate and then by clock leaf. Each chain keeps its ports
+and its clock, and the chains hold the spare flops (two in every cluster,
+36 in a partition and 52 at the top). A spare flop's data input is tied
+low, so it captures 0.
 
 Power
 -----
@@ -512,9 +555,12 @@ three points on each of those two straps as the sources.
      - Value
      - Source
    * - Power on the workload, TT, whole block (estimate)
-     - 146.2 mW: 138.4 mW in the partitions (17.3 mW each) and 7.8 mW in
-       the top's own cells (release 1.0.1: 266.8 mW)
-     - run 032 sign-off (power group)
+     - 146.1 mW: 138.4 mW in the partitions (17.3 mW each) and 7.7 mW in
+       the top's own cells
+     - run 034 sign-off (power group)
+   * - Power of one partition on the workload, TT (estimate)
+     - 17.17 mW (release 1.1: 17.29 mW)
+     - run 034 sign-off of the partition
    * - Current per rail at 0.70 V (estimate)
      - 209 mA, about 5.8 mA a bump
      - from the power above
@@ -523,26 +569,28 @@ three points on each of those two straps as the sources.
        top, since their drops add
      - specification
    * - Drop in a partition (estimate)
-     - 0.31% on VSS, 0.30% on VDD (2.2 mV)
-     - run 032, sign-off's drop check
+     - 0.30% on VDD and on VSS (2.1 mV)
+     - run 034, sign-off's drop check
    * - Drop at the top (estimate)
      - 0.87% on VSS, 0.85% on VDD (6.1 mV, near ``u_layer4``)
-     - run 032, sign-off's drop check
+     - run 034, sign-off's drop check
    * - Drop at the top, the layout flow's own estimate
-     - 0.93% on VDD, 0.97% on VSS
-     - placed layout of run 032, partitions at 17.3 mW and the top's cells
+     - 1.12% on VDD, 1.06% on VSS
+     - placed layout of run 034, partitions at 17.3 mW and the top's cells
        at the timer's default activity
 
 The power is an estimate, because the SRAMs have a typical-only model and
-the activity comes from a run without cell delays. Each partition counts as
-one load at the power of its own run, so the drop analysis does not see
-where inside a partition its current flows.
+the activity comes from a run without cell delays. The top counts each
+partition as one load of 17.3 mW (release 1.1's figure, a little above the
+17.17 mW of release 1.2), so the drop analysis does not see where inside a
+partition its current flows.
 
 Each level carries about 30 pF of decap, placed before detailed routing
 beside the clock buffers and the densest registers (``DECAPx1`` to
-``DECAPx10``: 29.5 pF in 9,192 cells in the partition and 29.3 pF in 8,579
-cells in the top's own area, so 265 pF in the whole block; run 032). The decap cells are in the DEF and GDS of each level but
-not in its netlist. The static drop figures above do not depend on them.
+``DECAPx10``, run 034). The partition holds 30.0 pF in 9,117 cells and the
+top's own area 30.0 pF in 8,291 cells, so the whole block holds 270 pF. The
+decap cells are in the DEF and GDS of each level but not in its netlist.
+The static drop figures above do not depend on them.
 
 Supply grid
 -----------
@@ -600,17 +648,18 @@ holds them against the base top's netlist.
    * - View
      - Base against ECO
    * - Partition GDS and netlist
-     - differ: 137 cells added, 88 removed, none moved, one new register
-       (the history flop) on an existing clock leaf and scan chain (run 032
-       layout). The ECO keeps the base partition's decap
+     - differ: 135 cells added, 88 removed, none moved, no spare cell
+       used, and one new register (the history flop) on an existing clock
+       leaf and scan chain (run 034 layout). The ECO keeps the base
+       partition's decap
    * - Partition LEF
      - same size, pins and M1 to M6 obstructions; only the obstructions of
        the threshold-voltage layers differ
    * - Partition Liberty (three corners)
      - differ, since the partition's timing changes (estimates, as for the
-       base). In run 032 sign-off the ECO partition has +35.7 ps setup at SS,
-       as the base has, and +5.2 ps hold at FF (the base: +11.4 ps), and it
-       draws 17.30 mW on the workload (the base: 17.29 mW; estimates)
+       base). In run 034 sign-off the ECO partition has +25.4 ps setup at
+       SS and +7.8 ps hold at FF, as the base has, and it draws 17.18 mW on
+       the workload (the base: 17.17 mW), both estimates
    * - Top netlist, ports, clock tree and DEF
      - the same; the ECO top's DEF is a copy of the base one
    * - Top GDS
@@ -623,11 +672,133 @@ holds them against the base top's netlist.
      - written afresh for each revision, from the same constraint sources
 
 In the ECO revision, chain 3 of the partition holds the history flop, so it
-has 1,443 flops and gives the inverse of what was shifted in. Top chains 3,
-7, 11, 15, 19, 23, 27 and 31 therefore have 1,443 flops and invert, and the
-35 chains hold 51,366 scan flops. The other chains are as in the base, and
-loading still takes 2,573 shift cycles. In run 032 the scan check shifted
-data through every chain of both revisions without a wrong bit.
+has 1,452 flops and gives back what was shifted in, where the base chain
+inverts. Top chains 3, 7, 11, 15, 19, 23, 27 and 31 therefore have 1,452
+flops and do not invert, and the 35 chains hold 51,706 scan flops. The
+other chains are as in the base, and loading still takes 2,599 shift
+cycles. In run 034 the scan check shifted data through every chain of both
+revisions without a wrong bit.
+
+Spare cells and revision field
+------------------------------
+
+Both levels carry clusters of spare cells, so that a fault found late can
+be mended in metal alone. A partition holds 18 clusters of 29 cells (522
+cells, 1.9% of its 27,617 placed cells) over its whole core, and the top 26
+clusters of 19 cells (494 cells, 2.6% of its 19,226) in the spine and the
+egress bay. The channels, the gap before the bay and the station rows hold
+none. No row point lies more than 20.4 um from a cluster in a partition, or
+19.8 um at the top. The clusters stand at these places (the mean place of
+a cluster's cells, in the level's own frame):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - x (um)
+     - y (um)
+   * - Partition
+     - ``c00``, ``c04``, ``c08``, ``c09``, ``c12``, ``c15``
+     - 15.1, 43.0, 73.1, 101.2, 129.1, 159.0
+     - 13.5
+   * - Partition
+     - ``c05``
+     - 43.0
+     - 32.9
+   * - Partition
+     - ``c01``, ``c06``, ``c10``, ``c13``, ``c16``
+     - 22.3, 72.4, 101.1, 129.1, 159.1
+     - 38.6
+   * - Partition
+     - ``c02``, ``c03``, ``c07``, ``c11``, ``c14``, ``c17``
+     - 22.3, 32.5, 72.4, 101.1, 129.1, 159.1
+     - 64.0
+   * - Top, spine
+     - ``c00`` to ``c20``, west to east
+     - 18.9 to 720.9, about every 35
+     - 86.1
+   * - Top, bay
+     - ``c21`` to ``c24``, and ``c25``
+     - 727.2, and 728.9
+     - 18.1, 52.1, 120.4 and 154.4, and 86.1
+
+A spare cell is named ``spare_cNN_KINDk``, with the cluster ``NN`` and a
+count ``k`` from 0 within the kind. The kinds are ``sdfh``, ``nand2``,
+``nor2``, ``inv``, ``xor2``, ``ao21``, ``ao22``, ``aoi22``, ``oa21``,
+``buf``, ``tielo`` and ``tiehi``, after the cell (``SDFHx1``, ``NAND2x1``
+and so on). In the partition they sit inside each instance, so
+``u_layer5/spare_c07_nand21`` is the second NAND2 of cluster 7 in layer 5.
+Every gate input and the D input of every spare flop go to one of the
+cluster's tie-low cells, and every gate output is open. Each cluster also
+holds one tie-high cell with its output open. The spare flops are on a leaf
+of ``clk``, on ``scan_en`` and in the scan chains (see Scan). The spares
+and their ties are fixed in place, and they and the tie nets are
+dont_touch. A chip flow that reads the block's netlist must keep them, and
+lint will report their open outputs and the unloaded tie-high cells, which
+are intended.
+
+A metal-only fix starts from the release's routed database of the level
+and changes only routing and vias. No cell is added, removed, moved or
+resized, so the base layers, the size and the pins stay those of the
+release. The fix takes spares off their tie nets, wires them in and is
+signed off with the release's base layers frozen. The level's netlist,
+SPEF, timing models and GDS change, and the chip must take them together.
+A fix in the partition changes all eight instances, and it must keep out of
+the three M6 bands that the abstract leaves open, because the top's egress
+words run there. The implementation plan, section "A metal-only fix", gives
+the steps. The profile-3 ECO is not such a fix, since it adds cells, and
+it uses no spare.
+
+Bits 7:0 of ``ID`` come from eight tie pairs in the top's register file,
+one for each bit (``u_regs.g_revision[i].u_tie``). The tie-low ``u_low``
+drives the read logic and the tie-high ``u_high`` stands beside it with its
+output open, so the field reads 0x00 and ``ID`` reads 0x444D0100. A metal
+revision sets bit i by moving the wire at the read logic from the ``L`` pin
+of ``u_low`` to the ``H`` pin of ``u_high`` on M1 and M2, and every metal
+revision should change the field, so that software can tell the revisions
+apart. The pairs lie in the spine, at most 1.37 um apart (cell centres in
+the top's frame, run 034):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - ``u_low`` (um)
+     - ``u_high`` (um)
+     - Net of ``u_low``, and its loads
+   * - 0
+     - 312.201, 87.885
+     - 311.985, 86.535
+     - ``u_regs._1391_``, to ``u_regs._3358_/A``
+   * - 1
+     - 314.037, 89.505
+     - 313.443, 88.965
+     - ``u_regs._1392_``, to ``u_regs._3514_/B2`` and ``/B3``
+   * - 2
+     - 345.249, 87.075
+     - 344.871, 86.805
+     - ``u_regs._1393_``, to ``u_regs._3664_/A2``
+   * - 3
+     - 316.683, 85.995
+     - 315.441, 86.535
+     - ``u_regs._1394_``, to ``u_regs._3717_/B1``
+   * - 4
+     - 316.035, 89.235
+     - 316.791, 89.775
+     - ``u_regs._1395_``, to ``u_regs._3754_/A``
+   * - 5
+     - 346.491, 87.075
+     - 346.761, 86.805
+     - ``u_regs._1396_``, to ``u_regs._3880_/B1``
+   * - 6
+     - 315.549, 88.425
+     - 315.333, 89.235
+     - ``u_regs._1397_``, to ``u_regs._3893_/A``
+   * - 7
+     - 315.873, 89.235
+     - 316.899, 89.235
+     - ``u_regs._1398_``, to ``u_regs._4011_/A``
 
 Views
 -----
@@ -747,12 +918,12 @@ high and sets the 10 ns ``clk`` period, on the top's netlist and SPEF with
 the partition's models under the eight instances, as the top's sign-off
 times it.
 
-In the base top's models of release 1.1, each corner written in a session
-of its own from the run 032 layout, the clock-to-output of ``bs_ready``
-reads 719.5 ps slow, 531.6 ps typical and 423.2 ps fast at the first table
-entry, and the model's clock insertion (``max_clock_tree_path``) 485.9,
-362.9 and 293.1 ps, so the corners were not mixed (release 1.0.1: 650.7,
-481.3 and 384.6 ps; 445.8, 332.9 and 268.2 ps).
+In the base top's models of release 1.2, each corner written in a session
+of its own from the run 034 layout, the clock-to-output of ``bs_ready``
+reads 667.6 ps slow, 488.7 ps typical and 384.1 ps fast at the first table
+entry, and the model's clock insertion (``max_clock_tree_path``) 424.6,
+316.1 and 255.3 ps, so the corners were not mixed (release 1.1: 719.5,
+531.6 and 423.2 ps, and 485.9, 362.9 and 293.1 ps).
 
 The ECO revision keeps the frozen top. Its netlist is the base top's, its
 GDS merges the ECO partition's layout, and its abstract and models are read
@@ -794,8 +965,8 @@ Note these limits of the views:
 - The top's abstract has not been read into a chip floorplan or router,
   and the models have not been compared with flat timing of the chip.
 - ``make handoff`` needs the reports and console logs of a whole
-  ``make signoff``, and fails without them. The release run of release
-  1.1 (run 032) wrote the views that this page describes.
+  ``make signoff``, and fails without them. The views of release 1.2 are
+  those that its release run (run 034) wrote.
 
 The partition is timed at the top by its views alone. Flat timing across
 both levels is one of the project's own checks. It links both netlists
@@ -858,8 +1029,8 @@ that corner, midway between early and late, lies nearest the mean. The
 timer adds that pin's clock latency to the delay, the late one to a maximum
 and the early one to a minimum. A beam-sample input of the top with
 ``-max 400`` at SS must thus arrive 400 ps after the late clock edge at the
-reference register, which comes a little after the mean arrival of 438.5 ps
-given in Clock entry and latency.
+reference register, which comes a little after the mean arrival at the port
+registers given in Clock entry and latency.
 
 The nearest register is a different one at each corner, so a file must be
 read only with the libraries and parasitics of its own corner. Read at
@@ -907,34 +1078,42 @@ timer took the early arrival with pessimism removal for setup, and read
 the port-limited slacks of release 1.0.1 13 to 29 ps lower (the top's
 functional setup 59.8 ps against 89.1 ps). The check therefore runs
 OpenSTA, and with both measures every figure of the four folders equals
-sign-off's (release 1.0.1, run 028; release 1.1, run 032).
+sign-off's (release 1.0.1, run 028; release 1.1, run 032; release 1.2,
+run 034).
 
 What was run
 ------------
 
-Release 1.1 was built and signed off by its release run (run 032), which
-ran ``make signoff RELEASE=1`` and then ``make handoff RUN=032`` in a clean
-clone. Sign-off passed every check of all four configurations under the
-release bars, and our own checks (scan shift, reset X, SLVT share, clock
-report, flat timing and clock-path slew) passed on both revisions, with
-every check rejecting its bad input. Flat timing gave +30.0 ps setup at SS
-and +2.9 ps hold at FF in functional mode (the ``eg_ready`` input, whose
-budget flat timing references to a register inside ``u_layer3``). The
-sign-off and clock report figures above come from the reports and logs of
-that run.
+Release 1.2 was built by its release run (run 034), which ran
+``make signoff RELEASE=1`` and then ``make handoff RUN=034`` in a clean
+clone. The figures on this page were read on the layouts of main at commit
+5077334 (``build/layer``, ``build/top`` and ``build/eco``), which the release
+run rebuilt, and the DEFs of the release run equal them byte for byte.
 
-The partition pins' clock arrivals and the per-interface slacks above come
-from a timing query on the layout flow's parasitics, which is not one of the
-recorded checks; we ran it on the layouts of main at commit c53ffb7, whose
-DEFs and netlists equal run 032's byte for byte. The layout flow's own drop
-estimate comes from its report stage, run again on that placed top, since
-``make signoff`` does not run that stage. The top's timing model figures in
-Views were read from the base revision's models that run 032 delivered. The
-pin positions and directions and the partition pin groups were read from
-the DEFs of run 032, and the decap counts from its reports. The station and
-tap cell counts, the extent of the top's SPEF and the SRAM references in the
-GDS were read from the files of run 028 and not read again; release 1.1
-kept the stations' rows and cells (every station cell has the same master,
-place and orientation in both DEFs).
+The sign-off figures come from the release run, which passed every check
+of all four configurations under the release bars. Clock arrivals at the
+top's port registers, clock slew and data transitions at the top also come
+from our own checks and the timing query below, where the text says so.
+
+Our own checks (scan shift, reset X, SLVT share, clock report, flat timing,
+clock-path slew, spare cells and the hold-buffer count) passed on both
+revisions of these layouts, and flat timing gave the figures in Port
+timing.
+
+The partition pins' clock arrivals, the per-interface slacks and the
+station transitions come from a timing query with the layout flow's timer
+and parasitics, which is not one of the recorded checks. We ran the same
+query on the layout of release 1.1 for the comparisons above. The layout
+flow's own drop estimate comes from its report stage, run again on the
+placed top (and on release 1.1's, which gave that release's figures again),
+since ``make signoff`` does not run that stage. The pins of both levels and
+the station cells were compared with release 1.1's DEFs, the decap counts
+were read from the layout reports, and the spare clusters and tie pairs
+from the DEFs and our spare-cell check. The tap counts in Views were
+counted in the final netlists, which hold as many as release 1.1's. The
+extent of the top's SPEF and the SRAM references in the GDS were read from
+the files of run 028 and not read again. The top's timing model figures in
+Views were read from the models that the hand-off of run 034 delivered, and
+its hand-off check gave every figure equal to sign-off's (0.000 ps).
 
 The views were not read into a chip floorplan or timer.
