@@ -733,8 +733,9 @@ Every gate input and the D input of every spare flop go to one of the
 cluster's tie-low cells, and every gate output is open. Each cluster also
 holds one tie-high cell with its output open. The spare flops are on a leaf
 of ``clk``, on ``scan_en`` and in the scan chains (see Scan). The spares
-and their ties are fixed in place, and they and the tie nets are
-dont_touch. A chip flow that reads the block's netlist must keep them, and
+and their ties are fixed in place, and the spare gates, the ties and the
+tie nets are dont_touch (the spare flops are not, since the tree and the
+chains connect them). A chip flow that reads the block's netlist must keep them, and
 lint will report their open outputs and the unloaded tie-high cells, which
 are intended.
 
