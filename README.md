@@ -278,5 +278,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make handoff RUN=NNN` | after `make signoff`, the hand-off views of both revisions and levels in `build/handoff/`, each folder with a manifest (see `doc/integration.rst`, section "Views"), then each folder timed afresh against its sign-off report (`make check-handoff`) |
 
 Build outputs go to `build/`, which is never committed. CI passed 11 of 11
-steps with an empty HOME on a clean clone of fec8574, the release 1.1
-commit, in 17 minutes.
+steps with an empty HOME on a clean clone of dfa4a8b, which adds only
+records and documents to the release 1.2 commit 5077334, in 21 minutes.
