@@ -1,7 +1,9 @@
 # Own checks beside sign-off, in Poppy and laypnr's timer, and their bad inputs
 
 .PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat check-bad check-bad-layout \
-  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco
+  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco \
+  check-scan-layer-metal check-scan-top-metal check-xprop-metal check-slvt-metal check-spares-metal check-hold-buffers-metal \
+  check-clocks-metal check-flat-metal
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_DIR = $(BUILD)/checks
@@ -155,13 +157,13 @@ check-clocks:
 # Flat timing
 FLAT_LINES = ^(partition copies|mode|func|shift|FLAT|Found)
 
-# flat_env (partition netlist, partition SPEF)
+# flat_env (partition netlist, partition SPEF[, top netlist, top SPEF])
 flat_env = env $(CHECK_LEFS) ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x64.lef \
   SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
   DESIGN_NAME=demap_top BLOCK_NAME=demap_layer \
-  BLOCK_NETLIST=$(1) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+  BLOCK_NETLIST=$(1) TOP_NETLIST=$(or $(3),$(TOP_FINAL_NETLIST)) \
   BLOCK_SPEF_SLOW=$(2) BLOCK_SPEF_FAST=$(2) \
-  TOP_SPEF_SLOW=$(TOP_FINAL_SPEF) TOP_SPEF_FAST=$(TOP_FINAL_SPEF) \
+  TOP_SPEF_SLOW=$(or $(4),$(TOP_FINAL_SPEF)) TOP_SPEF_FAST=$(or $(4),$(TOP_FINAL_SPEF)) \
   SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc"
 
 check-flat:
@@ -209,6 +211,60 @@ check-flat-eco:
 	$(call logged,eco_flat_shift,$(call flat_env,$(ECO_LAYER_FINAL_NETLIST),$(ECO_LAYER_FINAL_SPEF)) SIGNOFF_MODE=shift \
 	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
 
+# Metal revision
+# Both levels are fixed in metal, so every check takes the metal layouts of
+# both, and the spare check lists the spares in use.
+METAL_CHECK_DIR = $(BUILD)/metal/checks
+METAL_LAYER_FINAL = $(BUILD)/metal/layer/final
+METAL_TOP_FINAL = $(BUILD)/metal/top/final
+METAL_LAYER_VIEWS = $(BUILD)/metal/layer/views
+METAL_CHECKS = check-scan-layer-metal check-scan-top-metal check-xprop-metal check-slvt-metal check-spares-metal \
+  check-hold-buffers-metal check-clocks-metal check-flat-metal
+
+$(METAL_CHECKS): CHECK_DIR = $(METAL_CHECK_DIR)
+
+check-scan-layer-metal: $(CELL_MODELS)
+	$(call logged,metal_scan_layer,$(call scan_run,metal_scan_layer,$(METAL_LAYER_FINAL).v,demap_layer,clk,rst_n),^SCAN PASS,$(SCAN_LINES))
+
+check-scan-top-metal: $(CELL_MODELS)
+	$(call logged,metal_scan_top,$(call scan_run,metal_scan_top,$(METAL_TOP_FINAL).v $(METAL_LAYER_FINAL).v,demap_top,clk pclk,rst_n presetn),^SCAN PASS,$(SCAN_LINES))
+
+check-xprop-metal: $(CELL_MODELS)
+	$(call logged,metal_xcheck_layer_rtl,$(call xcheck_run,-DXCHECK_LAYER,$(call metal_rtl,$(LAYER_RTL))),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,metal_xcheck_top_rtl,$(call xcheck_run,,$(call metal_rtl,$(TOP_RTL))),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,metal_xcheck_layer_netlist,$(call xcheck_run,-DXCHECK_LAYER,$(METAL_LAYER_FINAL).v),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,metal_xcheck_top_netlist,$(call xcheck_run,,$(METAL_TOP_FINAL).v $(METAL_LAYER_FINAL).v),^XCHECK PASS,$(XCHECK_LINES))
+
+check-slvt-metal:
+	$(call logged,metal_slvt_layer_def,python3 checks/slvt_share.py --def $(METAL_LAYER_FINAL).def,^SLVT PASS,$(SLVT_LINES))
+	$(call logged,metal_slvt_chip,python3 checks/slvt_share.py --netlist $(METAL_TOP_FINAL).v $(METAL_LAYER_FINAL).v --top demap_top,^SLVT PASS,$(SLVT_LINES))
+
+METAL_SPARE_LINES = $(SPARE_LINES)|^(spares in use|used|inputs of spares)
+
+check-spares-metal:
+	$(call logged,metal_spares_layer,$(call spare_run,$(METAL_LAYER_FINAL).def,metal --allow-used,$(METAL_LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(METAL_SPARE_LINES))
+	$(call logged,metal_spares_top,$(call spare_run,$(METAL_TOP_FINAL).def,metal --allow-used --registers $(BUILD)/metal/rtl/top/top_regs.sv,$(METAL_LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(METAL_SPARE_LINES))
+
+check-hold-buffers-metal:
+	$(call logged,metal_hold_buffers_layer,python3 scripts/hold_buffers.py --max 1159 $(METAL_LAYER_FINAL).v,^HOLD BUFFERS PASS,$(HOLD_LINES))
+	$(call logged,metal_hold_buffers_top,python3 scripts/hold_buffers.py --max 1779 $(METAL_TOP_FINAL).v,^HOLD BUFFERS PASS,$(HOLD_LINES))
+
+check-clocks-metal:
+	$(call logged,metal_clocks_layer,$(call layer_clock_run,$(METAL_LAYER_FINAL).def,$(METAL_LAYER_FINAL).spef),^CLOCKS PASS,$(CLOCK_LINES))
+	$(call logged,metal_clocks_top,$(clock_env) DESIGN_FILE=$(METAL_TOP_FINAL).def \
+	  ADDITIONAL_LEFS="$(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(METAL_LAYER_VIEWS)/demap_layer.lef" \
+	  SLOW_LIB_FILES="$(SLOW_LIBS) $(METAL_LAYER_VIEWS)/demap_layer_slow.lib" \
+	  FAST_LIB_FILES="$(FAST_LIBS) $(METAL_LAYER_VIEWS)/demap_layer_fast.lib" \
+	  SPEF_SLOW=$(METAL_TOP_FINAL).spef SPEF_FAST=$(METAL_TOP_FINAL).spef \
+	  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc" \
+	  $(LAYPNR_CHECK) checks/clock_report.tcl,^CLOCKS PASS,$(CLOCK_LINES))
+
+check-flat-metal:
+	$(call logged,metal_flat_func,$(call flat_env,$(METAL_LAYER_FINAL).v,$(METAL_LAYER_FINAL).spef,$(METAL_TOP_FINAL).v,$(METAL_TOP_FINAL).spef) SIGNOFF_MODE=func \
+	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+	$(call logged,metal_flat_shift,$(call flat_env,$(METAL_LAYER_FINAL).v,$(METAL_LAYER_FINAL).spef,$(METAL_TOP_FINAL).v,$(METAL_TOP_FINAL).spef) SIGNOFF_MODE=shift \
+	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
+
 # Bad inputs
 # Every check must reject its case from tests/cases. The good scan case
 # must pass first, so the two faulty ones fail on their fault alone.
@@ -249,4 +305,8 @@ check-bad-layout:
 	$(call logged,bad_spares_top_good,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
 	$(call rejected,spare_revision_tie_moved,$(call spare_top_fault,revision_tie_moved),revision bit 0: ties [0-9.]+ um apart. more than 5 um)
 	$(call rejected,hold_buffers_over,python3 scripts/hold_buffers.py --max 0 $(LAYER_FINAL_NETLIST),HOLD BUFFERS FAIL: .* over 0)
+	$(call logged,bad_spares_metal_good,$(call spare_run,$(METAL_LAYER_FINAL).def,metal --allow-used,$(METAL_LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
+	$(call rejected,spare_used_input_open,python3 $(CASES)/spare_faults.py used_input_open $(METAL_LAYER_FINAL).def $(CHECK_DIR)/bad/spare_used_input_open.def && \
+	  $(call spare_run,$(CHECK_DIR)/bad/spare_used_input_open.def,bad --allow-used,$(METAL_LAYER_VIEWS)/demap_layer.lef),spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is open)
+	$(call rejected,spare_in_use_in_base,$(call spare_run,$(METAL_LAYER_FINAL).def,base,$(METAL_LAYER_VIEWS)/demap_layer.lef),drives net .* so the spare is in use)
 	@echo "check-bad-layout: every check rejected its bad input"

@@ -1,6 +1,6 @@
 # Clock-tree slew of the final layouts in laypnr's timer, every corner and mode
 
-.PHONY: check-clock-slew check-clock-slew-eco check-bad-clock-slew
+.PHONY: check-clock-slew check-clock-slew-eco check-clock-slew-metal check-bad-clock-slew
 
 CLOCK_SLEW_LAYER ?= $(BUILD)/layer
 CLOCK_SLEW_TOP ?= $(BUILD)/top
@@ -24,7 +24,7 @@ LAYER_SLEW_SDC = constraints/demap_layer_io.sdc constraints/demap_layer.sdc
 TOP_SLEW_SDC = constraints/demap_top_io.sdc constraints/demap_top.sdc
 
 # Each run takes four threads, so the runs go one at a time.
-.NOTPARALLEL: check-clock-slew check-clock-slew-eco
+.NOTPARALLEL: check-clock-slew check-clock-slew-eco check-clock-slew-metal
 
 check-clock-slew: $(addprefix clock-slew-layer-,$(CLOCK_SLEW_STEMS)) $(addprefix clock-slew-top-,$(CLOCK_SLEW_STEMS))
 
@@ -44,6 +44,19 @@ clock-slew-eco-layer-%:
 
 clock-slew-eco-top-%:
 	$(call logged,clock_slew_eco_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_ECO_TOP)/final.def,$(CLOCK_SLEW_TOP)/final.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_ECO_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_ECO_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+
+# Metal revision
+# Both levels have layouts and parasitics of their own.
+CLOCK_SLEW_METAL_LAYER ?= $(BUILD)/metal/layer
+CLOCK_SLEW_METAL_TOP ?= $(BUILD)/metal/top
+
+check-clock-slew-metal: $(addprefix clock-slew-metal-layer-,$(CLOCK_SLEW_STEMS)) $(addprefix clock-slew-metal-top-,$(CLOCK_SLEW_STEMS))
+
+clock-slew-metal-layer-%:
+	$(call logged,clock_slew_metal_layer_$*,$(call clock_slew_run,$(CLOCK_SLEW_METAL_LAYER)/final.def,$(CLOCK_SLEW_METAL_LAYER)/final.spef,$(LAYER_SLEW_SDC)),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+
+clock-slew-metal-top-%:
+	$(call logged,clock_slew_metal_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_METAL_TOP)/final.def,$(CLOCK_SLEW_METAL_TOP)/final.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_METAL_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_METAL_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
 
 # Bad inputs
 # One BUFx2 clocks 32 flops, over the limit that the case's own SDC sets,

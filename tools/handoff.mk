@@ -2,7 +2,7 @@
 # abstract and timing models from laypnr, the constraints of each mode and
 # corner from openroad, and a manifest of each folder
 
-.PHONY: handoff-base handoff-eco check-handoff check-bad-handoff
+.PHONY: handoff-base handoff-eco handoff-metal check-handoff check-bad-handoff
 
 HANDOFF_DIR := $(BUILD)/handoff
 RUN ?= unrecorded
@@ -37,8 +37,21 @@ eco_top_gds := build/eco/top/final.gds
 eco_top_run := demap_top_eco
 eco_top_env := TOP_DEF=$(eco_top_layout)
 
-top_netlist := build/top/final.v
-top_spef := build/top/final.spef
+# The metal revision has a top of its own, read from its DEF like the ECO's.
+metal_layer := build/metal/layer
+metal_layer_views := build/metal/layer/views
+metal_layer_run := demap_layer_metal
+metal_top_layout := build/metal/top/final.def
+metal_top_gds := build/metal/top/final.gds
+metal_top_run := demap_top_metal
+metal_top_env := TOP_DEF=$(metal_top_layout)
+
+base_top_netlist := build/top/final.v
+base_top_spef := build/top/final.spef
+eco_top_netlist := $(base_top_netlist)
+eco_top_spef := $(base_top_spef)
+metal_top_netlist := build/metal/top/final.v
+metal_top_spef := build/metal/top/final.spef
 
 # Files of each folder
 # Each entry is FILE=SOURCE, and a file made from several sources lists them
@@ -58,7 +71,7 @@ handoff_copies_demap_layer = \
 
 handoff_copies_demap_top = \
   demap_top.gds=$($(1)_top_gds) \
-  demap_top.v=$(top_netlist) \
+  demap_top.v=$($(1)_top_netlist) \
   $(call handoff_signoff_copies,$($(1)_top_run),demap_top)
 
 # handoff_sdc_sources (revision, level, corner): what a resolved SDC is
@@ -75,7 +88,7 @@ handoff_made_demap_layer = $(call handoff_made_sdc,$(1),demap_layer)
 handoff_made_demap_top = \
   $(call handoff_made_sdc,$(1),demap_top) \
   demap_top.lef=$($(1)_top_layout) \
-  $(foreach corner,$(handoff_corners),demap_top_$(corner).lib=$($(1)_top_layout)+$(top_spef)+$($(1)_layer_views)/demap_layer_$(corner).lib+constraints/demap_top.sdc)
+  $(foreach corner,$(handoff_corners),demap_top_$(corner).lib=$($(1)_top_layout)+$($(1)_top_spef)+$($(1)_layer_views)/demap_layer_$(corner).lib+constraints/demap_top.sdc)
 
 pair_file = $(firstword $(subst =, ,$(1)))
 pair_source = $(lastword $(subst =, ,$(1)))
@@ -142,7 +155,7 @@ handoff_top_env = $(PNR_ENV) $($(1)_top_env) \
   ADDITIONAL_LEFS="$(SRAM_LEF) $($(1)_layer_views)/demap_layer.lef" \
   RESULTS_DIR=build/top \
   VIEWS_DIR=$(HANDOFF_DIR)/$(1)/demap_top \
-  SPEF_FILE=$(top_spef) \
+  SPEF_FILE=$($(1)_top_spef) \
   SIGNOFF_MODE=func
 
 define handoff_top_views
@@ -151,7 +164,7 @@ $(HANDOFF_DIR)/$(1)/demap_top/demap_top.lef: flow/top_views.tcl flow/common.tcl 
 	$$(call laypnr_run,flow/top_views.tcl,top_lef,$$(call handoff_top_env,$(1)) VIEW=lef,$(HANDOFF_DIR)/$(1))
 
 $(HANDOFF_DIR)/$(1)/demap_top/demap_top_%.lib: flow/top_views.tcl flow/common.tcl flow/top_settings.tcl \
-    constraints/demap_top.sdc $($(1)_top_layout) $(top_spef) $($(1)_layer_views)/demap_layer_%.lib
+    constraints/demap_top.sdc $($(1)_top_layout) $($(1)_top_spef) $($(1)_layer_views)/demap_layer_%.lib
 	$$(call laypnr_run,flow/top_views.tcl,top_$$*,$$(call handoff_top_env,$(1)) VIEW=$$* \
 	  VIEW_LIB_FILES="$$(LIBS_$$*) $($(1)_layer_views)/demap_layer_$$*.lib" VIEW_SDC_FILES=constraints/demap_top.sdc,$(HANDOFF_DIR)/$(1))
 endef
@@ -168,11 +181,12 @@ $(foreach level,demap_layer demap_top, \
   $(eval handoff_inputs += $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(level))/layout/final.def) \
   $(eval $(call handoff_folder,$(1),$(level))))
 $(eval $(call handoff_top_views,$(1)))
-$(eval handoff_inputs += $($(1)_top_layout) $(top_spef))
+$(eval handoff_inputs += $($(1)_top_layout) $($(1)_top_spef))
 endef
 
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,eco))
+$(eval $(call handoff_revision,metal))
 
 # A missing input fails here with its name, since hand-off builds nothing
 # that sign-off judges.
@@ -217,7 +231,7 @@ check-handoff: check-handoff-$(1)-$(2)
 check-handoff-$(1)-$(2): $$$$(HANDOFF_TIMING_LIBS)
 	$$(call logged,handoff_$(1)_$(2),$$(call handoff_timing,$(HANDOFF_DIR)/$(1)/$(2)),^HANDOFF TIMING PASS,$$(HANDOFF_TIMING_LINES))
 endef
-$(foreach revision,base eco,$(foreach level,demap_layer demap_top,$(eval $(call check_handoff,$(revision),$(level)))))
+$(foreach revision,base eco metal,$(foreach level,demap_layer demap_top,$(eval $(call check_handoff,$(revision),$(level)))))
 
 # A copy of the base partition's folder whose functional clock at SS is cut
 # by 10%, which costs about 100 ps of setup slack
