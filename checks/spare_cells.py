@@ -489,6 +489,15 @@ def chain_end(netlist, flop, scan_in, scan_out):
 
 
 # Ties
+def input_fault(netlist, instance, pin):
+    """An input of a spare in use must have exactly one driver."""
+    net = netlist.net_of.get((instance, pin))
+    driver, reason = netlist.single_driver(net)
+    if reason:
+        return f"{instance}/{pin} {reason}"
+    return None
+
+
 def tie_fault(netlist, spares, instance, pin):
     net = netlist.net_of.get((instance, pin))
     driver, reason = netlist.single_driver(net)
@@ -712,6 +721,8 @@ def main():
     parser.add_argument("--revision-bits", type=int, default=8, help="ID bits from revision tie pairs in the top")
     parser.add_argument("--revision-distance", type=float, default=5.0, help="um between the centres of a pair")
     parser.add_argument("--registers", default=REGISTERS, help="RTL that holds ID_VALUE")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="a metal revision: spares in use are listed and their inputs may leave the ties")
     args = parser.parse_args()
 
     try:
@@ -861,6 +872,7 @@ def main():
         roots = {}
         chains = {}
         tree_faults, enable_faults, chain_faults, tie_faults = [], [], [], []
+        used = []
         for flop in flops:
             master = masters[spares[flop].master]
             missing = [pin for pin in ("D", "SE", "SI") if pin not in master.pins]
@@ -882,22 +894,36 @@ def main():
             else:
                 chains[(start, end)] = chains.get((start, end), 0) + 1
             fault = tie_fault(netlist, spares, flop, "D")
-            if fault:
+            if fault and args.allow_used:
+                used.append(flop)
+                driven = input_fault(netlist, flop, "D")
+                if driven:
+                    tie_faults.append(driven)
+            elif fault:
                 tie_faults.append(fault)
 
         # Spare logic
+        # A logic spare is in use when its output has a load. In a metal
+        # revision its inputs may then leave the ties, but must be driven.
         open_faults = []
         inputs = sum(len(masters[spares[name].master].inputs) for name in logic) + len(flops)
         for name in logic:
             master = masters[spares[name].master]
+            loaded = [pin for pin in master.outputs
+                      if netlist.net_of.get((name, pin)) and len(layout.nets[netlist.net_of[(name, pin)]].pins) > 1]
+            if loaded and args.allow_used:
+                used.append(name)
+                for pin in master.inputs:
+                    fault = input_fault(netlist, name, pin)
+                    if fault:
+                        tie_faults.append(fault)
+                continue
             for pin in master.inputs:
                 fault = tie_fault(netlist, spares, name, pin)
                 if fault:
                     tie_faults.append(fault)
-            for pin in master.outputs:
-                net = netlist.net_of.get((name, pin))
-                if net and len(layout.nets[net].pins) > 1:
-                    open_faults.append(f"{name}/{pin} drives net {net}, so the spare is in use")
+            for pin in loaded:
+                open_faults.append(f"{name}/{pin} drives net {netlist.net_of[(name, pin)]}, so the spare is in use")
         open_ties = [name for name in ties if not any(
             netlist.net_of.get((name, pin)) and len(layout.nets[netlist.net_of[(name, pin)]].pins) > 1
             for pin in masters[spares[name].master].outputs)]
@@ -912,8 +938,25 @@ def main():
     print(f"flops in a scan chain: {len(flops) - len(chain_faults)} of {len(flops)}")
     for (start, end), count in sorted(chains.items()):
         print(f"  chain {start} to {end}: {count}")
-    outputs = sum(len(masters[spares[name].master].outputs) for name in logic)
-    print(f"inputs tied to spare ties: {inputs - len(tie_faults)} of {inputs} "
+    outputs = sum(len(masters[spares[name].master].outputs) for name in logic if name not in used)
+    used_inputs = sum(len(masters[spares[name].master].inputs) for name in used if name in logic) \
+        + sum(1 for name in used if name in flops)
+    if args.allow_used:
+        print(f"spares in use: {len(used)} of {len(spares)}")
+        used_clusters = sorted({SPARE.match(name).group(1) for name in used}, key=int)
+        print("used    " + " ".join(f"{short(master):>{width}}" for master, width in zip(columns, widths)) + "    all")
+        for cluster in used_clusters:
+            names = [name for name in used if SPARE.match(name).group(1) == cluster]
+            counts = {}
+            for name in names:
+                counts[spares[name].master] = counts.get(spares[name].master, 0) + 1
+            print(f"{'c' + cluster:7} " + " ".join(f"{counts.get(master, 0):>{width}}" for master, width in zip(columns, widths))
+                  + f" {len(names):>6}")
+        print(f"inputs of spares in use, driven: {used_inputs - sum(1 for fault in tie_faults if fault.split('/')[0] in used)} "
+              f"of {used_inputs}")
+    unused_inputs = inputs - used_inputs
+    unused_faults = sum(1 for fault in tie_faults if fault.split("/")[0] not in used)
+    print(f"inputs tied to spare ties: {unused_inputs - unused_faults} of {unused_inputs} "
           f"({len(ties)} tie cells, {len(open_ties)} with the output open)")
     print(f"logic outputs open: {outputs - len(open_faults)} of {outputs}")
     for group in (tree_faults, enable_faults, chain_faults, tie_faults, open_faults):

@@ -154,6 +154,21 @@ def untie_input(text, target):
     sys.exit("no spare input on a spare tie net")
 
 
+def open_used_input(text, target):
+    """A metal revision's spare in use loses the net on one input."""
+    _, nets = read_nets(text)
+    for net in nets:
+        if any(re.match(r"spare_c\d{2,}_tie", pin[0]) for pin in net.pins):
+            continue
+        inputs = [pin for pin in net.pins if pin[0].startswith("spare_") and pin[1] in ("A", "B", "A1", "A2", "B1", "B2", "D")]
+        if inputs:
+            net.pins.remove(inputs[0])
+            write(text, target, nets)
+            print(f"{inputs[0][0]}/{inputs[0][1]} taken off net {net.name}")
+            return
+    sys.exit("no spare in use")
+
+
 def move_revision_tie(text, target, bit, distance):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units:
@@ -172,7 +187,7 @@ def move_revision_tie(text, target, bit, distance):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=("cluster_removed", "clock_from_port", "clock_undriven", "input_open",
-                                          "revision_tie_moved"))
+                                          "revision_tie_moved", "used_input_open"))
     parser.add_argument("good")
     parser.add_argument("bad")
     parser.add_argument("--cluster", help="cluster to remove, such as c07")
@@ -188,6 +203,8 @@ def main():
         move_clock(text, args.bad, args.clock_port)
     elif args.fault == "clock_undriven":
         move_clock(text, args.bad, None)
+    elif args.fault == "used_input_open":
+        open_used_input(text, args.bad)
     elif args.fault == "revision_tie_moved":
         move_revision_tie(text, args.bad, args.bit, args.distance)
     else:
