@@ -25,14 +25,14 @@ endef
 .PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks handoff
 all: help
 help:
-	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | signoff | handoff | check-handoff"
+	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | metal | signoff | handoff | check-handoff"
 
 # Every level from the RTL to GDS, then the sign-off command one level at a
 # time and the project's own checks. A failing level stops nothing after it,
 # so one run shows every miss; the target fails if any step failed.
 signoff:
 	@failed=0; \
-	for step in signoff-layer signoff-top signoff-eco signoff-checks; do \
+	for step in signoff-layer signoff-top signoff-eco signoff-metal signoff-checks; do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; failed=1; }; \
 	done; \
 	exit $$failed
@@ -55,15 +55,29 @@ signoff-eco: layer-finish layer-views top-gds
 	$(call signoff_run,$(BUILD)/signoff-configs/demap_layer_eco.toml,demap_layer_eco)
 	$(call signoff_run,$(BUILD)/signoff-configs/demap_top_eco.toml,demap_top_eco)
 
-signoff-checks: layer-finish top-gds eco-layer eco-views eco-top
+# The metal revision: the fix on the routed base of both levels, then its
+# configurations, written like the ECO's
+signoff-metal: layer-finish layer-views top-gds
+	$(MAKE) --no-print-directory metal-synth metal
+	mkdir -p $(BUILD)/signoff-configs
+	python3 scripts/variant_config.py signoff/demap_layer.toml signoff/demap_layer_metal.toml \
+	  demap_layer demap_layer-metal $(BUILD)/signoff-configs/demap_layer_metal.toml
+	python3 scripts/variant_config.py signoff/demap_top.toml signoff/demap_top_metal.toml \
+	  demap_top demap_top-metal $(BUILD)/signoff-configs/demap_top_metal.toml
+	$(call signoff_run,$(BUILD)/signoff-configs/demap_layer_metal.toml,demap_layer_metal)
+	$(call signoff_run,$(BUILD)/signoff-configs/demap_top_metal.toml,demap_top_metal)
+
+signoff-checks: layer-finish top-gds eco-layer eco-views eco-top metal
 	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat \
 	  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco \
-	  check-clock-slew check-clock-slew-eco check-bad check-bad-layout check-bad-clock-slew
+	  check-scan-layer-metal check-scan-top-metal check-xprop-metal check-slvt-metal check-spares-metal check-hold-buffers-metal \
+	  check-clocks-metal check-flat-metal \
+	  check-clock-slew check-clock-slew-eco check-clock-slew-metal check-bad check-bad-layout check-bad-clock-slew
 
 # Hand-off views of both revisions, from the layouts and the sign-off runs
 # already in build/. It runs no sign-off and fails where a report is missing.
 # Each folder is then timed afresh from its own files.
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-metal
 	$(MAKE) --no-print-directory check-handoff check-bad-handoff
 
 -include tools/*.mk

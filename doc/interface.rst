@@ -11,6 +11,12 @@ behind them are in the implementation plan.
 All numbers below are exact. Where two requests can meet on one resource the
 outcome is given, or the order is stated to be free.
 
+The design has three revisions. The base revision is the reference. The
+profile-3 revision (the ECO) changes the quantizer's profile 3, and the metal
+revision, made on the base layout by a change of metal layers only, adds a
+block sequence number to the block header and reads 0x01 in the revision
+field of ``ID``. Everything else is the same in all three.
+
 Clocks and resets
 -----------------
 
@@ -464,8 +470,18 @@ then one zero word if needed to make the count even.
      - starting step
    * - [46:36]
      - LLR count of the block
-   * - [63:47]
+   * - [50:47]
+     - block sequence number in the metal revision, zero in the others
+   * - [63:51]
      - zero
+
+The block sequence number is the number of this layer's block headers that
+have left the partition since the last core reset, modulo 16. The first
+block after a core reset carries 0, the next 1, and after 15 the count wraps
+to 0. Only core reset clears it. A disabled layer sends no blocks, so its
+count stands still, and it goes on from there when the layer is enabled
+again. For example, a layer that has sent 37 blocks since reset writes 5
+into the 38th header.
 
 The block's codes are packed in order into one bit stream, the first code in
 its lowest bits, and the stream is cut into 64-bit words, the first bits in
@@ -502,8 +518,8 @@ ends with ``pslverr`` returns 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x444D0100
-     - design identifier and revision
+     - 0x444D0100, 0x444D0101 in the metal revision
+     - design identifier [31:8] and revision field [7:0]
    * - 0x004
      - ``LAYER_EN``
      - RW
