@@ -114,7 +114,7 @@ $(2)/metal_edit.def: flow/metal_edit.tcl $(METAL_COMMON) $(4)/final.odb
 	$$(call laypnr_run,flow/metal_edit.tcl,metal_edit,$$($(3)) METAL_BASE=$(4)/final.odb,$(2))
 	@cat $(2)/reports/metal_edit.txt
 
-$(2)/metal_route.def: flow/metal_route.tcl $(METAL_COMMON) $(2)/metal_edit.def
+$(2)/metal_route.def: flow/metal_route.tcl $(METAL_COMMON) $(5) $(2)/metal_edit.def
 	$$(call laypnr_run,flow/metal_route.tcl,metal_route,$$($(3)),$(2))
 	@grep -E 'held .* nets|GRT-0018|DRT-0199' $(2)/logs/metal_route.log | tail -3
 
