@@ -679,6 +679,69 @@ other chains are as in the base, and loading still takes 2,599 shift
 cycles. In run 034 the scan check shifted data through every chain of both
 revisions without a wrong bit.
 
+Metal revision
+--------------
+
+The metal revision adds a block sequence number to every header (bits
+[50:47]) and reads 0x444D0101 in ``ID``. It was made on release 1.2's
+routed base layouts of both levels by a change of wires and vias only: no
+cell was added, removed, moved or resized, and fill, decap, the clock tree
+and the pins of both levels are those of the base. The masks that differ
+from the base revision's are these (sign-off's frozen check, with every
+layer listed, on the layouts of main at the time of writing, which run 036
+rebuilt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Changed masks
+     - Unchanged masks
+     - Nets routed again
+   * - ``demap_layer``
+     - M1, V1, M2, V2, M3 (34 nets each), V3, M4 (26 nets each)
+     - V4, M5, V5, M6 and above
+     - 34: 15 of the base (tie nets, the stamp and reset nets, the four
+       ``ew_data`` inputs, four spare scan links) and 19 new
+   * - ``demap_top``
+     - M1, V1, M2, V2, M3 (one net, ``u_regs._1391_``)
+     - V3, M4 and above
+     - 1
+
+The partition's change uses 23 spare cells of clusters 15, 12 and 16 near
+the egress port (implementation plan, "A metal-only fix"). Its pins, LEF
+and port timing stay, apart from ``ew_data[50:47]``, whose registers take a
+new D path through a spare AO21 or AO22. The top's change moves ID bit 0
+from its tie-low to its tie-high. The target for the top was M1, V1 and M2
+only, but the tie-high stands five rows below the load, so the wire climbs
+to M3. The top's V2 and M3 masks therefore differ from the base, which
+``signoff/pending`` records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base against metal
+   * - Partition GDS, DEF and netlist
+     - differ in the 34 nets; cells, places, fill and decap are the same
+   * - Partition LEF
+     - the same size, pins and obstructions
+   * - Partition Liberty (three corners)
+     - written afresh. Sign-off of the metal partition gives +25.4 ps setup
+       at SS and +7.8 ps hold at FF, as the base, and 17.17 mW on the
+       workload (estimates, as for the base)
+   * - Top GDS, DEF and netlist
+     - differ in one net, and in the partition layout merged into the eight
+       instances
+   * - Top abstract and timing models
+     - written afresh from the metal top's DEF with the metal partition's
+       views; pins and obstructions are the same
+   * - Constraints
+     - written afresh for the revision, from the same constraint sources
+
+The scan chains, their lengths and their inversions are those of the base
+revision: the spare flops that the fix took were already in chains.
+
 Spare cells and revision field
 ------------------------------
 
@@ -804,8 +867,9 @@ the top's frame, run 034):
 Views
 -----
 
-``make handoff`` collects the views of both revisions into
-``build/handoff/REVISION/LEVEL/``, where the revision is ``base`` or ``eco``
+``make handoff`` collects the views of the three revisions into
+``build/handoff/REVISION/LEVEL/``, where the revision is ``base``, ``eco`` or
+``metal``
 and the level is ``demap_layer`` or ``demap_top``. It packs what the layout
 flow and the sign-off runs have already left in ``build/``. It runs no
 sign-off and rebuilds no layout, and it fails when a layout, a sign-off

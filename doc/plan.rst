@@ -862,7 +862,9 @@ Synthesis keeps the module's ports and both cells. The layout keeps both
 ties and the wire of the used one from the floorplan on, and places the
 unused one beside the used one after global placement, at most 1.5 um
 away. A revision that changes a bit moves the wire from one tie's output
-pin to the other's on M1 and M2.
+pin to the other's. Where both ties share the load's row this takes M1 and
+M2. Bit 0's pair in release 1.2 spans five rows, so release 1.3's move of
+that bit needed M3 as well (see "A metal-only fix").
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~
@@ -870,14 +872,58 @@ A metal-only fix
 A fix starts from the release's routed database (``final.odb`` of the
 level). No cell is added, removed, moved or resized, so diffusion, poly and
 the cells' own layouts stay, and only routing layers and their vias change.
-For each spare that the fix uses, its inputs are taken off the tie nets and
-put on their new nets, and its output goes to its loads. The wires of every
-net whose pins changed are removed (``odb::dbWire_destroy``), and an
-incremental global route (``global_route -start_incremental`` and
-``-end_incremental``) and a detailed route connect those nets while every
-other wire stays. A taken flop is already on a leaf and in a chain. If it
-must leave the chain, its neighbours' link is joined in metal. The fix is
-then signed off with its start as the frozen base layers.
+Release 1.3's metal revision (the block sequence number and revision field
+0x01) is the first such fix, and this is how it was made (``eco/``, section
+"Metal revision").
+
+#. Place the change where the spares reach it. The patched RTL should ask
+   for the spare flops' clock, which is the free clock, and for an insertion
+   point on a short local net. The sequence number is therefore counted at
+   the output register and ORed into the header there, not when the FIFO
+   is written.
+#. Write the spare map by hand: which spare pin goes onto which net. For
+   each spare, its inputs leave the tie nets, and its output goes to its
+   loads. The taken flops stay on their leaves and in their chains.
+#. Remove the wires of every net whose pins changed, tie nets included,
+   and only those. A net whose old wires reach a layer that the fix must
+   keep cannot be rerouted, so the map must avoid it.
+#. Route those nets in a scratch session from the edited DEF, with every
+   other routed net turned into special wiring, so that the router can
+   neither rip nor move it, and with only the fix's layers open. Splice the
+   routed nets back into the edited DEF.
+#. Sign the result off with release 1.2's routed DEF as the frozen start
+   (base layers, ports, pins, pin order, outline, clock tree) and the kept
+   layers listed, against the patched RTL and its synthesis.
+
+The incremental route of the database (``global_route -start_incremental``)
+was not used, because the router then also moves neighbouring wires and
+clock trunks. In the partition the fix took 23 spares of three clusters and
+34 nets, 19 of them new, and routed clean on M2 to M4 in under ten seconds.
+At the top it moved one net.
+
+What the next fix should do differently, from what this one found:
+
+* Tie pairs of the revision field must stand in one row, with the load's
+  pin in reach on M2. Bit 0's tie-high stands five rows below its load,
+  and since M1 and M2 carry the rails at every row boundary, the top's fix
+  needed a wire on M3 and V2, where the target was M1 and M2 only. The
+  placement of the unused tie should take the same row, as near the load
+  as the row allows.
+* A spare flop's scan link is an ordinary net and may climb to M5 (11 of the
+  36 spare flops of a partition). Such a flop cannot be used by a fix that
+  keeps M5, because its output net must be rerouted. Spare links should be
+  kept to M4 and below, or chained among the cluster's own flops.
+* The mix served: a 4-bit counter with clear and a 4-bit stamp used two
+  flops and two XOR2 in each of two clusters, and the nearest cluster gave
+  its three AO21, an AO22, three OA21 (as AND2 with one input tied) and
+  the inverters. One XOR2 and one more flop in the nearest cluster would
+  have kept the counter in two clusters. NAND2, AOI22 and the buffer were
+  not needed.
+* Spare flops have QN only, so every flop taken needs an inverter for its
+  true output, which a cluster's four INVx1 covered.
+
+Sizes
+-----
 
 Sizes
 -----

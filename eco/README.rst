@@ -98,3 +98,102 @@ the base (``final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds`` and
        it
 
 Results are recorded in the run table and in the run record of the ECO.
+
+Metal revision
+==============
+
+The metal revision adds a block sequence number to every block header and
+reads 0x01 in the revision field of ``ID`` (Interface specification, "Block
+format" and "APB registers"). It is built on the routed base layouts of
+release 1.2 and changes wires and vias only, so every cell, the fill, the
+decap, the clock tree and the pins stay as they are.
+
+RTL change
+----------
+
+``metal.patch`` changes ``demap_layer.sv`` and ``top_regs.sv``. Make copies
+``rtl/`` to ``build/metal/rtl/`` and applies it there with no fuzz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or signal
+     - Change
+   * - ``block_sequence[3:0]``
+     - New, on the free clock. Cleared by core reset, and advanced by
+       ``header_out`` (``reset_n`` and ``word_first``, the value that the
+       ``ew_first`` register takes).
+   * - ``ew_data[50:47]``
+     - Take ``block_sequence`` ORed in while ``header_out`` is high. A header
+       leaves the output FIFO with these bits at zero.
+   * - ``ID`` bit 0
+     - From the tie-high of its revision pair (``ID_VALUE`` 0x444D0101).
+
+We placed the change where the spares could carry it. The spare flops hang
+on the free clock's leaves, so the count runs on the free clock, and the
+output register's data inputs are short local nets next to a cluster. A
+count taken when the FIFO is written would have needed the datapath clock
+gate's enable in every term and a gate in front of 16 FIFO flops.
+
+Layout
+------
+
+No tool computes the patch, so the spare map in ``flow/metal_settings.tcl``
+gives it by hand: for each net, the spare pins that go onto it. The nets of
+the base are named as in the routed netlist (``_2461_`` is the ``ew_first``
+register's D input, ``_1598_`` the ``reset_n`` register's QN). Sign-off's
+equivalence checks then prove the result against the patched RTL and its
+synthesis. The partition's counter uses spares of clusters 15, 12 and 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - count bits 0 to 3
+     - ``spare_c15_sdfh0``, ``spare_c15_sdfh1``, ``spare_c12_sdfh0``,
+       ``spare_c16_sdfh1``; QN gives the inverted count to an XOR2 and
+       through an INVx1 to the carry and stamping gates
+   * - carries
+     - three OA21x2 of cluster 15, each with A2 left on its tie as an AND2
+   * - next count
+     - an XOR2x1 and a NOR2x1 (with the reset) for each bit
+   * - stamping of ``ew_data[50:47]``
+     - three AO21x1 and one AO22x1 (both B inputs on the old net) of
+       cluster 15, in front of the output registers
+
+The second flop of cluster 12 was not taken, because its scan link is routed
+on M5. The fix runs as four stages for each level (``tools/metal.mk``):
+
+#. ``flow/metal_edit.tcl`` on the level's ``final.odb`` rewires the spares,
+   lists every net whose pins changed, and removes the wires of those nets.
+   It refuses a net that has wires on a layer that the fix must keep.
+#. ``flow/metal_route.tcl`` reads the edited DEF in a scratch session, turns
+   every other routed net into special wiring so that the router can neither
+   move nor rip it, and routes the touched nets on the fix's layers.
+#. ``flow/def_splice.py`` copies those nets' wiring into the edited DEF,
+   after checking that their pins match, which gives ``final.def``.
+#. ``flow/metal_finish.tcl`` reads ``final.def`` back, checks placement and
+   antennas, and writes the database, netlist, parasitics and timing.
+
+GDS, abstract and timing views follow as for the base. At the top, ID bit 0
+moves from ``u_tie.u_low`` to ``u_tie.u_high``. That tie-high stands five
+rows below the load, and M1 and M2 carry the rails at every row boundary, so
+the one new wire climbs to M3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``metal-rtl``, ``metal-synth``
+     - Patched copy under ``build/metal/rtl/`` and its synthesis at both
+       levels, the references of the equivalence checks
+   * - ``metal-bench``, ``metal-bench-4state``, ``metal-bench-bad``
+     - Every bench run of the copy with ``+metal``, in the two-state and the
+       four-state simulator; each revision's bench against the other's RTL
+   * - ``metal-layer``, ``metal-views``, ``metal-top``
+     - Fixed layouts of both levels under ``build/metal/``, with GDS, views
+       and timing before and after (``reports/final_timing.txt``)
+   * - ``metal-images``
+     - Pictures of the changed regions
