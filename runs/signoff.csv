@@ -26,6 +26,19 @@ demap_layer-eco,setup_slack_ns,0.025435
 demap_layer-eco,synth_cells,24844
 demap_layer-eco,timed_endpoints,24012
 demap_layer-eco,wire_length_um,149509
+demap_layer-metal,bench_llr_per_kcycle,1000
+demap_layer-metal,cell_area_um2,4263.06
+demap_layer-metal,core_area_um2,12965.7
+demap_layer-metal,die_area_um2,13504.1
+demap_layer-metal,excepted_endpoints,0
+demap_layer-metal,exceptions,4
+demap_layer-metal,hold_slack_ns,0.007809
+demap_layer-metal,period_ns,1
+demap_layer-metal,power_mw,17.1708
+demap_layer-metal,setup_slack_ns,0.025437
+demap_layer-metal,synth_cells,24821
+demap_layer-metal,timed_endpoints,24016
+demap_layer-metal,wire_length_um,149265
 demap_top,bench_llr_per_kcycle,1000
 demap_top,cell_area_um2,3612.43
 demap_top,core_area_um2,125917
@@ -54,3 +67,17 @@ demap_top-eco,setup_slack_ns,0.018314
 demap_top-eco,synth_cells,13244
 demap_top-eco,timed_endpoints,24066
 demap_top-eco,wire_length_um,487716
+demap_top-metal,bench_llr_per_kcycle,1000
+demap_top-metal,cell_area_um2,3612.43
+demap_top-metal,core_area_um2,125917
+demap_top-metal,die_area_um2,127884
+demap_top-metal,excepted_endpoints,10044
+demap_top-metal,exceptions,12
+demap_top-metal,hold_slack_ns,0.01002
+demap_top-metal,max_delays_ns,11
+demap_top-metal,period_ns,1
+demap_top-metal,power_mw,146.072
+demap_top-metal,setup_slack_ns,0.018314
+demap_top-metal,synth_cells,13244
+demap_top-metal,timed_endpoints,24066
+demap_top-metal,wire_length_um,487717
