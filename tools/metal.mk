@@ -82,7 +82,7 @@ metal-bench-bad: $(METAL_SIM)/metal/bench.f $(METAL_SIM)/base/bench.f
 	  set -- $$case; log=$(METAL_SIM)/$$1/mixed_other.4state.log; \
 	  if $(call bench_judge,$(call metal_four_state_run,$$1,+test=mixed $$2),$$log); then \
 	    echo "the bench of the other revision passed the $$1 RTL"; exit 1; fi; \
-	  grep -m1 -E 'BENCH FAIL .* got [0-9a-f_]+, expected' $$log || { echo "$$1 RTL failed for another reason"; exit 1; }; \
+	  grep -m1 -E 'BENCH FAIL .* (got [0-9a-f_]+|register 000 reads [0-9a-f]+), expected' $$log || { echo "$$1 RTL failed for another reason"; exit 1; }; \
 	done
 
 # Metal-only fix
