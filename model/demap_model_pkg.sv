@@ -9,8 +9,14 @@ package demap_model_pkg;
   localparam int ELEMENTS_PER_GROUP = 48;
   localparam int PRB_PER_BLOCK = 16;
   localparam int BEAMS = 8;
+  localparam int SEQUENCE_MODULUS = 16;
 
   typedef logic [63:0] word_t;
+
+  // ID of each revision
+  function automatic logic [31:0] revision_id(bit metal);
+    return metal ? 32'h444D_0101 : 32'h444D_0100;
+  endfunction
 
   // arithmetic helpers
 
@@ -113,17 +119,26 @@ package demap_model_pkg;
   class layer_ref;
     int      step_count;
     bit      eco;
+    bit      metal;
+    int      block_sequence;
     int      thr [MAX_STEPS][7];
     word_t   wtab [TABLE_WORDS];
     word_t   out_words [$];
     int      out_llrs [$];
     int      out_steps [$];
 
-    function new(int step_count, bit eco);
+    function new(int step_count, bit eco, bit metal = 1'b0);
       this.step_count = step_count;
       this.eco = eco;
+      this.metal = metal;
+      this.block_sequence = 0;
       reset_thresholds();
       foreach (wtab[i]) wtab[i] = '0;
+    endfunction
+
+    // block sequence number after a core reset
+    function void reset_sequence();
+      block_sequence = 0;
     endfunction
 
     function void reset_thresholds();
@@ -256,6 +271,9 @@ package demap_model_pkg;
         header[30:26] = prbs[4:0];
         header[35:31] = start[4:0];
         header[46:36] = llrs[10:0];
+        if (metal)
+          header[50:47] = block_sequence[3:0];
+        block_sequence = (block_sequence + 1) % SEQUENCE_MODULUS;
 
         out_words.push_back(header);
         foreach (block_words[i]) out_words.push_back(block_words[i]);
@@ -268,6 +286,7 @@ package demap_model_pkg;
   class du_decoder;
     int      step_count;
     bit      eco;
+    bit      metal;
     int      thr [MAX_STEPS][7];
     int      dec_sign [$];
     int      dec_level [$];
@@ -275,13 +294,28 @@ package demap_model_pkg;
     int      dec_recon [$];
     int      hdr_layer, hdr_tag, hdr_block, hdr_profile, hdr_prbs, hdr_start, hdr_llrs;
     int      hdr_mods [4];
+    int      hdr_sequence;
 
-    function new(int step_count, bit eco);
+    // Sequence number that the next block of the layer should carry, and the
+    // blocks missing ahead of the last one decoded (modulo 16)
+    int      next_sequence;
+    int      blocks_lost;
+
+    function new(int step_count, bit eco, bit metal = 1'b0);
       this.step_count = step_count;
       this.eco = eco;
+      this.metal = metal;
+      restart();
       for (int s = 0; s < MAX_STEPS; s++)
         for (int k = 0; k < 7; k++)
           thr[s][k] = (4 * (k + 1) * (s + 1) > 511) ? 511 : 4 * (k + 1) * (s + 1);
+    endfunction
+
+    // the layer's core reset
+    function void restart();
+      next_sequence = 0;
+      blocks_lost = 0;
+      hdr_sequence = 0;
     endfunction
 
     // Midpoint of the level's interval among the row's thresholds, sorted so that
@@ -338,8 +372,9 @@ package demap_model_pkg;
       hdr_prbs = int'(header[30:26]);
       hdr_start = int'(header[35:31]);
       hdr_llrs = int'(header[46:36]);
+      hdr_sequence = metal ? int'(header[50:47]) : 0;
 
-      if (header[63:47] != '0) return 0;
+      if (metal ? header[63:51] != '0 : header[63:47] != '0) return 0;
       if (hdr_profile == 3 && !eco) return 0;
       if (hdr_prbs < 1 || hdr_prbs > PRB_PER_BLOCK) return 0;
       if (hdr_start > step_count - 1) return 0;
@@ -363,6 +398,12 @@ package demap_model_pkg;
       if (total_words > 1 + data_words && words[total_words - 1] != '0) return 0;
       if ((hdr_llrs * width) % 64 != 0 && (words[data_words] >> ((hdr_llrs * width) % 64)) != '0)
         return 0;
+
+      // blocks missing ahead of this one, then the count goes on from it
+      if (metal) begin
+        blocks_lost = (hdr_sequence - next_sequence + SEQUENCE_MODULUS) % SEQUENCE_MODULUS;
+        next_sequence = (hdr_sequence + 1) % SEQUENCE_MODULUS;
+      end
 
       // replay the step state code by code
       top_level = (1 << (width - 1)) - 1;

@@ -351,6 +351,8 @@ module model_selftest;
         check(0, $sformatf("%s: block %0d does not decode", name, blk));
         return;
       end
+      if (model.metal)
+        check_equal(decoder.blocks_lost, 0, $sformatf("%s: blocks lost ahead of block %0d", name, blk));
 
       // header against the stimulus
       for (int i = 0; i < 4; i++) begin
@@ -423,8 +425,9 @@ module model_selftest;
       for (int profile = 0; profile < 4; profile++)
         for (int modulation = -1; modulation < 4; modulation++) begin
           int step_count = step_counts[random_range(0, 2)];
-          layer_ref model = new(step_count, eco[0]);
-          du_decoder decoder = new(step_count, eco[0]);
+          bit metal = !eco[0] && runs % 2 == 1;
+          layer_ref model = new(step_count, eco[0], metal);
+          du_decoder decoder = new(step_count, eco[0], metal);
           logic [31:0] beats [$];
           int n_prb = (modulation == -1) ? 273 : random_range(1, 273);
           int slot = random_range(0, 1);
@@ -437,7 +440,7 @@ module model_selftest;
           random_symbol(model, n_prb, beats);
           model.encode_symbol(layer, n_prb, slot, tag, profile, beats);
           check_symbol(model, decoder, layer, n_prb, slot, tag, profile,
-                       $sformatf("round trip eco %0d profile %0d modulation %0d PRBs %0d", eco, profile, modulation, n_prb));
+                       $sformatf("round trip eco %0d metal %0d profile %0d modulation %0d PRBs %0d", eco, metal, profile, modulation, n_prb));
           runs++;
         end
   endtask
@@ -548,6 +551,89 @@ module model_selftest;
     check(differences > 0, "flipped code is seen");
   endtask
 
+  // block sequence numbers of the metal revision
+
+  task automatic test_metal_sequence();
+    layer_ref metal_model = new(19, 1'b0, 1'b1);
+    layer_ref base_model = new(19, 1'b0);
+    du_decoder metal_decoder = new(19, 1'b0, 1'b1);
+    du_decoder base_decoder = new(19, 1'b0);
+    logic [31:0] beats [$];
+    word_t part [$];
+    int sizes [5] = '{273, 17, 1, 33, 16};
+    int count = 0;
+    int wrong_fields = 0;
+    int wrong_words = 0;
+    int lost = 0;
+
+    check_word(64'(revision_id(1'b0)), 64'h444D_0100, "ID of the base and profile-3 revisions");
+    check_word(64'(revision_id(1'b1)), 64'h444D_0101, "ID of the metal revision");
+
+    randomize_slot(metal_model, 0, -1, 1);
+    for (int i = 0; i < 690; i++) base_model.wtab[i] = metal_model.wtab[i];
+
+    // 18 + 2 + 1 + 3 + 1 blocks, then as many again: the count wraps three times
+    for (int round = 0; round < 2; round++)
+      foreach (sizes[n]) begin
+        int blocks = (sizes[n] + 15) / 16;
+        int position = 0;
+        random_symbol(metal_model, sizes[n], beats);
+        metal_model.encode_symbol(2, sizes[n], 0, n, n % 4, beats);
+        base_model.encode_symbol(2, sizes[n], 0, n, n % 4, beats);
+        if (metal_model.out_words.size() != base_model.out_words.size()) begin
+          check(0, "metal and base revisions give different word counts");
+          continue;
+        end
+        copy_thresholds(metal_model, metal_decoder);
+        for (int blk = 0; blk < blocks; blk++) begin
+          word_t header = metal_model.out_words[position];
+          int size = block_word_count(header);
+          if (int'(header[50:47]) != count % 16 || header[63:51] != '0) wrong_fields++;
+          header[50:47] = 4'd0;
+          if (header != base_model.out_words[position]) wrong_words++;
+          for (int i = 1; i < size; i++)
+            if (metal_model.out_words[position + i] != base_model.out_words[position + i]) wrong_words++;
+          slice(metal_model.out_words, position, size, part);
+          if (!metal_decoder.decode_block(part) || metal_decoder.blocks_lost != 0
+              || metal_decoder.hdr_sequence != count % 16) lost++;
+          position += size;
+          count++;
+        end
+      end
+    check_equal(count, 50, "blocks coded in the metal revision");
+    check_equal(wrong_fields, 0, "headers whose bits 63 to 47 are not the count modulo 16");
+    check_equal(wrong_words, 0, "words that differ from the base revision but for bits 50 to 47");
+    check_equal(lost, 0, "blocks that the metal decoder refuses or finds out of sequence");
+
+    // a block left out, a core reset, and the base decoder on a metal header
+    random_symbol(metal_model, 33, beats);
+    metal_model.encode_symbol(2, 33, 0, 'h44, 1, beats);
+    slice(metal_model.out_words, block_position(metal_model.out_words, 2),
+          block_word_count(metal_model.out_words[block_position(metal_model.out_words, 2)]), part);
+    check_equal(int'(part[0][50:47]), 4, "third block of the next symbol carries 50 + 2 modulo 16");
+    check(metal_decoder.decode_block(part), "block after two lost ones decodes");
+    check_equal(metal_decoder.blocks_lost, 2, "two blocks lost");
+    check(!base_decoder.decode_block(part), "base decoder refuses header bits 50 to 47");
+
+    metal_model.reset_sequence();
+    metal_decoder.restart();
+    metal_model.encode_symbol(2, 33, 0, 'h45, 1, beats);
+    check_equal(int'(metal_model.out_words[0][50:47]), 0, "first block after a core reset");
+    slice(metal_model.out_words, 0, block_word_count(metal_model.out_words[0]), part);
+    check(metal_decoder.decode_block(part), "first block after a core reset decodes");
+    check_equal(metal_decoder.blocks_lost, 0, "nothing lost across a core reset");
+
+    part[0][51] = 1'b1;
+    check(!metal_decoder.decode_block(part), "metal decoder refuses header bit 51");
+    part[0][51] = 1'b0;
+    part[0][63] = 1'b1;
+    check(!metal_decoder.decode_block(part), "metal decoder refuses header bit 63");
+    part[0][63] = 1'b0;
+    part[0][50:47] = 4'd15;
+    check(metal_decoder.decode_block(part), "metal decoder takes any sequence number");
+    check_equal(metal_decoder.blocks_lost, 14, "a step back reads as 14 blocks lost");
+  endtask
+
   initial begin
     test_primitives();
     test_profile0_block();
@@ -557,6 +643,7 @@ module model_selftest;
     test_mixed_groups();
     test_block_shapes();
     test_malformed();
+    test_metal_sequence();
     test_round_trips();
 
     $display("%0d passed, %0d failed", passed, failed);

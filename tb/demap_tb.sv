@@ -19,13 +19,13 @@ module demap_tb;
   localparam logic [11:0] ADDR_STEPS    = 12'h018;
   localparam logic [11:0] ADDR_SOS_ERR  = 12'h040;
   localparam logic [11:0] ADDR_THRESH   = 12'h400;
-  localparam logic [31:0] ID_VALUE      = 32'h444D_0100;
 
   // run settings
   string   test_name = "workload";
   int      seed = 1;
   int      max_errors = 1;
   bit      eco = 1'b0;
+  bit      metal = 1'b0;
   real     clk_period_ns = 1.0;
   realtime clk_half = 0.5ns;
   longint  watchdog_cycles = 400000;
@@ -245,7 +245,7 @@ module demap_tb;
     if (addr >= ADDR_SOS_ERR && addr < ADDR_SOS_ERR + 12'h020)
       return 32'(sos_err_count[(addr - ADDR_SOS_ERR) / 4]);
     case (addr)
-      ADDR_ID:       return ID_VALUE;
+      ADDR_ID:       return revision_id(metal);
       ADDR_LAYER_EN: return {24'h0, layer_en};
       ADDR_PROFILE:  return {16'h0, profiles};
       ADDR_N_PRB:    return 32'(n_prb);
@@ -274,6 +274,7 @@ module demap_tb;
   class block_record;
     int     tag;
     int     index;
+    int     sequence_number;
     int     profile;
     int     prbs;
     int     start;
@@ -332,8 +333,8 @@ module demap_tb;
 
   function automatic void build_models();
     for (int l = 0; l < LAYERS; l++) begin
-      models[l] = new(STEPS, eco);
-      decoders[l] = new(STEPS, eco);
+      models[l] = new(STEPS, eco, metal);
+      decoders[l] = new(STEPS, eco, metal);
       current[l] = null;
       after_symbol[l] = 1'b0;
       sos_err_count[l] = 0;
@@ -372,6 +373,8 @@ module demap_tb;
         thresholds[s][k] = reset_threshold(s, k);
     for (int l = 0; l < LAYERS; l++) begin
       models[l].reset_thresholds();
+      models[l].reset_sequence();
+      decoders[l].restart();
       current[l] = null;
       after_symbol[l] = 1'b0;
       expected_words[l].delete();
@@ -441,6 +444,7 @@ module demap_tb;
       int total;
       block.tag = symbol.tag;
       block.index = int'(header[15:11]);
+      block.sequence_number = int'(header[50:47]);
       block.profile = int'(header[17:16]);
       block.prbs = int'(header[30:26]);
       block.start = int'(header[35:31]);
@@ -622,6 +626,9 @@ module demap_tb;
       fail($sformatf("layer %0d tag %02h block %0d: decoded header %0d/%02h/%0d/p%0d/%0d PRB/s%0d/%0d LLR",
                      layer, block.tag, block.index, decoder.hdr_layer, decoder.hdr_tag, decoder.hdr_block,
                      decoder.hdr_profile, decoder.hdr_prbs, decoder.hdr_start, decoder.hdr_llrs));
+    if (metal && (decoder.blocks_lost != 0 || decoder.hdr_sequence != block.sequence_number))
+      fail($sformatf("layer %0d tag %02h block %0d: sequence number %0d, expected %0d (%0d blocks missing for the DU)",
+                     layer, block.tag, block.index, decoder.hdr_sequence, block.sequence_number, decoder.blocks_lost));
     if (decoder.dec_step.size() != block.llr_count) begin
       fail($sformatf("layer %0d tag %02h block %0d: decoder gave %0d LLRs of %0d",
                      layer, block.tag, block.index, decoder.dec_step.size(), block.llr_count));
@@ -664,6 +671,11 @@ module demap_tb;
   weight_word_t armed_packet [$];
   int           packet_count = 0;
   int           beam_gap_percent = 0;
+  int           beam_burst = 0;
+  int           beam_pause = 0;
+  int           burst_sent = 0;
+  longint       burst_after = 0;
+  int           pause_left = 0;
   int           weight_gap_percent = 0;
   int           egress_ready_percent = 100;
   bit           egress_hold = 1'b0;
@@ -762,10 +774,19 @@ module demap_tb;
       wl_valid <= 1'b0;
       flush_streams = 1'b0;
     end else begin
+      // bursts of beam_burst beats with beam_pause idle cycles after each
+      if (beam_moved && beam_burst > 0 && beats_accepted > burst_after) begin
+        burst_sent++;
+        if (burst_sent == beam_burst) begin
+          burst_sent = 0;
+          pause_left = beam_pause;
+        end
+      end
+
       // With beams_follow_weights set, a beat waits for the last queued weight
       // word, so a bs_sos can be accepted in the cycle after it.
       if (!bs_valid || beam_moved) begin
-        if (beam_queue.size() > 0 && !(beam_gap_percent > 0 && $urandom_range(99) < beam_gap_percent)
+        if (pause_left == 0 && beam_queue.size() > 0 && !(beam_gap_percent > 0 && $urandom_range(99) < beam_gap_percent)
             && !(beams_follow_weights && (weight_queue.size() > 0 || (wl_valid && !weight_moved)))) begin
           beam_beat_t beat;
           beat = beam_queue.pop_front();
@@ -780,6 +801,9 @@ module demap_tb;
           bs_sos <= 1'($urandom);
         end
       end
+
+      if (pause_left > 0)
+        pause_left--;
 
       // a packet kept back until the cycle after a bs_sos is accepted
       if (beam_moved && bs_sos && armed_packet.size() > 0) begin
@@ -1133,6 +1157,8 @@ module demap_tb;
   function automatic void drop_untaken();
     for (int l = 0; l < LAYERS; l++)
       if (tentative_pending[l]) begin
+        models[l].block_sequence = (models[l].block_sequence - expected_blocks[l].size() + SEQUENCE_MODULUS)
+                                   % SEQUENCE_MODULUS;
         expected_words[l].delete();
         expected_blocks[l].delete();
         tentative_pending[l] = 1'b0;
@@ -2558,6 +2584,179 @@ module demap_tb;
     finish_run();
   endtask
 
+  //--------------------------------------------------------------------------
+  // Block sequence numbers
+  //--------------------------------------------------------------------------
+
+  // symbols of one PRB, one block each, alternating slots
+  task automatic one_block_symbols(int count, ref int tag);
+    for (int s = 0; s < count; s++) begin
+      queue_symbol(1, s % 2, tag, 14);
+      tag = (tag + 1) % 256;
+    end
+  endtask
+
+  function automatic void report_blocks(string when);
+    $display("%s: blocks checked %0d %0d %0d %0d %0d %0d %0d %0d, next sequence numbers %0d %0d %0d %0d %0d %0d %0d %0d",
+             when, blocks_checked[0], blocks_checked[1], blocks_checked[2], blocks_checked[3],
+             blocks_checked[4], blocks_checked[5], blocks_checked[6], blocks_checked[7],
+             models[0].block_sequence, models[1].block_sequence, models[2].block_sequence,
+             models[3].block_sequence, models[4].block_sequence, models[5].block_sequence,
+             models[6].block_sequence, models[7].block_sequence);
+  endfunction
+
+  task automatic test_sequence();
+    int tag = 0;
+    longint taken;
+    logic [7:0] paused = 8'h84;
+    start_up();
+    reg_write(ADDR_N_PRB, 1);
+    load_all_layers(0, 0, 9, -1, 300, 3000, 15);
+    load_all_layers(1, 0, 9, -1, 300, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+    egress_ready_percent = 60;
+
+    // two wraps on every layer, with one-, two- and three-block symbols
+    one_block_symbols(14, tag);
+    wait_beams_sent();
+    change_prbs(33, 8'hFF, random_profiles());
+    for (int s = 0; s < 4; s++) begin
+      queue_symbol(33, s % 2, tag, 14);
+      tag = (tag + 1) % 256;
+    end
+    wait_beams_sent();
+    change_prbs(17, 8'hFF, random_profiles());
+    for (int s = 0; s < 3; s++) begin
+      queue_symbol(17, s % 2, tag, 14);
+      tag = (tag + 1) % 256;
+    end
+    wait_beams_sent();
+    change_prbs(1, 8'hFF, random_profiles());
+    one_block_symbols(3, tag);
+    wait_quiet();
+    report_blocks("after two wraps");
+    for (int l = 0; l < LAYERS; l++)
+      if (blocks_checked[l] < 33)
+        fail($sformatf("bench: layer %0d sent %0d blocks, fewer than two wraps", l, blocks_checked[l]));
+
+    // layers 2 and 7 off while the others send 19 blocks
+    reg_write(ADDR_LAYER_EN, ~paused);
+    wait_drained(paused, 40000, taken);
+    one_block_symbols(19, tag);
+    wait_beams_sent();
+    reg_write(ADDR_LAYER_EN, 8'hFF);
+    one_block_symbols(5, tag);
+    wait_beams_sent();
+
+    // an APB reset alone leaves the count
+    queue_symbol(1, 0, tag, 14);
+    tag = (tag + 1) % 256;
+    one_block_symbols(4, tag);
+    wait_beats(BEATS_PER_PRB + 20);
+    pulse_apb_reset();
+    wait_beams_sent();
+    wait_quiet();
+    reg_check(ADDR_LAYER_EN);
+    report_blocks("before the core reset");
+
+    // core reset with blocks still leaving
+    egress_ready_percent = 30;
+    one_block_symbols(8, tag);
+    wait_beats(5 * BEATS_PER_PRB + 30);
+    @(posedge clk);
+    #(clk_half / 2);
+    assert_core_reset();
+    beam_queue.delete();
+    repeat (core_reset_cycles()) @(posedge clk);
+    #(clk_half / 2);
+    rst_n = 1'b1;
+    check_ready_after_reset();
+    apb_settle();
+    reg_check(ADDR_ID);
+    reg_check(ADDR_N_PRB);
+
+    // layer 5 enabled six blocks after the others
+    reg_write(ADDR_N_PRB, 1);
+    set_layers(8'hDF, random_profiles());
+    egress_ready_percent = 60;
+    one_block_symbols(6, tag);
+    wait_beams_sent();
+    reg_write(ADDR_LAYER_EN, 8'hFF);
+    one_block_symbols(3, tag);
+    wait_beams_sent();
+    change_prbs(17, 8'hFF, random_profiles());
+    queue_symbol(17, 0, tag, 14);
+    wait_beams_sent();
+    wait_quiet();
+    report_blocks("at the end");
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Weight queue and symbol ring under pressure
+  //--------------------------------------------------------------------------
+
+  task automatic test_pressure();
+    int tag = 0;
+    start_up();
+    reg_write(ADDR_N_PRB, 1);
+    load_all_layers(0, 0, GROUPS, -1, 300, 3000, 15);
+    load_all_layers(1, 0, 1, -1, 300, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+
+    // Weights streamed into the SRAM that the symbols read
+    // One-PRB symbols in slot 1 read words 345 to 349 every 96 beats, while
+    // each layer in turn takes back-to-back packets for slot 0 groups 52 to
+    // 68 (words 260 to 344) in the same SRAM. Every read holds the queue
+    // head, so the queue fills and wl_ready falls while its credits are out.
+    // A 273-PRB symbol then reads every word written.
+    for (int l = 0; l < LAYERS; l++) begin
+      for (int p = 0; p < 9; p++)
+        queue_groups(l, 0, 52, 17, -1, 300, 3000, 15);
+      for (int n = 0; n < 10; n++) begin
+        queue_symbol(1, 1, tag, 14);
+        tag = (tag + 1) % 256;
+      end
+      wait_beams_sent();
+      wait_weights_sent();
+    end
+    change_prbs(273, 8'hFF, random_profiles());
+    queue_symbol(273, 0, tag, 14);
+    tag = (tag + 1) % 256;
+    wait_beams_sent();
+
+    // Symbol ring full with the input FIFO empty
+    // With the egress held, the ring of the one layer that codes profile 2
+    // fills first, since its back end holds the fewest elements. From beat
+    // 3008 on the beats come in bursts of two elements with 40 idle cycles
+    // after each, so the ring runs out of room while the input FIFO is
+    // empty, and the next burst waits in the FIFO until the egress is let
+    // go. Every layer takes its turn at profile 2.
+    change_prbs(48, 8'hFF, 16'h0000);
+    for (int l = 0; l < LAYERS; l++)
+      queue_groups(l, 0, 0, 12, 3, 300, 3000, 15);
+    wait_weights_sent();
+    beam_burst = 16;
+    beam_pause = 40;
+    for (int l = 0; l < LAYERS; l++) begin
+      reg_write(ADDR_PROFILE, 32'h2 << (2 * l));
+      egress_hold = 1'b1;
+      burst_sent = 0;
+      burst_after = beats_accepted + 3008;
+      queue_symbol(48, 0, tag, 14);
+      tag = (tag + 1) % 256;
+      wait_beats(3008);
+      wait_port_stalled(200);
+      $display("layer %0d: port stalled at beat %0d of the symbol", l, beats_accepted - burst_after + 3008);
+      egress_hold = 1'b0;
+      burst_after = 64'h7FFF_FFFF_FFFF_FFFF;
+      wait_beams_sent();
+      wait_quiet();
+    end
+    beam_burst = 0;
+    finish_run();
+  endtask
+
   bit setup_done = 1'b0;
 
   initial begin : main
@@ -2568,10 +2767,14 @@ module demap_tb;
     void'($value$plusargs("trace_to=%d", trace_to));
     if ($test$plusargs("eco"))
       eco = 1'b1;
+    if ($test$plusargs("metal"))
+      metal = 1'b1;
     void'($urandom(seed));
     build_models();
-    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns);
-    if (!(test_name inside {"workload", "mixed", "shared_sram", "reload", "disable", "reset", "registers", "framing", "thresholds", "random"})) begin
+    $display("test %s, seed %0d, clk %0.3f ns, %s revision", test_name, seed, clk_period_ns,
+             metal ? "metal" : eco ? "profile-3" : "base");
+    if (!(test_name inside {"workload", "mixed", "shared_sram", "reload", "disable", "reset", "registers", "framing",
+                            "thresholds", "random", "sequence", "pressure"})) begin
       fail($sformatf("no test named %s", test_name));
       $finish;
     end
@@ -2638,6 +2841,18 @@ module demap_tb;
     wait (setup_done);
     if (test_name == "random")
       test_random();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "sequence")
+      test_sequence();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "pressure")
+      test_pressure();
   end
 
   initial begin : watchdog

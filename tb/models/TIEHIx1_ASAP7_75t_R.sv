@@ -1,0 +1,8 @@
+// Behavioural tie-high cell for the bench's own runs
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule

@@ -1,0 +1,8 @@
+// Behavioural tie-low cell for the bench's own runs
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
