@@ -13,7 +13,8 @@ supply grid on M7 to M9, and is fed from an assumed array of bumps above M9.
 
 Unless a row says otherwise, the figures below are from the layouts of
 release 1.2 (run 034, ``build/top/final.def`` and ``build/layer/final.def``)
-and the sign-off runs on them. Figures that rest on the typical-only SRAM
+and the sign-off runs on them. Release 1.3 (run 036) rebuilt those layouts
+byte for byte and adds the metal revision (see Metal revision). Figures that rest on the typical-only SRAM
 model are marked as estimates. Release 1.2 keeps the floorplan, the pins,
 the repeater stations, the supply grid, the clock gates, the clock-path
 limit and the constraints of release 1.1. It adds spare cells at both
@@ -687,9 +688,9 @@ The metal revision adds a block sequence number to every header (bits
 routed base layouts of both levels by a change of wires and vias only: no
 cell was added, removed, moved or resized, and fill, decap, the clock tree
 and the pins of both levels are those of the base. The masks that differ
-from the base revision's are these (sign-off's frozen check, with every
-layer listed, on the layouts of main at the time of writing, which run 036
-rebuilt):
+from the base revision's are these (sign-off's frozen check, run with every
+layer listed on the layouts of run 035, which run 036 rebuilt byte for
+byte):
 
 .. list-table::
    :header-rows: 1
@@ -1148,6 +1149,17 @@ run 034).
 
 What was run
 ------------
+
+Release 1.3 was built by its release run (run 036), ``make signoff
+RELEASE=1`` and ``make handoff RUN=036`` in a clean clone of commit
+fb675f8. Its base and ECO layouts equal release 1.2's byte for byte, so the
+figures of the other sections stand, and the metal revision's figures come
+from run 036 and from the fix's record (run 035). Our own checks passed on
+all three revisions, and the hand-off check timed every folder of the three
+revisions against its sign-off report.
+
+The text below describes release 1.2's run, whose figures the sections
+above use.
 
 Release 1.2 was built by its release run (run 034), which ran
 ``make signoff RELEASE=1`` and then ``make handoff RUN=034`` in a clean

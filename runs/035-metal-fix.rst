@@ -153,9 +153,9 @@ partition's run had failed on ``record``).
    * - Static drop, partition and top
      - 0.30%, 0.87%
      - 0.30%, 0.87%
-   * - Flat timing, func hold (own check)
-     - +7.0 ps
-     - +3.6 ps
+   * - Flat timing, func setup and hold (own check)
+     - +8.9, +7.0 ps (base DEFs extracted as the metal's: +7.6, +3.6 ps)
+     - +7.6, +3.6 ps
    * - Spare check (own), partition
      - 522 spares, all inputs tied
      - 23 in use (46 inputs driven), 980 of 980 other inputs tied, every
@@ -167,12 +167,15 @@ partition's run had failed on ``record``).
 The paths through the fix have at least 88.9 ps of setup slack at SS
 (``spare_c16_sdfh1/D``, the carry into bit 3) and 30.7 ps of hold at FF (a
 spare flop's scan input) in the layout flow's own timing, so they set no
-worst path. The flat check's func hold fell from +7.0 to +3.6 ps on the same
-path (``wl_data[58]`` into ``u_wl_steer``), because the register that it
-references input budgets to moved: the new wires' coupling shifted the
-mean clock arrival, and the check's reference moved from a register of
-``u_layer3`` to one of ``u_layer4`` with a 7 ps later clock. The path
-itself did not change.
+worst path. Our flat check gave the metal revision func setup +7.6 ps and
+hold +3.6 ps (base +8.9 and +7.0 ps) on the same paths, and the clock-slew
+check 73.1 ps at the top's egress gates (base 67.8 ps) and 60.5 ps in the
+partition (59.6 ps), far from any changed wire. Both differences come from the extraction and not from the
+fix: the base's SPEFs are extracted in the layout flow from its database,
+the metal revision's from its final DEF read back, and the base's own DEFs
+read back and extracted in the same way give exactly 7.6 and 3.6 ps,
+73.1 ps and 60.5 ps. Sign-off extracts both revisions from their DEFs and finds the same
+slacks for both.
 
 Equivalence: sign-off's equiv proved 5,793 registers' next states of the
 metal partition against the patched RTL's synthesis, and rtl against the

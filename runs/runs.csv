@@ -53,3 +53,11 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 034,2026-12-26,demap_top,release,0.018,0.000,0.010,0,0,3612,19226,5077334,same run; SIGNOFF PASS; 242 hold buffers; 494 spare cells; chip 146.07 mW
 034,2026-12-26,demap_layer-eco,release,0.025,0.000,0.008,,0,4268,27664,5077334,same run; SIGNOFF PASS; 135 added 88 removed 0 moved; no spare used
 034,2026-12-26,demap_top-eco,release,0.018,0.000,0.010,0,0,3612,19226,5077334,same run; frozen top; SIGNOFF PASS; then make handoff RUN=034
+035,2026-12-26,demap_layer-metal,metal fix,0.025,0.000,0.008,,0,4263,27617,48f3673,spare map on the routed base; 23 spares; 34 nets routed again on M1-M4; frozen pass; FAIL only on record (runs/035-metal-fix.rst)
+035,2026-12-26,demap_top-metal,metal fix,0.018,0.000,0.010,0,0,3612,19226,48f3673,ID bit 0 to its tie-high; 1 net on M1-M3 (target M1-M2 missed); FAIL only on record and levels
+036,2026-12-26,demap_layer,release,0.025,0.000,0.008,,0,4263,27617,fb675f8,release 1.3 (runs/036-release-1.3.rst); make signoff RELEASE=1 from a clean clone; SIGNOFF PASS; layout equal to release 1.2
+036,2026-12-26,demap_top,release,0.018,0.000,0.010,0,0,3612,19226,fb675f8,same run; SIGNOFF PASS; mutants 27 of 30 with the new bench
+036,2026-12-26,demap_layer-eco,release,0.025,0.000,0.008,,0,4268,27664,fb675f8,same run; SIGNOFF PASS
+036,2026-12-26,demap_top-eco,release,0.018,0.000,0.010,0,0,3612,19226,fb675f8,same run; SIGNOFF PASS
+036,2026-12-26,demap_layer-metal,release,0.025,0.000,0.008,,0,4263,27617,fb675f8,same run; SIGNOFF PASS; 34 nets rerouted; 23 spares in use
+036,2026-12-26,demap_top-metal,release,0.018,0.000,0.010,0,0,3612,19226,fb675f8,same run; SIGNOFF PASS; 1 net rerouted; then make handoff RUN=036
