@@ -240,7 +240,9 @@ Open, and weaknesses:
   logic, the partition's at 29 of 30 and 18 of 20. The partition survivor
   of the weight queue's entry 0 still stands: no input that we tried fills
   the queue (at most 12 of 16 words), so the mutant is never seen. The
-  other survivors are argued in `tb/README.rst`, not proved.
+  other survivors are argued in `tb/README.rst`, not proved. The metal
+  revision's draws took no mutant on the sequence counter; five faults of
+  it made by hand all fail the `sequence` run.
 - DRC ran on windows that the command draws, and markers in rules that
   stock blocks also break are not judged. ASAP7 has no LVS deck or antenna
   rules: LVS traced metal and vias to the cells' pins with no device
