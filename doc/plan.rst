@@ -873,7 +873,7 @@ A fix starts from the release's routed database (``final.odb`` of the
 level). No cell is added, removed, moved or resized, so diffusion, poly and
 the cells' own layouts stay, and only routing layers and their vias change.
 Release 1.3's metal revision (the block sequence number and revision field
-0x01) is the first such fix, and this is how it was made (``eco/``, section
+0x01) is the first such fix, and this is how it was made (ECO notes, section
 "Metal revision").
 
 #. Place the change where the spares reach it. The patched RTL should ask

@@ -56,7 +56,7 @@ Nets and layers
 Every net whose pins changed lost its wires and was routed again in a
 scratch session, with all other routed nets held as special wiring and
 only the fix's layers open, and then spliced into the edited layout
-(``eco/README.rst``, section "Metal revision").
+(ECO notes, section "Metal revision").
 
 .. list-table::
    :header-rows: 1
