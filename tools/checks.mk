@@ -16,10 +16,29 @@ CHECK_TIMEOUT ?= 1800
 
 # Final netlists and parasitics
 LAYER_FINAL_NETLIST ?= $(BUILD)/layer/final.v
-LAYER_FINAL_SPEF ?= $(BUILD)/layer/final.spef
+LAYER_FINAL_SPEF ?= $(BUILD)/layer/final_def.spef
 TOP_FINAL_NETLIST ?= $(BUILD)/top/final.v
-TOP_FINAL_SPEF ?= $(BUILD)/top/final.spef
+TOP_FINAL_SPEF ?= $(BUILD)/top/final_def.spef
 TOP_CHECK_NETLIST ?= $(TOP_FINAL_NETLIST)
+
+# Parasitics of each final DEF, extracted as sign-off extracts them. The
+# DEFs are named from the checkout's root and not through $(BUILD), so that
+# make finds no rule for them and no check rebuilds a layout.
+CHECK_BUILD := $(patsubst $(ROOT)/%,%,$(BUILD))
+
+$(BUILD)/%/final_def.spef: flow/extract.tcl $(CHECK_BUILD)/%/final.def
+	@mkdir -p $(@D)/logs
+	@echo "openroad flow/extract.tcl > $(@D)/logs/final_def_spef.log"
+	@env $(CHECK_LEFS) ADDITIONAL_LEFS="$(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(EXTRACT_LEFS)" \
+	  RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules EXTRACT_DEF=$(CHECK_BUILD)/$*/final.def EXTRACT_SPEF=$@ \
+	  timeout $(CHECK_TIMEOUT) openroad -threads 4 -no_init -no_splash -exit flow/extract.tcl \
+	  > $(@D)/logs/final_def_spef.log 2>&1 || { rm -f $@; tail -20 $(@D)/logs/final_def_spef.log; exit 1; }
+
+# A top's DEF is read with the abstract of its own revision's partition.
+$(BUILD)/top/final_def.spef: EXTRACT_LEFS = $(CHECK_BUILD)/layer/views/demap_layer.lef
+$(BUILD)/top/final_def.spef: $(CHECK_BUILD)/layer/views/demap_layer.lef
+$(BUILD)/metal/top/final_def.spef: EXTRACT_LEFS = $(CHECK_BUILD)/metal/layer/views/demap_layer.lef
+$(BUILD)/metal/top/final_def.spef: $(CHECK_BUILD)/metal/layer/views/demap_layer.lef
 
 $(CELL_MODELS): checks/cell_models.py
 	mkdir -p $(@D)
@@ -141,17 +160,17 @@ layer_clock_run = $(clock_env) DESIGN_FILE=$(1) \
   ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x64.lef \
   SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
   SPEF_SLOW=$(2) SPEF_FAST=$(2) \
-  SDC_FILES="constraints/demap_layer_io.sdc constraints/demap_layer.sdc" \
+  SDC_FILES="constraints/demap_layer_io.sdc constraints/demap_layer$(SDC_TAG).sdc" \
   $(LAYPNR_CHECK) checks/clock_report.tcl
 
-check-clocks:
+check-clocks: $(LAYER_FINAL_SPEF) $(TOP_FINAL_SPEF)
 	$(call logged,clocks_layer,$(call layer_clock_run,$(LAYER_CLOCK_DESIGN),$(LAYER_FINAL_SPEF)),^CLOCKS PASS,$(CLOCK_LINES))
 	$(call logged,clocks_top,$(clock_env) DESIGN_FILE=$(TOP_CLOCK_DESIGN) \
 	  ADDITIONAL_LEFS="$(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(LAYER_VIEWS)/demap_layer.lef" \
 	  SLOW_LIB_FILES="$(SLOW_LIBS) $(LAYER_VIEWS)/demap_layer_slow.lib" \
 	  FAST_LIB_FILES="$(FAST_LIBS) $(LAYER_VIEWS)/demap_layer_fast.lib" \
 	  SPEF_SLOW=$(TOP_FINAL_SPEF) SPEF_FAST=$(TOP_FINAL_SPEF) \
-	  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc" \
+	  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top$(SDC_TAG).sdc" \
 	  $(LAYPNR_CHECK) checks/clock_report.tcl,^CLOCKS PASS,$(CLOCK_LINES))
 
 # Flat timing
@@ -164,9 +183,9 @@ flat_env = env $(CHECK_LEFS) ADDITIONAL_LEFS=$(CHECK_PLATFORM)/lef/fakeram_256x6
   BLOCK_NETLIST=$(1) TOP_NETLIST=$(or $(3),$(TOP_FINAL_NETLIST)) \
   BLOCK_SPEF_SLOW=$(2) BLOCK_SPEF_FAST=$(2) \
   TOP_SPEF_SLOW=$(or $(4),$(TOP_FINAL_SPEF)) TOP_SPEF_FAST=$(or $(4),$(TOP_FINAL_SPEF)) \
-  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc"
+  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top$(SDC_TAG).sdc"
 
-check-flat:
+check-flat: $(LAYER_FINAL_SPEF) $(TOP_FINAL_SPEF)
 	$(call logged,flat_func,$(call flat_env,$(LAYER_FINAL_NETLIST),$(LAYER_FINAL_SPEF)) SIGNOFF_MODE=func \
 	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
 	$(call logged,flat_shift,$(call flat_env,$(LAYER_FINAL_NETLIST),$(LAYER_FINAL_SPEF)) SIGNOFF_MODE=shift \
@@ -177,7 +196,7 @@ check-flat:
 # base top's netlist, DEF and SPEF
 ECO_CHECK_DIR = $(BUILD)/eco/checks
 ECO_LAYER_FINAL_NETLIST ?= $(BUILD)/eco/layer/final.v
-ECO_LAYER_FINAL_SPEF ?= $(BUILD)/eco/layer/final.spef
+ECO_LAYER_FINAL_SPEF ?= $(BUILD)/eco/layer/final_def.spef
 ECO_LAYER_FINAL_DEF ?= $(BUILD)/eco/layer/final.def
 ECO_CHECKS = check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco
 
@@ -202,10 +221,10 @@ check-slvt-eco:
 # The ECO top has no clock report of its own. Its DEF and SPEF are the base
 # top's and the report counts only the kit's flops, so it would repeat the
 # base figures.
-check-clocks-eco:
+check-clocks-eco: $(ECO_LAYER_FINAL_SPEF)
 	$(call logged,eco_clocks_layer,$(call layer_clock_run,$(ECO_LAYER_FINAL_DEF),$(ECO_LAYER_FINAL_SPEF)),^CLOCKS PASS,$(CLOCK_LINES))
 
-check-flat-eco:
+check-flat-eco: $(ECO_LAYER_FINAL_SPEF) $(TOP_FINAL_SPEF)
 	$(call logged,eco_flat_func,$(call flat_env,$(ECO_LAYER_FINAL_NETLIST),$(ECO_LAYER_FINAL_SPEF)) SIGNOFF_MODE=func \
 	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
 	$(call logged,eco_flat_shift,$(call flat_env,$(ECO_LAYER_FINAL_NETLIST),$(ECO_LAYER_FINAL_SPEF)) SIGNOFF_MODE=shift \
@@ -217,6 +236,8 @@ check-flat-eco:
 METAL_CHECK_DIR = $(BUILD)/metal/checks
 METAL_LAYER_FINAL = $(BUILD)/metal/layer/final
 METAL_TOP_FINAL = $(BUILD)/metal/top/final
+METAL_LAYER_SPEF = $(BUILD)/metal/layer/final_def.spef
+METAL_TOP_SPEF = $(BUILD)/metal/top/final_def.spef
 METAL_LAYER_VIEWS = $(BUILD)/metal/layer/views
 METAL_CHECKS = check-scan-layer-metal check-scan-top-metal check-xprop-metal check-slvt-metal check-spares-metal \
   check-hold-buffers-metal check-clocks-metal check-flat-metal
@@ -249,20 +270,20 @@ check-hold-buffers-metal:
 	$(call logged,metal_hold_buffers_layer,python3 scripts/hold_buffers.py --max 1159 $(METAL_LAYER_FINAL).v,^HOLD BUFFERS PASS,$(HOLD_LINES))
 	$(call logged,metal_hold_buffers_top,python3 scripts/hold_buffers.py --max 1779 $(METAL_TOP_FINAL).v,^HOLD BUFFERS PASS,$(HOLD_LINES))
 
-check-clocks-metal:
-	$(call logged,metal_clocks_layer,$(call layer_clock_run,$(METAL_LAYER_FINAL).def,$(METAL_LAYER_FINAL).spef),^CLOCKS PASS,$(CLOCK_LINES))
+check-clocks-metal: $(METAL_LAYER_SPEF) $(METAL_TOP_SPEF)
+	$(call logged,metal_clocks_layer,$(call layer_clock_run,$(METAL_LAYER_FINAL).def,$(METAL_LAYER_SPEF)),^CLOCKS PASS,$(CLOCK_LINES))
 	$(call logged,metal_clocks_top,$(clock_env) DESIGN_FILE=$(METAL_TOP_FINAL).def \
 	  ADDITIONAL_LEFS="$(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(METAL_LAYER_VIEWS)/demap_layer.lef" \
 	  SLOW_LIB_FILES="$(SLOW_LIBS) $(METAL_LAYER_VIEWS)/demap_layer_slow.lib" \
 	  FAST_LIB_FILES="$(FAST_LIBS) $(METAL_LAYER_VIEWS)/demap_layer_fast.lib" \
-	  SPEF_SLOW=$(METAL_TOP_FINAL).spef SPEF_FAST=$(METAL_TOP_FINAL).spef \
-	  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top.sdc" \
+	  SPEF_SLOW=$(METAL_TOP_SPEF) SPEF_FAST=$(METAL_TOP_SPEF) \
+	  SDC_FILES="constraints/demap_top_io.sdc constraints/demap_top$(SDC_TAG).sdc" \
 	  $(LAYPNR_CHECK) checks/clock_report.tcl,^CLOCKS PASS,$(CLOCK_LINES))
 
-check-flat-metal:
-	$(call logged,metal_flat_func,$(call flat_env,$(METAL_LAYER_FINAL).v,$(METAL_LAYER_FINAL).spef,$(METAL_TOP_FINAL).v,$(METAL_TOP_FINAL).spef) SIGNOFF_MODE=func \
+check-flat-metal: $(METAL_LAYER_SPEF) $(METAL_TOP_SPEF)
+	$(call logged,metal_flat_func,$(call flat_env,$(METAL_LAYER_FINAL).v,$(METAL_LAYER_SPEF),$(METAL_TOP_FINAL).v,$(METAL_TOP_SPEF)) SIGNOFF_MODE=func \
 	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
-	$(call logged,metal_flat_shift,$(call flat_env,$(METAL_LAYER_FINAL).v,$(METAL_LAYER_FINAL).spef,$(METAL_TOP_FINAL).v,$(METAL_TOP_FINAL).spef) SIGNOFF_MODE=shift \
+	$(call logged,metal_flat_shift,$(call flat_env,$(METAL_LAYER_FINAL).v,$(METAL_LAYER_SPEF),$(METAL_TOP_FINAL).v,$(METAL_TOP_SPEF)) SIGNOFF_MODE=shift \
 	  $(LAYPNR_CHECK) checks/flat_timing.tcl,^FLAT PASS,$(FLAT_LINES))
 
 # Bad inputs

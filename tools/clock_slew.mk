@@ -20,30 +20,30 @@ clock_slew_run = env $(CHECK_LEFS) PLATFORM_DIR=$(CHECK_PLATFORM) \
   LIB_FILES="$(LIBS_$(clock_slew_corner)) $(5)" \
   $(LAYPNR_CHECK) checks/clock_slew.tcl
 
-LAYER_SLEW_SDC = constraints/demap_layer_io.sdc constraints/demap_layer.sdc
-TOP_SLEW_SDC = constraints/demap_top_io.sdc constraints/demap_top.sdc
+LAYER_SLEW_SDC = constraints/demap_layer_io.sdc constraints/demap_layer$(SDC_TAG).sdc
+TOP_SLEW_SDC = constraints/demap_top_io.sdc constraints/demap_top$(SDC_TAG).sdc
 
 # Each run takes four threads, so the runs go one at a time.
 .NOTPARALLEL: check-clock-slew check-clock-slew-eco check-clock-slew-metal
 
 check-clock-slew: $(addprefix clock-slew-layer-,$(CLOCK_SLEW_STEMS)) $(addprefix clock-slew-top-,$(CLOCK_SLEW_STEMS))
 
-clock-slew-layer-%:
-	$(call logged,clock_slew_layer_$*,$(call clock_slew_run,$(CLOCK_SLEW_LAYER)/final.def,$(CLOCK_SLEW_LAYER)/final.spef,$(LAYER_SLEW_SDC)),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+clock-slew-layer-%: $(CLOCK_SLEW_LAYER)/final_def.spef
+	$(call logged,clock_slew_layer_$*,$(call clock_slew_run,$(CLOCK_SLEW_LAYER)/final.def,$(CLOCK_SLEW_LAYER)/final_def.spef,$(LAYER_SLEW_SDC)),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
 
-clock-slew-top-%:
-	$(call logged,clock_slew_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_TOP)/final.def,$(CLOCK_SLEW_TOP)/final.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+clock-slew-top-%: $(CLOCK_SLEW_TOP)/final_def.spef
+	$(call logged,clock_slew_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_TOP)/final.def,$(CLOCK_SLEW_TOP)/final_def.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
 
 # ECO revision
 # The ECO top is the base top's layout around the ECO partition's views, so
 # it takes the base top's parasitics.
 check-clock-slew-eco: $(addprefix clock-slew-eco-layer-,$(CLOCK_SLEW_STEMS)) $(addprefix clock-slew-eco-top-,$(CLOCK_SLEW_STEMS))
 
-clock-slew-eco-layer-%:
-	$(call logged,clock_slew_eco_layer_$*,$(call clock_slew_run,$(CLOCK_SLEW_ECO_LAYER)/final.def,$(CLOCK_SLEW_ECO_LAYER)/final.spef,$(LAYER_SLEW_SDC)),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+clock-slew-eco-layer-%: $(CLOCK_SLEW_ECO_LAYER)/final_def.spef
+	$(call logged,clock_slew_eco_layer_$*,$(call clock_slew_run,$(CLOCK_SLEW_ECO_LAYER)/final.def,$(CLOCK_SLEW_ECO_LAYER)/final_def.spef,$(LAYER_SLEW_SDC)),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
 
-clock-slew-eco-top-%:
-	$(call logged,clock_slew_eco_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_ECO_TOP)/final.def,$(CLOCK_SLEW_TOP)/final.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_ECO_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_ECO_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+clock-slew-eco-top-%: $(CLOCK_SLEW_TOP)/final_def.spef
+	$(call logged,clock_slew_eco_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_ECO_TOP)/final.def,$(CLOCK_SLEW_TOP)/final_def.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_ECO_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_ECO_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
 
 # Metal revision
 # Both levels have layouts and parasitics of their own.
@@ -52,11 +52,11 @@ CLOCK_SLEW_METAL_TOP ?= $(BUILD)/metal/top
 
 check-clock-slew-metal: $(addprefix clock-slew-metal-layer-,$(CLOCK_SLEW_STEMS)) $(addprefix clock-slew-metal-top-,$(CLOCK_SLEW_STEMS))
 
-clock-slew-metal-layer-%:
-	$(call logged,clock_slew_metal_layer_$*,$(call clock_slew_run,$(CLOCK_SLEW_METAL_LAYER)/final.def,$(CLOCK_SLEW_METAL_LAYER)/final.spef,$(LAYER_SLEW_SDC)),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+clock-slew-metal-layer-%: $(CLOCK_SLEW_METAL_LAYER)/final_def.spef
+	$(call logged,clock_slew_metal_layer_$*,$(call clock_slew_run,$(CLOCK_SLEW_METAL_LAYER)/final.def,$(CLOCK_SLEW_METAL_LAYER)/final_def.spef,$(LAYER_SLEW_SDC)),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
 
-clock-slew-metal-top-%:
-	$(call logged,clock_slew_metal_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_METAL_TOP)/final.def,$(CLOCK_SLEW_METAL_TOP)/final.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_METAL_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_METAL_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
+clock-slew-metal-top-%: $(CLOCK_SLEW_METAL_TOP)/final_def.spef
+	$(call logged,clock_slew_metal_top_$*,$(call clock_slew_run,$(CLOCK_SLEW_METAL_TOP)/final.def,$(CLOCK_SLEW_METAL_TOP)/final_def.spef,$(TOP_SLEW_SDC),$(CLOCK_SLEW_METAL_LAYER)/views/demap_layer.lef,$(CLOCK_SLEW_METAL_LAYER)/views/demap_layer_$(clock_slew_corner).lib),^CLOCK SLEW PASS,$(CLOCK_SLEW_LINES))
 
 # Bad inputs
 # One BUFx2 clocks 32 flops, over the limit that the case's own SDC sets,

@@ -4,3 +4,8 @@
 # spine at global route, which then overflowed. Those cures are turned off;
 # the setting is kept in the database.
 set_signoff_parts -noise_cures 0
+# A grade may weigh period against area more than the default does, where
+# the repair stops with area to spare (area_per_period in its settings).
+if {[info exists ::area_per_period]} {
+  set_opt_config -area_per_period $::area_per_period
+}

@@ -12,7 +12,8 @@ PNR_TIMEOUT ?= 3600
 
 LAYER_DIR := $(BUILD)/layer
 LAYER_NETLIST := $(BUILD)/synth/demap_layer/synth.v
-LAYER_SDC := constraints/demap_layer_io.sdc constraints/demap_layer.sdc
+LAYER_SDC := constraints/demap_layer_io.sdc constraints/demap_layer$(SDC_TAG).sdc
+LAYER_TIMING_SDC := constraints/demap_layer$(SDC_TAG).sdc
 
 TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
 SC_LEF := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -31,7 +32,8 @@ PNR_ENV = PLATFORM_DIR=$(ASAP7) \
   TECH_LEF=$(TECH_LEF) \
   SC_LEF="$(SC_LEF)" \
   LIB_FILES="$(SLOW_LIBS)" \
-  MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl
+  MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl \
+  $(if $(GRADE),GRADE=$(GRADE))
 
 LAYER_ENV = $(PNR_ENV) \
   DESIGN_NAME=demap_layer \
@@ -59,7 +61,7 @@ define laypnr_run
 endef
 laypnr_stage = $(call laypnr_run,$(1),$(2),$(LAYER_ENV),$(LAYER_DIR))
 
-LAYER_COMMON := flow/common.tcl flow/layer_settings.tcl tools/laypnr_hold_repair.tcl
+LAYER_COMMON := flow/common.tcl flow/layer_settings.tcl tools/laypnr_hold_repair.tcl $(if $(GRADE),flow/layer_settings_$(GRADE).tcl)
 
 layer-floorplan: $(LAYER_DIR)/3_pdn.odb
 layer-place: $(LAYER_DIR)/5_place.odb
@@ -131,8 +133,11 @@ $(LAYER_DIR)/7_global_route.odb: flow/layer_route.tcl $(LAYER_COMMON) $(LAYER_DI
 $(LAYER_DIR)/8_route.odb: flow/layer_route.tcl tools/laypnr_post_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/7_global_route.odb
 	$(call laypnr_run,flow/layer_route.tcl,8_route,$(LAYER_ENV) ROUTE_STEP=detailed,$(LAYER_DIR))
 
-$(LAYER_DIR)/final.def: flow/layer_finish.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb
+# A speed grade extracts the final DEF as sign-off does, and swaps
+# thresholds on the paths that that extraction finds short (flow/vt_eco.tcl).
+$(LAYER_DIR)/final.def: flow/layer_finish.tcl $(LAYER_COMMON) $(LAYER_DIR)/8_route.odb $(if $(GRADE),flow/extract.tcl flow/vt_eco.tcl)
 	$(call laypnr_stage,flow/layer_finish.tcl,9_finish)
+	$(if $(GRADE),$(call laypnr_run,flow/vt_eco.tcl,9_vt_eco,$(LAYER_ENV) LEVEL=layer,$(LAYER_DIR)))
 	@cat $(LAYER_DIR)/reports/final_timing.txt
 
 $(LAYER_DIR)/final.odb $(LAYER_DIR)/final.v $(LAYER_DIR)/final.spef: $(LAYER_DIR)/final.def
@@ -172,9 +177,9 @@ layer-views: $(LAYER_VIEWS)/demap_layer.lef $(foreach corner,slow typical fast,$
 $(LAYER_VIEWS)/demap_layer.lef: flow/layer_views.tcl $(LAYER_COMMON) $(LAYER_DIR)/final.def
 	$(call laypnr_run,flow/layer_views.tcl,10_view_lef,$(LAYER_ENV) VIEW=lef VIEWS_DIR=$(LAYER_VIEWS),$(LAYER_DIR))
 
-$(LAYER_VIEWS)/demap_layer_%.lib: flow/layer_views.tcl $(LAYER_COMMON) constraints/demap_layer.sdc $(LAYER_DIR)/final.def
+$(LAYER_VIEWS)/demap_layer_%.lib: flow/layer_views.tcl $(LAYER_COMMON) $(LAYER_TIMING_SDC) $(LAYER_DIR)/final.def
 	$(call laypnr_run,flow/layer_views.tcl,10_view_$*,$(LAYER_ENV) VIEW=$* VIEWS_DIR=$(LAYER_VIEWS) \
-	  VIEW_LIB_FILES="$(LIBS_$*)" VIEW_SDC_FILES=constraints/demap_layer.sdc,$(LAYER_DIR))
+	  VIEW_LIB_FILES="$(LIBS_$*)" VIEW_SDC_FILES=$(LAYER_TIMING_SDC),$(LAYER_DIR))
 
 ci-layer-place: layer-place layer-report
 ci-layer-check: layer-check

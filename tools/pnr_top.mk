@@ -6,8 +6,8 @@
 
 TOP_DIR := $(BUILD)/top
 TOP_NETLIST := $(BUILD)/synth/demap_top/synth.v
-TOP_SDC := constraints/demap_top_io.sdc constraints/demap_top.sdc
-TOP_COMMON := flow/common.tcl flow/top_settings.tcl tools/laypnr_hold_repair.tcl
+TOP_SDC := constraints/demap_top_io.sdc constraints/demap_top$(SDC_TAG).sdc
+TOP_COMMON := flow/common.tcl flow/top_settings.tcl tools/laypnr_hold_repair.tcl $(if $(GRADE),flow/top_settings_$(GRADE).tcl)
 
 # The partition as the top sees it
 TOP_LAYER_LEF := $(LAYER_VIEWS)/demap_layer.lef
@@ -43,7 +43,7 @@ top-finish: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 top-image: $(TOP_DIR)/reports/demap_top_routed.png
 
-$(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl flow/top_pins.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl flow/top_pins.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(if $(GRADE),flow/top_floorplan_$(GRADE).tcl)
 	$(call top_stage,flow/top_floorplan.tcl,1_floorplan)
 
 $(TOP_DIR)/2_scan_swap.odb: flow/top_scan_swap.tcl $(TOP_COMMON) $(TOP_DIR)/1_floorplan.odb
@@ -69,14 +69,20 @@ $(TOP_DIR)/reports/summary.txt: flow/top_report.tcl $(TOP_COMMON) $(TOP_DIR)/5_p
 $(TOP_DIR)/6_cts.odb: flow/top_cts.tcl flow/scan_order.tcl tools/laypnr_pre_cts.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/5_place.odb
 	$(call top_stage,flow/top_cts.tcl,6_cts)
 
-$(TOP_DIR)/7_global_route.odb: flow/top_route.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/6_cts.odb
+# The 1.2 GHz grade takes the hold buffers behind the data inputs out after
+# the global route's repair (flow/top_port_hold.tcl), in the same database.
+$(TOP_DIR)/7_global_route.odb: flow/top_route.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/6_cts.odb $(if $(GRADE),flow/top_port_hold.tcl)
 	$(call top_stage,flow/top_route.tcl,7_global_route,ROUTE_STEP=global)
+	$(if $(GRADE),$(call top_stage,flow/top_port_hold.tcl,7_port_hold))
 
 $(TOP_DIR)/8_route.odb: flow/top_route.tcl tools/laypnr_post_route.tcl $(TOP_COMMON) $(TOP_DIR)/7_global_route.odb
 	$(call top_stage,flow/top_route.tcl,8_route,ROUTE_STEP=detailed)
 
-$(TOP_DIR)/final.def: flow/top_finish.tcl $(TOP_COMMON) $(TOP_DIR)/8_route.odb
+# A speed grade extracts the final DEF as sign-off does, and swaps
+# thresholds on the paths that that extraction finds short (flow/vt_eco.tcl).
+$(TOP_DIR)/final.def: flow/top_finish.tcl $(TOP_COMMON) $(TOP_DIR)/8_route.odb $(if $(GRADE),flow/extract.tcl flow/vt_eco.tcl)
 	$(call top_stage,flow/top_finish.tcl,9_finish)
+	$(if $(GRADE),$(call top_stage,flow/vt_eco.tcl,9_vt_eco,LEVEL=top))
 	@cat $(TOP_DIR)/reports/final_timing.txt
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.def

@@ -20,11 +20,13 @@ COMMON_RTL := rtl/common/demap_pkg.sv $(filter-out rtl/common/demap_pkg.sv,$(sor
 # does not wait on it.
 LAYER_RTL := $(filter-out rtl/common/reset_sync.sv,$(COMMON_RTL)) $(sort $(wildcard rtl/layer/*.sv))
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/layer/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+LAYER_SYNTH_SDC := constraints/demap_layer_io.sdc constraints/demap_layer$(SDC_TAG).sdc
+TOP_SYNTH_SDC := constraints/demap_top_io.sdc constraints/demap_top$(SDC_TAG).sdc
 
-# Synthesis
+# Synthesis: (top, sources[, constraints])
 define gatesyn_run
 	mkdir -p $(@D)
-	SLOW_LIBS="$(SLOW_LIBS)" timeout 3600 gatesyn tools/synth.tcl $(1) $(@D) $(2) > $(@D)/synth.log 2>&1 \
+	SLOW_LIBS="$(SLOW_LIBS)" $(if $(3),SYNTH_SDC="$(3)") timeout 3600 gatesyn tools/synth.tcl $(1) $(@D) $(2) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log
 endef
@@ -32,11 +34,11 @@ endef
 synth-layer: $(SYNTH_DIR)/demap_layer/synth.v
 synth-top: $(SYNTH_DIR)/demap_top/synth.v
 
-$(SYNTH_DIR)/demap_layer/synth.v: tools/synth.tcl constraints/demap_layer.sdc constraints/demap_layer_io.sdc $(LAYER_RTL)
-	$(call gatesyn_run,demap_layer,$(LAYER_RTL))
+$(SYNTH_DIR)/demap_layer/synth.v: tools/synth.tcl $(LAYER_SYNTH_SDC) $(call grade_rtl,$(LAYER_RTL)) $(RTL_STAMP)
+	$(call gatesyn_run,demap_layer,$(call grade_rtl,$(LAYER_RTL)),$(if $(GRADE),$(LAYER_SYNTH_SDC)))
 
-$(SYNTH_DIR)/demap_top/synth.v: tools/synth.tcl constraints/demap_top.sdc constraints/demap_top_io.sdc $(TOP_RTL)
-	$(call gatesyn_run,demap_top,$(TOP_RTL))
+$(SYNTH_DIR)/demap_top/synth.v: tools/synth.tcl $(TOP_SYNTH_SDC) $(call grade_rtl,$(TOP_RTL)) $(RTL_STAMP)
+	$(call gatesyn_run,demap_top,$(call grade_rtl,$(TOP_RTL)),$(if $(GRADE),$(TOP_SYNTH_SDC)))
 
 # Equivalence of the synthesis netlist with the RTL. eqcheck refuses a path
 # through a link and inputs in its own folder, so it runs in the real build
@@ -58,7 +60,7 @@ define eqcheck_run
 endef
 
 eqcheck-layer: $(SYNTH_DIR)/demap_layer/synth.v
-	$(call eqcheck_run,demap_layer,$(LAYER_RTL),,tools/eqcheck_layer.yaml)
+	$(call eqcheck_run,demap_layer,$(call grade_rtl,$(LAYER_RTL)),,tools/eqcheck_layer.yaml)
 
 eqcheck-top: $(SYNTH_DIR)/demap_top/synth.v
-	$(call eqcheck_run,demap_top,$(TOP_RTL),--blackbox demap_layer,tools/eqcheck_top.yaml)
+	$(call eqcheck_run,demap_top,$(call grade_rtl,$(TOP_RTL)),--blackbox demap_layer,tools/eqcheck_top.yaml)

@@ -36,9 +36,14 @@ if {$top eq "demap_top"} {
     set_dont_touch [get_cells -hierarchical {u_low u_high}]
 }
 
-# Constraints
-read_sdc -read_dir /opt/signoff constraints/${top}_io.sdc
-read_sdc -read_dir /opt/signoff constraints/${top}.sdc
+# Constraints, the level's own unless SYNTH_SDC names a grade's
+set sdc_files [list constraints/${top}_io.sdc constraints/${top}.sdc]
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc_files $::env(SYNTH_SDC)
+}
+foreach sdc $sdc_files {
+    read_sdc -read_dir /opt/signoff $sdc
+}
 
 # Port reset of the top
 # gatesyn takes the 1 ns bound on rst_n onto every path behind the port,
