@@ -80,6 +80,33 @@ signoff-checks: layer-finish top-gds eco-layer eco-views eco-top metal
 handoff: handoff-base handoff-eco handoff-metal
 	$(MAKE) --no-print-directory check-handoff check-bad-handoff
 
+# The 1.2 GHz grade: the base function at 833 ps on layouts of its own in
+# build/1g2, made by the same rules with the grade's constraints, layout
+# settings and a patched copy of rtl/. Any target runs there as grade-TARGET.
+# GRADE is empty for the 1.0 GHz grade.
+GRADE ?=
+SDC_TAG := $(if $(GRADE),_$(GRADE))
+RTL_STAMP := $(if $(GRADE),$(BUILD)/rtl/.patched)
+grade_rtl = $(if $(GRADE),$(patsubst rtl/%,$(BUILD)/rtl/%,$(1)),$(1))
+GRADE_BUILD := $(BUILD)/1g2
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1g2
+
+grade-%:
+	$(grade_make) $*
+
+ifneq ($(GRADE),)
+$(BUILD)/rtl/.patched: grade/$(GRADE).patch $(wildcard rtl/*/*.sv)
+	rm -rf $(BUILD)/rtl
+	mkdir -p $(BUILD)
+	cp -r rtl $(BUILD)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(BUILD) < grade/$(GRADE).patch
+	touch $@
+	find $(BUILD)/rtl -name '*.sv' -exec touch -r $@ {} +
+
+$(BUILD)/rtl/%.sv: $(BUILD)/rtl/.patched
+	@test -f $@
+endif
+
 -include tools/*.mk
 -include model/model.mk
 -include tb/sim.mk

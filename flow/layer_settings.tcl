@@ -121,3 +121,8 @@ foreach vt {R L SL} {
 }
 # Cells left out of the netlists, which have no timing view
 set physical_cells [concat $fill_cells [dict keys $decap_cells]]
+
+# speed grade other than 1.0 GHz
+if {[info exists ::env(GRADE)]} {
+  source [file join [file dirname [info script]] layer_settings_$::env(GRADE).tcl]
+}

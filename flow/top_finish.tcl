@@ -50,8 +50,15 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
 
 # Extracted timing in both modes
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/final.spef
+if {[info exists extract_from_def] && $extract_from_def} {
+  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/final.def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/final.spef
+  exec openroad -threads 4 -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] \
+    >@ stdout 2>@ stderr
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/final.spef
+}
 read_spef $::env(RESULTS_DIR)/final.spef
 
 set ::clock_tree_built 1

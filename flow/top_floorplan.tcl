@@ -131,4 +131,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Steps of a speed grade other than 1.0 GHz
+if {[info exists ::env(GRADE)]} {
+  source [file join [file dirname [info script]] top_floorplan_$::env(GRADE).tcl]
+}
+
 save_stage 1_floorplan

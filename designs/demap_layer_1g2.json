@@ -1,0 +1,31 @@
+{
+  "top": "demap_layer",
+  "files": [
+    "build/1g2/rtl/common/demap_pkg.sv",
+    "build/1g2/rtl/common/clock_gate.sv",
+    "build/1g2/rtl/common/reset_sync.sv",
+    "build/1g2/rtl/common/sram_256x64.sv",
+    "build/1g2/rtl/common/sync_2ff.sv",
+    "build/1g2/rtl/layer/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "demap_tb",
+    "files": ["build/1g2/rtl/top/*.sv", "model/demap_model_pkg.sv", "tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_layer0",
+    "plusargs": ["+test=workload", "+test=mixed", "+test=shared_sram", "+test=reload", "+test=disable", "+test=reset", "+test=registers", "+test=framing", "+test=thresholds", "+test=random", "+test=sequence", "+test=pressure"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/demap_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/demap_layer_io.sdc", "constraints/demap_layer_1g2.sdc"]},
+  "goal": {"figure": "bench_llr_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
