@@ -1,9 +1,9 @@
 # Own checks beside sign-off, in Poppy and laypnr's timer, and their bad inputs
 
 .PHONY: check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat check-bad check-bad-layout \
-  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco \
+  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-spares-eco check-hold-buffers-eco check-clocks-eco check-flat-eco \
   check-scan-layer-metal check-scan-top-metal check-xprop-metal check-slvt-metal check-spares-metal check-hold-buffers-metal \
-  check-clocks-metal check-flat-metal
+  check-clocks-metal check-flat-metal check-bad-layout-metal
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_DIR = $(BUILD)/checks
@@ -85,13 +85,14 @@ check-scan-top: $(CELL_MODELS)
 	$(call logged,scan_top,$(call scan_run,scan_top,$(TOP_CHECK_NETLIST) $(LAYER_FINAL_NETLIST),demap_top,clk pclk,rst_n presetn),^SCAN PASS,$(SCAN_LINES))
 
 # Reset X check
-# xcheck_run (define, sources, plusargs)
-xcheck_run = $(POPPY_CHECK) $(1) checks/reset_xcheck_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODEL) --top reset_xcheck_tb $(3)
+# xcheck_run (define, sources, plusargs), at the grade's clk period
+xcheck_run = $(POPPY_CHECK) $(1) checks/reset_xcheck_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODEL) --top reset_xcheck_tb \
+  +period_ns=$(CLK_PERIOD_NS) $(3)
 XCHECK_LINES = unknown at|XCHECK
 
 check-xprop: $(CELL_MODELS)
-	$(call logged,xcheck_layer_rtl,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_RTL)),^XCHECK PASS,$(XCHECK_LINES))
-	$(call logged,xcheck_top_rtl,$(call xcheck_run,,$(TOP_RTL)),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,xcheck_layer_rtl,$(call xcheck_run,-DXCHECK_LAYER,$(call grade_rtl,$(LAYER_RTL))),^XCHECK PASS,$(XCHECK_LINES))
+	$(call logged,xcheck_top_rtl,$(call xcheck_run,,$(call grade_rtl,$(TOP_RTL))),^XCHECK PASS,$(XCHECK_LINES))
 	$(call logged,xcheck_layer_netlist,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_FINAL_NETLIST)),^XCHECK PASS,$(XCHECK_LINES))
 	$(call logged,xcheck_top_netlist,$(call xcheck_run,,$(TOP_CHECK_NETLIST) $(LAYER_FINAL_NETLIST)),^XCHECK PASS,$(XCHECK_LINES))
 
@@ -114,33 +115,48 @@ SPARE_ECO_VIEWS ?= $(BUILD)/eco/layer/views
 SPARE_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECK_PLATFORM)/lef/fakeram_256x64.lef
-SPARE_LINES = ^(design|type|all|share|clusters|cluster|c[0-9]|rows judged|largest|flops|  chain|inputs|logic|revision|[0-9]+ more|SPARES)|_ASAP7_
+SPARE_LINES = ^(design|type|all|share|clusters|cluster|c[0-9]|rows judged|largest|flops|  chain|inputs|logic|revision|[0-9]+ more|SPARES|spare scan)|_ASAP7_
+SPARE_REVISION = $(or $(GRADE),base)
 
-# spare_run (DEF, revision, partition LEF)
+# The 1.2 GHz grade also holds the spare flops' scan links to M4 and each
+# revision tie pair to its load's row.
+SPARE_LAYER_RULES = $(if $(GRADE),--scan-link-layer M4)
+SPARE_TOP_RULES = $(if $(GRADE),--scan-link-layer M4 --tie-reach 2)
+
+# The top's revision ties are held to ID_VALUE in the register file that
+# this build was made from.
+SPARE_TOP_REGISTERS = --registers $(call grade_rtl,rtl/top/top_regs.sv)
+
+# spare_run (DEF, revision and options, partition LEF)
 spare_run = python3 checks/spare_cells.py --def $(1) --revision $(2) --lef $(SPARE_LEFS) $(3)
 
 # spare_fault (fault): the routed partition with one spare fault, checked
 spare_fault = python3 $(CASES)/spare_faults.py $(1) $(SPARE_LAYER_DEF) $(CHECK_DIR)/bad/spare_$(1).def && \
-  $(call spare_run,$(CHECK_DIR)/bad/spare_$(1).def,bad,$(LAYER_VIEWS)/demap_layer.lef)
+  $(call spare_run,$(CHECK_DIR)/bad/spare_$(1).def,bad $(SPARE_LAYER_RULES),$(LAYER_VIEWS)/demap_layer.lef)
 
 # spare_top_fault (fault): the routed top with one fault, checked
 spare_top_fault = python3 $(CASES)/spare_faults.py $(1) $(SPARE_TOP_DEF) $(CHECK_DIR)/bad/spare_$(1).def && \
-  $(call spare_run,$(CHECK_DIR)/bad/spare_$(1).def,bad,$(LAYER_VIEWS)/demap_layer.lef)
+  $(call spare_run,$(CHECK_DIR)/bad/spare_$(1).def,bad $(SPARE_TOP_REGISTERS) $(SPARE_TOP_RULES),$(LAYER_VIEWS)/demap_layer.lef)
 
 check-spares:
-	$(call logged,spares_layer,$(call spare_run,$(SPARE_LAYER_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
-	$(call logged,spares_top,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
+	$(call logged,spares_layer,$(call spare_run,$(SPARE_LAYER_DEF),$(SPARE_REVISION) $(SPARE_LAYER_RULES),$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
+	$(call logged,spares_top,$(call spare_run,$(SPARE_TOP_DEF),$(SPARE_REVISION) $(SPARE_TOP_REGISTERS) $(SPARE_TOP_RULES),$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
+
+check-spares-eco:
 	$(call logged,eco_spares_layer,$(call spare_run,$(SPARE_ECO_LAYER_DEF),eco,$(SPARE_ECO_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
 	$(call logged,eco_spares_top,$(call spare_run,$(SPARE_ECO_TOP_DEF),eco,$(SPARE_ECO_VIEWS)/demap_layer.lef),^SPARES PASS,$(SPARE_LINES))
 
 # Hold buffers
 # Half of release 1.1's count (2,319 in the partition, 3,558 at the top) on
-# each final netlist, both revisions of the partition
+# each final netlist, in every revision and grade
 HOLD_LINES = ^ *[0-9]+ |HOLD BUFFERS
 
 check-hold-buffers:
-	$(call logged,hold_buffers_layer,python3 scripts/hold_buffers.py --max 1159 $(LAYER_FINAL_NETLIST) $(ECO_LAYER_FINAL_NETLIST),^HOLD BUFFERS PASS,$(HOLD_LINES))
+	$(call logged,hold_buffers_layer,python3 scripts/hold_buffers.py --max 1159 $(LAYER_FINAL_NETLIST),^HOLD BUFFERS PASS,$(HOLD_LINES))
 	$(call logged,hold_buffers_top,python3 scripts/hold_buffers.py --max 1779 $(TOP_FINAL_NETLIST),^HOLD BUFFERS PASS,$(HOLD_LINES))
+
+check-hold-buffers-eco:
+	$(call logged,eco_hold_buffers_layer,python3 scripts/hold_buffers.py --max 1159 $(ECO_LAYER_FINAL_NETLIST),^HOLD BUFFERS PASS,$(HOLD_LINES))
 
 # Timer inputs
 # SLOW_LIBS and FAST_LIBS come from the synthesis and layout rules.
@@ -295,7 +311,7 @@ check-bad: $(CELL_MODELS)
 	$(call logged,bad_scan_good,$(call scan_run,bad/scan_good,$(CASES)/scan_good.v,scan_case,clk,rst_n),^SCAN PASS,^SCAN)
 	$(call rejected,scan_broken_link,$(call scan_run,bad/scan_broken_link,$(CASES)/scan_broken_link.v,scan_case,clk,rst_n),chain 0 breaks)
 	$(call rejected,scan_enable_open,$(call scan_run,bad/scan_enable_open,$(CASES)/scan_enable_open.v,scan_case,clk,rst_n),SCAN FAIL)
-	$(call rejected,xcheck_no_reset_edge,$(call xcheck_run,-DXCHECK_LAYER,$(LAYER_RTL),+core_reset_cycles=0),XCHECK FAIL)
+	$(call rejected,xcheck_no_reset_edge,$(call xcheck_run,-DXCHECK_LAYER,$(call grade_rtl,$(LAYER_RTL)),+core_reset_cycles=0),XCHECK FAIL)
 	$(call rejected,xcheck_unreset_drained,$(call xcheck_run,-DXCHECK_LAYER,$(CASES)/xcheck_unreset_drained.v),drained unknown)
 	$(call rejected,slvt_heavy,python3 checks/slvt_share.py --def $(CASES)/slvt_heavy.def,SLVT FAIL)
 	$(call rejected,hold_buffers_truncated,python3 scripts/hold_buffers.py --max 1159 $(CASES)/hold_truncated.v,cannot count: last module has no endmodule)
@@ -318,16 +334,25 @@ check-bad: $(CELL_MODELS)
 # alone. These need the routed DEFs and netlists, so CI, which stops at
 # placement, leaves them to make signoff.
 check-bad-layout:
-	$(call logged,bad_spares_good,$(call spare_run,$(SPARE_LAYER_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
+	$(call logged,bad_spares_good,$(call spare_run,$(SPARE_LAYER_DEF),$(SPARE_REVISION) $(SPARE_LAYER_RULES),$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
 	$(call rejected,spare_cluster_removed,$(call spare_fault,cluster_removed),row points lie farther than 25 um from a cluster)
 	$(call rejected,spare_clock_from_port,$(call spare_fault,clock_from_port),CLK is on net clk. driven straight from port clk)
 	$(call rejected,spare_clock_undriven,$(call spare_fault,clock_undriven),CLK is on net spare_clock_open. which has no driver)
 	$(call rejected,spare_input_open,$(call spare_fault,input_open),spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is open)
-	$(call logged,bad_spares_top_good,$(call spare_run,$(SPARE_TOP_DEF),base,$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
+	$(call logged,bad_spares_top_good,$(call spare_run,$(SPARE_TOP_DEF),$(SPARE_REVISION) $(SPARE_TOP_REGISTERS) $(SPARE_TOP_RULES),$(LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
 	$(call rejected,spare_revision_tie_moved,$(call spare_top_fault,revision_tie_moved),revision bit 0: ties [0-9.]+ um apart. more than 5 um)
+ifneq ($(GRADE),)
+	$(call rejected,spare_scan_link_raised,$(call spare_fault,scan_link_raised),scan link net [^ ]+ has wires on M5. above M4)
+	$(call rejected,spare_revision_tie_off_row,$(call spare_top_fault,revision_tie_off_row),revision bit 0: u_high stands in row [^ ]+ not in row)
+endif
 	$(call rejected,hold_buffers_over,python3 scripts/hold_buffers.py --max 0 $(LAYER_FINAL_NETLIST),HOLD BUFFERS FAIL: .* over 0)
+	@echo "check-bad-layout: every check rejected its bad input"
+
+# The metal partition must pass in use mode first, and fail with one input
+# of a spare in use opened, or under the base rule.
+check-bad-layout-metal:
 	$(call logged,bad_spares_metal_good,$(call spare_run,$(METAL_LAYER_FINAL).def,metal --allow-used,$(METAL_LAYER_VIEWS)/demap_layer.lef),^SPARES PASS,^SPARES)
 	$(call rejected,spare_used_input_open,python3 $(CASES)/spare_faults.py used_input_open $(METAL_LAYER_FINAL).def $(CHECK_DIR)/bad/spare_used_input_open.def && \
 	  $(call spare_run,$(CHECK_DIR)/bad/spare_used_input_open.def,bad --allow-used,$(METAL_LAYER_VIEWS)/demap_layer.lef),spare_c[0-9]+_[a-z0-9_]+/[A-Z0-9]+ is open)
 	$(call rejected,spare_in_use_in_base,$(call spare_run,$(METAL_LAYER_FINAL).def,base,$(METAL_LAYER_VIEWS)/demap_layer.lef),drives net .* so the spare is in use)
-	@echo "check-bad-layout: every check rejected its bad input"
+	@echo "check-bad-layout-metal: every check rejected its bad input"

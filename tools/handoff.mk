@@ -1,8 +1,9 @@
-# Hand-off views of both revisions: copies of what sign-off judged, the top's
-# abstract and timing models from laypnr, the constraints of each mode and
-# corner from openroad, and a manifest of each folder
+# Hand-off views of every revision and of the 1.2 GHz grade: copies of what
+# sign-off judged, the top's abstract and timing models from laypnr, the
+# constraints of each mode and corner from openroad, and a manifest of each
+# folder
 
-.PHONY: handoff-base handoff-eco handoff-metal check-handoff check-bad-handoff
+.PHONY: handoff-base handoff-eco handoff-metal handoff-1g2 check-handoff check-bad-handoff
 
 HANDOFF_DIR := $(BUILD)/handoff
 RUN ?= unrecorded
@@ -46,12 +47,30 @@ metal_top_gds := build/metal/top/final.gds
 metal_top_run := demap_top_metal
 metal_top_env := TOP_DEF=$(metal_top_layout)
 
+# The 1.2 GHz grade has both levels of its own in build/1g2, laid out and
+# signed off against its own constraints (constraints/LEVEL_1g2.sdc). Its top
+# is read from its database like the base one, with the grade's settings.
+1g2_layer := build/1g2/layer
+1g2_layer_views := build/1g2/layer/views
+1g2_layer_run := demap_layer_1g2
+1g2_top_layout := build/1g2/top/final.odb
+1g2_top_gds := build/1g2/top/final.gds
+1g2_top_run := demap_top_1g2
+1g2_top_env := GRADE=1g2
+1g2_sdc_tag := _1g2
+
 base_top_netlist := build/top/final.v
 base_top_spef := build/top/final.spef
 eco_top_netlist := $(base_top_netlist)
 eco_top_spef := $(base_top_spef)
 metal_top_netlist := build/metal/top/final.v
 metal_top_spef := build/metal/top/final.spef
+1g2_top_netlist := build/1g2/top/final.v
+1g2_top_spef := build/1g2/top/final.spef
+
+# handoff_sdc_file (revision, level): the constraints that the revision was
+# signed off against
+handoff_sdc_file = constraints/$(2)$($(1)_sdc_tag).sdc
 
 # Files of each folder
 # Each entry is FILE=SOURCE, and a file made from several sources lists them
@@ -78,7 +97,7 @@ handoff_copies_demap_top = \
 # written from. The top reads the partition's views from the folder of the
 # same revision, which the manifest holds to the sign-off reports.
 handoff_run = $($(1)_$(patsubst demap_%,%,$(2))_run)
-handoff_sdc_sources = constraints/$(2)_io.sdc+constraints/$(2).sdc+$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/layout/final.def+$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/parasitics/$(spef_$(3)).spef$(if $(filter demap_top,$(2)),+$(HANDOFF_DIR)/$(1)/demap_layer/demap_layer.lef+$(HANDOFF_DIR)/$(1)/demap_layer/demap_layer_$(3).lib)
+handoff_sdc_sources = constraints/$(2)_io.sdc+$(call handoff_sdc_file,$(1),$(2))+$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/layout/final.def+$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/parasitics/$(spef_$(3)).spef$(if $(filter demap_top,$(2)),+$(HANDOFF_DIR)/$(1)/demap_layer/demap_layer.lef+$(HANDOFF_DIR)/$(1)/demap_layer/demap_layer_$(3).lib)
 
 handoff_made_sdc = \
   $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(2)_$(mode)_$(corner).sdc=$(call handoff_sdc_sources,$(1),$(2),$(corner))))
@@ -88,7 +107,7 @@ handoff_made_demap_layer = $(call handoff_made_sdc,$(1),demap_layer)
 handoff_made_demap_top = \
   $(call handoff_made_sdc,$(1),demap_top) \
   demap_top.lef=$($(1)_top_layout) \
-  $(foreach corner,$(handoff_corners),demap_top_$(corner).lib=$($(1)_top_layout)+$($(1)_top_spef)+$($(1)_layer_views)/demap_layer_$(corner).lib+constraints/demap_top.sdc)
+  $(foreach corner,$(handoff_corners),demap_top_$(corner).lib=$($(1)_top_layout)+$($(1)_top_spef)+$($(1)_layer_views)/demap_layer_$(corner).lib+$(call handoff_sdc_file,$(1),demap_top))
 
 pair_file = $(firstword $(subst =, ,$(1)))
 pair_source = $(lastword $(subst =, ,$(1)))
@@ -142,7 +161,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3)_$(4).sdc: flow/handoff_sdc.tcl flow/common.tc
 	  LIB_FILES="$$(call handoff_sdc_libs,$(1),$(2),$(4))" ADDITIONAL_LEFS="$$(call handoff_sdc_lefs,$(1),$(2))" \
 	  DESIGN_DEF=$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/layout/final.def \
 	  SPEF_FILE=$(HANDOFF_SIGNOFF)/$(call handoff_run,$(1),$(2))/parasitics/$(spef_$(4)).spef \
-	  SDC_FILES="constraints/$(2)_io.sdc constraints/$(2).sdc" SIGNOFF_MODE=$(3) VIEW_CORNER=$(4) SDC_OUT=$$@ \
+	  SDC_FILES="constraints/$(2)_io.sdc $(call handoff_sdc_file,$(1),$(2))" SIGNOFF_MODE=$(3) VIEW_CORNER=$(4) SDC_OUT=$$@ \
 	  timeout $$(HANDOFF_SDC_TIMEOUT) openroad -threads 1 -no_init -no_splash -exit flow/handoff_sdc.tcl \
 	  > $(HANDOFF_DIR)/$(1)/logs/sdc_$(2)_$(3)_$(4).log 2>&1 || { tail -40 $(HANDOFF_DIR)/$(1)/logs/sdc_$(2)_$(3)_$(4).log; rm -f $$@; exit 1; }
 endef
@@ -153,7 +172,7 @@ endef
 handoff_top_env = $(PNR_ENV) $($(1)_top_env) \
   DESIGN_NAME=demap_top \
   ADDITIONAL_LEFS="$(SRAM_LEF) $($(1)_layer_views)/demap_layer.lef" \
-  RESULTS_DIR=build/top \
+  RESULTS_DIR=$(patsubst %/,%,$(dir $($(1)_top_layout))) \
   VIEWS_DIR=$(HANDOFF_DIR)/$(1)/demap_top \
   SPEF_FILE=$($(1)_top_spef) \
   SIGNOFF_MODE=func
@@ -164,12 +183,13 @@ $(HANDOFF_DIR)/$(1)/demap_top/demap_top.lef: flow/top_views.tcl flow/common.tcl 
 	$$(call laypnr_run,flow/top_views.tcl,top_lef,$$(call handoff_top_env,$(1)) VIEW=lef,$(HANDOFF_DIR)/$(1))
 
 $(HANDOFF_DIR)/$(1)/demap_top/demap_top_%.lib: flow/top_views.tcl flow/common.tcl flow/top_settings.tcl \
-    constraints/demap_top.sdc $($(1)_top_layout) $($(1)_top_spef) $($(1)_layer_views)/demap_layer_%.lib
+    $(call handoff_sdc_file,$(1),demap_top) $($(1)_top_layout) $($(1)_top_spef) $($(1)_layer_views)/demap_layer_%.lib
 	$$(call laypnr_run,flow/top_views.tcl,top_$$*,$$(call handoff_top_env,$(1)) VIEW=$$* \
-	  VIEW_LIB_FILES="$$(LIBS_$$*) $($(1)_layer_views)/demap_layer_$$*.lib" VIEW_SDC_FILES=constraints/demap_top.sdc,$(HANDOFF_DIR)/$(1))
+	  VIEW_LIB_FILES="$$(LIBS_$$*) $($(1)_layer_views)/demap_layer_$$*.lib" \
+	  VIEW_SDC_FILES=$(call handoff_sdc_file,$(1),demap_top),$(HANDOFF_DIR)/$(1))
 endef
 
-# Rules of both revisions
+# Rules of every revision
 handoff_inputs :=
 define handoff_revision
 $(foreach level,demap_layer demap_top, \
@@ -187,6 +207,7 @@ endef
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,eco))
 $(eval $(call handoff_revision,metal))
+$(eval $(call handoff_revision,1g2))
 
 # A missing input fails here with its name, since hand-off builds nothing
 # that sign-off judges.
@@ -231,7 +252,7 @@ check-handoff: check-handoff-$(1)-$(2)
 check-handoff-$(1)-$(2): $$$$(HANDOFF_TIMING_LIBS)
 	$$(call logged,handoff_$(1)_$(2),$$(call handoff_timing,$(HANDOFF_DIR)/$(1)/$(2)),^HANDOFF TIMING PASS,$$(HANDOFF_TIMING_LINES))
 endef
-$(foreach revision,base eco metal,$(foreach level,demap_layer demap_top,$(eval $(call check_handoff,$(revision),$(level)))))
+$(foreach revision,base eco metal 1g2,$(foreach level,demap_layer demap_top,$(eval $(call check_handoff,$(revision),$(level)))))
 
 # A copy of the base partition's folder whose functional clock at SS is cut
 # by 10%, which costs about 100 ps of setup slack
