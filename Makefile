@@ -22,17 +22,22 @@ define signoff_run
 	  | tee $(BUILD)/signoff/$(2).console.log
 endef
 
-.PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks handoff
+.PHONY: all help signoff signoff-layer signoff-top signoff-eco signoff-checks handoff \
+  signoff-1g2 signoff-layer-1g2 signoff-top-1g2 signoff-checks-1g2
 all: help
 help:
-	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | metal | signoff | handoff | check-handoff"
+	@echo "make sim | model-test | synth-layer | synth-top | layer-finish | layer-views | top-gds | eco | metal | signoff | signoff-1g2 | handoff | check-handoff"
 
 # Every level from the RTL to GDS, then the sign-off command one level at a
-# time and the project's own checks. A failing level stops nothing after it,
-# so one run shows every miss; the target fails if any step failed.
-signoff:
+# time and the project's own checks, for every revision and the 1.2 GHz grade.
+# Each step is a make call of its own. A failing step stops nothing after
+# it, so one run shows every miss, and the target fails if any step failed.
+signoff: STEPS = signoff-layer signoff-top signoff-eco signoff-metal signoff-checks signoff-1g2
+signoff-1g2: STEPS = signoff-layer-1g2 signoff-top-1g2 signoff-checks-1g2
+
+signoff signoff-1g2:
 	@failed=0; \
-	for step in signoff-layer signoff-top signoff-eco signoff-metal signoff-checks; do \
+	for step in $(STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; failed=1; }; \
 	done; \
 	exit $$failed
@@ -67,17 +72,39 @@ signoff-metal: layer-finish layer-views top-gds
 	$(call signoff_run,$(BUILD)/signoff-configs/demap_layer_metal.toml,demap_layer_metal)
 	$(call signoff_run,$(BUILD)/signoff-configs/demap_top_metal.toml,demap_top_metal)
 
+# Own checks of the layouts of one build, run on the base layouts and on
+# the grade's alike
+OWN_CHECKS = check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat \
+  check-clock-slew check-bad check-bad-layout
+
 signoff-checks: layer-finish top-gds eco-layer eco-views eco-top metal
-	$(MAKE) --no-print-directory -k check-scan-layer check-scan-top check-xprop check-slvt check-spares check-hold-buffers check-clocks check-flat \
-	  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-clocks-eco check-flat-eco \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+	  check-scan-layer-eco check-scan-top-eco check-xprop-eco check-slvt-eco check-spares-eco check-hold-buffers-eco \
+	  check-clocks-eco check-flat-eco \
 	  check-scan-layer-metal check-scan-top-metal check-xprop-metal check-slvt-metal check-spares-metal check-hold-buffers-metal \
 	  check-clocks-metal check-flat-metal \
-	  check-clock-slew check-clock-slew-eco check-clock-slew-metal check-bad check-bad-layout check-bad-clock-slew
+	  check-clock-slew-eco check-clock-slew-metal check-bad-layout-metal check-bad-clock-slew
 
-# Hand-off views of both revisions, from the layouts and the sign-off runs
-# already in build/. It runs no sign-off and fails where a report is missing.
-# Each folder is then timed afresh from its own files.
-handoff: handoff-base handoff-eco handoff-metal
+# The 1.2 GHz grade: its two levels to GDS in build/1g2, then the sign-off
+# command on each and the own checks on its layouts. The partition goes
+# first, because the top's levels check reads its run from build/signoff.
+signoff-layer-1g2:
+	$(MAKE) $(GRADE_FLAGS) layer-finish layer-views
+	$(call signoff_run,signoff/demap_layer_1g2.toml,demap_layer_1g2)
+
+signoff-top-1g2:
+	$(MAKE) $(GRADE_FLAGS) layer-finish layer-views top-gds
+	$(call signoff_run,signoff/demap_top_1g2.toml,demap_top_1g2)
+
+signoff-checks-1g2:
+	$(MAKE) $(GRADE_FLAGS) layer-finish top-gds
+	$(MAKE) $(GRADE_FLAGS) -k $(OWN_CHECKS)
+
+# Hand-off views of every revision and of the 1.2 GHz grade, from the
+# layouts and the sign-off runs already in build/. It runs no sign-off and
+# fails where a report is missing. Each folder is then timed afresh from its
+# own files.
+handoff: handoff-base handoff-eco handoff-metal handoff-1g2
 	$(MAKE) --no-print-directory check-handoff check-bad-handoff
 
 # The 1.2 GHz grade: the base function at 833 ps on layouts of its own in
@@ -86,13 +113,17 @@ handoff: handoff-base handoff-eco handoff-metal
 # GRADE is empty for the 1.0 GHz grade.
 GRADE ?=
 SDC_TAG := $(if $(GRADE),_$(GRADE))
+# clk period of the own simulations, in ns
+CLK_PERIOD_NS := $(if $(GRADE),0.833,1)
 RTL_STAMP := $(if $(GRADE),$(BUILD)/rtl/.patched)
 grade_rtl = $(if $(GRADE),$(patsubst rtl/%,$(BUILD)/rtl/%,$(1)),$(1))
 GRADE_BUILD := $(BUILD)/1g2
-grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1g2
+
+# $(MAKE) stays in the recipes, so that make -n runs the grade's make too.
+GRADE_FLAGS = --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1g2
 
 grade-%:
-	$(grade_make) $*
+	$(MAKE) $(GRADE_FLAGS) $*
 
 ifneq ($(GRADE),)
 $(BUILD)/rtl/.patched: grade/$(GRADE).patch $(wildcard rtl/*/*.sv)

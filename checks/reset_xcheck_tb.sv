@@ -3,14 +3,16 @@
 
 module reset_xcheck_tb;
 
-  localparam realtime CLK_PERIOD = 1ns;
   localparam realtime PCLK_PERIOD = 10ns;
   localparam int CHECK_CYCLES = 400;
 
   // The interface specification holds rst_n for 50 ns and at least 50 clk
   // cycles, and presetn for four pclk cycles. A plusarg can shorten them to
   // show what a short reset leaves behind.
-  int core_reset_cycles = 50;
+  real clk_period_ns = 1.0;
+  realtime clk_period;
+  int core_minimum_cycles;
+  int core_reset_cycles;
   int apb_reset_cycles = 4;
 
   logic clk = 1'b0;
@@ -20,7 +22,16 @@ module reset_xcheck_tb;
   int unknown_count = 0;
   string last_unknown [string];
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // The clk period is read from +period_ns at time 0, so the blocks below
+  // use it only after their first 0.2 ns.
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_period = clk_period_ns * 1ns;
+    core_minimum_cycles = int'($ceil(50.0 / clk_period_ns));
+    if (core_minimum_cycles < 50)
+      core_minimum_cycles = 50;
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   // pclk starts off the clk grid, as an asynchronous clock would
   initial begin
@@ -113,11 +124,12 @@ module reset_xcheck_tb;
   // The partition has one clock and takes its reset registered from the top,
   // so it gets the core reset length alone.
   initial begin
-    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     $timeformat(-9, 2, " ns", 0);
     #0.2ns;
+    core_reset_cycles = core_minimum_cycles;
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     rst_n = 1'b0;
-    #(core_reset_cycles * CLK_PERIOD);
+    #(core_reset_cycles * clk_period);
     rst_n = 1'b1;
   end
 
@@ -187,15 +199,16 @@ module reset_xcheck_tb;
 
   // Both resets are asserted together, and each is held for its own minimum.
   initial begin
-    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
-    void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
     $timeformat(-9, 2, " ns", 0);
     #0.2ns;
+    core_reset_cycles = core_minimum_cycles;
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
     rst_n = 1'b0;
     presetn = 1'b0;
     fork
       begin
-        #(core_reset_cycles * CLK_PERIOD);
+        #(core_reset_cycles * clk_period);
         rst_n = 1'b1;
       end
       begin
@@ -207,13 +220,12 @@ module reset_xcheck_tb;
 
 `endif
 
-  localparam realtime RESET_END = 0.2ns + 50 * CLK_PERIOD;
-
   // Check
   // Outputs are read at every falling clk edge from the end of the
   // specified reset, which leaves every register half a cycle to settle.
   initial begin
-    #(RESET_END);
+    #0.2ns;
+    #(core_minimum_cycles * clk_period);
     @(negedge clk);
     repeat (CHECK_CYCLES) begin
       check_outputs();

@@ -16,6 +16,8 @@ FLAVOUR = re.compile(r"_ASAP7_75t_\w+$")
 SECTION = re.compile(r"^([A-Z]+) \d+ ;$")
 UNCOUNTED_SECTIONS = ("PROPERTYDEFINITIONS", "BEGINEXT")
 SUPPLY = ("POWER", "GROUND")
+ROUTING_WORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 SWAPPED = ("E", "W", "FE", "FW")
 LISTED = 5
 
@@ -61,11 +63,24 @@ class Master:
         return not self.is_block and not self.inputs and len(self.outputs) == 1
 
 
+class Technology:
+    """Routing layers from the bottom up, and the layers of each via."""
+
+    def __init__(self):
+        self.metals = []
+        self.vias = {}
+
+    def rank(self, layer):
+        return self.metals.index(layer) if layer in self.metals else None
+
+
 def read_lefs(paths):
     masters = {}
     sites = {}
+    technology = Technology()
     for path in paths:
         macro = pin = site = None
+        block = via = None
         definitions = False
         with open(path) as stream:
             for line in stream:
@@ -76,9 +91,22 @@ def read_lefs(paths):
                 if definitions or key == "PROPERTYDEFINITIONS":
                     definitions = words != ["END", "PROPERTYDEFINITIONS"]
                     continue
+                if block:
+                    # Layer, via and via rule bodies end on END and their name
+                    if words == ["END", block]:
+                        block = via = None
+                    elif key == "TYPE" and words[1:2] == ["ROUTING"] and block not in technology.metals:
+                        technology.metals.append(block)
+                    elif key == "LAYER" and via is not None:
+                        via.add(words[1])
+                    continue
                 if macro is None:
                     if key == "MACRO":
                         macro = masters[words[1]] = Master(words[1])
+                    elif key in ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE") and len(words) >= 2 and words[-1] != ";":
+                        block = words[1]
+                        if key == "VIA":
+                            via = technology.vias[block] = set()
                     elif key == "SITE" and len(words) == 2:
                         site = words[1]
                     elif key == "SIZE" and site:
@@ -100,7 +128,7 @@ def read_lefs(paths):
                     macro.kind = words[1]
                 elif not pin and key == "SIZE":
                     macro.width, macro.height = float(words[1]), float(words[3])
-    return masters, sites
+    return masters, sites, technology
 
 
 # DEF
@@ -117,12 +145,14 @@ class Component:
 
 
 class Net:
-    __slots__ = ("name", "pins", "use")
+    __slots__ = ("name", "pins", "use", "wires", "vias")
 
     def __init__(self, name):
         self.name = name
         self.pins = []
         self.use = "SIGNAL"
+        self.wires = None
+        self.vias = None
 
 
 class Layout:
@@ -133,6 +163,7 @@ class Layout:
         self.components = {}
         self.ports = {}
         self.nets = {}
+        self.vias = {}
 
 
 def plain(name):
@@ -226,6 +257,61 @@ def read_connections(net, words, number):
 USE = re.compile(r"\+ USE (\w+)")
 
 
+class Routing:
+    """Layers and via names of one net's regular wiring, read a line at a time."""
+
+    def __init__(self, net):
+        self.net = net
+        self.active = False
+        self.layer_next = False
+        self.skip = 0
+        self.depth = 0
+
+    def read(self, words):
+        net = self.net
+        index = 0
+        while index < len(words):
+            word = words[index]
+            index += 1
+            if self.depth:
+                if word == ")":
+                    self.depth -= 1
+                continue
+            if self.skip:
+                self.skip -= 1
+                continue
+            if self.layer_next:
+                net.wires = net.wires or set()
+                net.wires.add(word)
+                self.layer_next = False
+                continue
+            if word == "(":
+                self.depth = 1
+            elif word == "+":
+                option = words[index] if index < len(words) else ""
+                if option in ROUTING_WORDS:
+                    self.active = self.layer_next = True
+                    index += 1
+                elif option in ("SHAPE", "MASK", "STYLE") and self.active:
+                    self.skip = 1
+                    index += 1
+                else:
+                    self.active = False
+            elif word == ";" or not self.active:
+                continue
+            elif word == "NEW":
+                self.layer_next = True
+            elif word in ("RECT", "VIRTUAL", "TAPER") or word in ORIENTS:
+                continue
+            elif word in ("MASK", "STYLE", "TAPERRULE"):
+                self.skip = 1
+            elif word == "*" or word.lstrip("-").isdigit():
+                continue
+            else:
+                net.vias = net.vias or set()
+                net.vias.add(word)
+
+
 def read_nets(lines, layout):
     net = None
     in_options = False
@@ -242,11 +328,13 @@ def read_nets(lines, layout):
                 raise DefError(f"line {number}: cannot read {text[:80]!r} in NETS")
             words = text.split()
             net = layout.nets[plain(words[1])] = Net(plain(words[1]))
+            routing = Routing(net)
             in_options = False
             words = words[2:]
         elif in_options:
             if not (text[0] == "+" or text.startswith("NEW ")):
                 raise DefError(f"line {number}: cannot read {text[:80]!r} in net {net.name}")
+            routing.read(text.split())
             words = None
         else:
             words = text.split()
@@ -254,6 +342,7 @@ def read_nets(lines, layout):
             stop = read_connections(net, words, number)
             if stop is not None:
                 in_options = True
+                routing.read(words[stop:])
         if in_options:
             match = USE.search(text)
             if match:
@@ -292,6 +381,18 @@ def read_def(path):
                         raise DefError(f"line {start}: cannot read pin {' '.join(statement)[:80]!r}")
                     direction = statement[statement.index("DIRECTION") + 1] if "DIRECTION" in statement else "INPUT"
                     layout.ports[plain(statement[1])] = direction
+            elif key == "VIAS":
+                counts[key] = int(words[1])
+                for start, statement in statements(lines, key):
+                    if statement[0] != "-" or len(statement) < 3:
+                        raise DefError(f"line {start}: cannot read via {' '.join(statement)[:80]!r}")
+                    layers = set()
+                    for index, word in enumerate(statement[:-1]):
+                        if word in ("RECT", "POLYGON"):
+                            layers.add(statement[index + 1])
+                        elif word == "LAYERS":
+                            layers.update(statement[index + 1:index + 4])
+                    layout.vias[statement[1]] = layers
             elif key == "NETS":
                 counts[key] = int(words[1])
                 read_nets(lines, layout)
@@ -309,7 +410,8 @@ def read_def(path):
         raise DefError("no END DESIGN, the file may be cut short")
     if layout.design is None or layout.dbu is None:
         raise DefError("no DESIGN or UNITS statement")
-    found = {"COMPONENTS": len(layout.components), "PINS": len(layout.ports), "NETS": len(layout.nets)}
+    found = {"COMPONENTS": len(layout.components), "PINS": len(layout.ports), "NETS": len(layout.nets),
+             "VIAS": len(layout.vias)}
     for section, count in counts.items():
         if found[section] != count:
             raise DefError(f"{section} declares {count} entries, {found[section]} read")
@@ -488,6 +590,54 @@ def chain_end(netlist, flop, scan_in, scan_out):
     return None, f"{' and '.join(master.outputs)} reaches no {scan_out} port through SI pins and buffers"
 
 
+# Scan links
+def highest_metal(layout, technology, net_name):
+    """Rank and name of the highest routing layer in a net's wires and vias, None for a net without any."""
+    net = layout.nets[net_name]
+    layers = set(net.wires or ())
+    for via in net.vias or ():
+        found = layout.vias.get(via, technology.vias.get(via))
+        if found is None:
+            raise DefError(f"net {net_name} uses via {via}, which neither the DEF nor a LEF defines")
+        layers |= found
+    for layer in net.wires or ():
+        if technology.rank(layer) is None:
+            raise DefError(f"net {net_name} has wires on {layer}, which is no routing layer of the LEFs")
+    ranked = [(technology.rank(layer), layer) for layer in layers if technology.rank(layer) is not None]
+    return max(ranked) if ranked else None
+
+
+def scan_links(layout, technology, netlist, flops, limit):
+    """One line per spare flop with the highest layer of each link net, the tally by layer and the misses."""
+    ceiling = technology.rank(limit)
+    lines, misses = [], []
+    tally = {}
+    judged = {}
+    for flop in flops:
+        # Only the nets on the flop's own pins, which a fix that takes it
+        # reroutes. Chain buffers beyond them are not followed.
+        master = netlist.master(flop)
+        before = [netlist.net_of[(flop, "SI")]] if (flop, "SI") in netlist.net_of else []
+        after = [netlist.net_of[(flop, pin)] for pin in master.outputs if (flop, pin) in netlist.net_of]
+        parts = []
+        for side, nets in (("in", before), ("out", after)):
+            for net in nets:
+                if net not in judged:
+                    judged[net] = highest_metal(layout, technology, net)
+                    top = judged[net]
+                    if top is None:
+                        misses.append(f"{flop}: scan link net {net} has no wires")
+                    elif top[0] > ceiling:
+                        misses.append(f"{flop}: scan link net {net} has wires on {top[1]}, above {limit}")
+                top = judged[net]
+                parts.append(f"{side} {net} {top[1] if top else 'unrouted'}")
+        lines.append(f"  {flop}: {', '.join(parts)}")
+        highest = max((judged[net] for net in before + after if judged[net]), default=None)
+        label = highest[1] if highest else "unrouted"
+        tally[label] = tally.get(label, 0) + 1
+    return lines, tally, len(judged), misses
+
+
 # Ties
 def input_fault(netlist, instance, pin):
     """An input of a spare in use must have exactly one driver."""
@@ -635,15 +785,22 @@ def tie_level(master):
     return None
 
 
-def revision_ties(layout, masters, netlist, value, bits, limit):
-    """One line per revision bit, the largest pair distance and the misses."""
+def row_of(layout, component):
+    for name, site, x, y, count, step_x, orient in layout.rows:
+        if y == component.y and x <= component.x <= x + (count - 1) * step_x:
+            return name
+    return None
+
+
+def revision_ties(layout, masters, netlist, value, bits, limit, reach=None):
+    """Lines for each revision bit, the largest pair distance, the farthest tie from its load and the misses."""
     pairs = {}
     for name in layout.components:
         match = REVISION.search(name)
         if match:
             pairs.setdefault(int(match.group(1)), {})[match.group(2)] = name
     lines, misses = [], []
-    widest = 0.0
+    widest = farthest = 0.0
     for bit in sorted(set(range(bits)) | set(pairs)):
         if bit >= bits:
             misses.append(f"revision bit {bit} has ties, but ID has {bits} revision bits")
@@ -695,7 +852,32 @@ def revision_ties(layout, masters, netlist, value, bits, limit):
         elif used[0][2] != expected:
             misses.append(f"revision bit {bit}: {used[0][0]} ({used[0][1]}) drives the read logic, "
                           f"but the bit is {expected}")
-    return lines, widest, misses
+        if len(used) != 1:
+            continue
+
+        # A metal revision swaps the load's input from one tie to the other
+        # on M1 and M2 only when both ties stand in the load's row.
+        for load in sorted({instance for instance, pin in netlist.sinks(used[0][3]) if instance != "PIN"}):
+            component = layout.components[load]
+            left, bottom, right, top = box(component, masters[component.master], layout.dbu)
+            centre = ((left + right) / 2, (bottom + top) / 2)
+            row = row_of(layout, component)
+            notes = []
+            for side in ("low", "high"):
+                tie_row = row_of(layout, layout.components[pair[side]])
+                distance = math.dist(centres[side], centre) / layout.dbu
+                farthest = max(farthest, distance)
+                notes.append(f"u_{side} in {tie_row}, {distance:.2f} um away")
+                if reach is None:
+                    continue
+                if tie_row != row or row is None:
+                    misses.append(f"revision bit {bit}: u_{side} stands in row {tie_row}, "
+                                  f"not in row {row} of its load {load}")
+                elif distance > reach:
+                    misses.append(f"revision bit {bit}: u_{side} stands {distance:.2f} um from its load {load}, "
+                                  f"more than {reach:g} um")
+            lines.append(f"  load {load} ({component.master}) in {row}: {', '.join(notes)}")
+    return lines, widest, farthest, misses
 
 
 # Report
@@ -720,13 +902,16 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--revision-bits", type=int, default=8, help="ID bits from revision tie pairs in the top")
     parser.add_argument("--revision-distance", type=float, default=5.0, help="um between the centres of a pair")
+    parser.add_argument("--tie-reach", type=float,
+                        help="um from a revision tie's centre to its load's, both ties in the load's row")
+    parser.add_argument("--scan-link-layer", help="highest routing layer of the spare flops' scan links")
     parser.add_argument("--registers", default=REGISTERS, help="RTL that holds ID_VALUE")
     parser.add_argument("--allow-used", action="store_true",
                         help="a metal revision: spares in use are listed and their inputs may leave the ties")
     args = parser.parse_args()
 
     try:
-        masters, sites = read_lefs(args.lef)
+        masters, sites, technology = read_lefs(args.lef)
         layout = read_def(args.def_file)
     except (OSError, ValueError, IndexError, DefError) as error:
         print(f"SPARES FAIL: cannot read the inputs: {error}")
@@ -758,6 +943,9 @@ def main():
     if not layout.rows:
         problems.append("the DEF has no rows")
         return verdict()
+    if args.scan_link_layer and technology.rank(args.scan_link_layer) is None:
+        problems.append(f"{args.scan_link_layer} is no routing layer of the LEFs")
+        return verdict()
 
     netlist = Netlist(layout, masters)
 
@@ -765,14 +953,16 @@ def main():
     if level == "top" and args.revision_bits:
         try:
             value = revision_value(args.registers)
-            lines, widest, misses = revision_ties(layout, masters, netlist, value, args.revision_bits,
-                                                  args.revision_distance)
+            lines, widest, farthest, misses = revision_ties(layout, masters, netlist, value, args.revision_bits,
+                                                            args.revision_distance, args.tie_reach)
         except (OSError, DefError) as error:
             problems.append(f"revision ties not checked: {error}")
             return verdict()
         byte = value & ((1 << args.revision_bits) - 1)
+        reach = f", in the load's row within {args.tie_reach:g} um" if args.tie_reach is not None else ""
         print(f"revision ties: ID 0x{value:08X}, bits {args.revision_bits - 1}:0 = 0x{byte:02X}, "
-              f"pairs at most {widest:.2f} um apart (limit {args.revision_distance:g} um)")
+              f"pairs at most {widest:.2f} um apart (limit {args.revision_distance:g} um), "
+              f"ties at most {farthest:.2f} um from their loads{reach}")
         for line in lines:
             print(line)
         problems += misses
@@ -959,7 +1149,19 @@ def main():
     print(f"inputs tied to spare ties: {unused_inputs - unused_faults} of {unused_inputs} "
           f"({len(ties)} tie cells, {len(open_ties)} with the output open)")
     print(f"logic outputs open: {outputs - len(open_faults)} of {outputs}")
-    for group in (tree_faults, enable_faults, chain_faults, tie_faults, open_faults):
+    link_faults = []
+    if args.scan_link_layer:
+        try:
+            lines, tally, count, link_faults = scan_links(layout, technology, netlist, flops, args.scan_link_layer)
+        except DefError as error:
+            problems.append(str(error))
+            return verdict()
+        order = sorted(tally, key=lambda layer: (technology.rank(layer) is None, technology.rank(layer) or 0))
+        print(f"spare scan links: {len(flops)} flops, {count} nets, highest layer by flop "
+              + ", ".join(f"{layer} {tally[layer]}" for layer in order) + f" (limit {args.scan_link_layer})")
+        for line in lines:
+            print(line)
+    for group in (tree_faults, enable_faults, chain_faults, tie_faults, open_faults, link_faults):
         problems += group[:LISTED]
         if len(group) > LISTED:
             unlisted.append((len(group) - LISTED, group[LISTED]))

@@ -922,6 +922,16 @@ What the next fix should do differently, from what this one found:
 * Spare flops have QN only, so every flop taken needs an inverter for its
   true output, which a cluster's four INVx1 covered.
 
+The 1.2 GHz grade's layouts take up the first two points. At the top, each
+revision tie pair goes onto the free sites next to its load, in the load's
+row and with the tie in use nearest, and the load and both ties are fixed
+from placement on. In both levels the nets on every spare flop's ``SI`` and
+``QN`` pins keep to M4 and below from the clock tree stage on. Where such a
+net is also a working flop's output or reaches a port, a buffer next to the
+spare takes over that part, so the limit stays off working nets. The spare
+check holds both layouts to these rules (``--tie-reach`` and
+``--scan-link-layer``).
+
 Sizes
 -----
 

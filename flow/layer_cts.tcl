@@ -207,6 +207,15 @@ with_test_controls_free {
   repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_args
 }
 detailed_placement
+
+# Spare scan links on the lower layers
+# The link buffers go in after the repair. Put in before it, they changed
+# its course, and the partition's setup at 833 ps fell from 43 to 22 ps.
+if {[info exists spare_link_max_layer]} {
+  set links [spare_scan_links $block $spare_link_buffer]
+  keep_net_layers [lmap net $links { $net getName }] $min_routing_layer-$spare_link_max_layer
+  detailed_placement
+}
 check_placement -verbose
 
 # Reports

@@ -119,3 +119,55 @@ proc scan_restitch {block order} {
     }
   }
 }
+
+# Scan links of the spare flops
+# A metal fix that takes a spare flop reroutes the nets on its SI and QN
+# pins, so a speed grade keeps them to the lower layers. Where such a net is
+# also a working flop's output or reaches a port, a buffer next to the spare
+# takes that part over, so that the layer limit stays off working nets and
+# port pins. Returns the nets on the spares' SI and QN pins.
+proc spare_scan_links {block buffer_name} {
+  set master [[ord::get_db] findMaster $buffer_name]
+  if {$master eq "NULL"} {
+    error "no master $buffer_name"
+  }
+  set links {}
+  set buffered 0
+  foreach flop [$block getInsts] {
+    if {![string match spare_* [$flop getName]] || [$flop findITerm SI] eq "NULL"} {
+      continue
+    }
+    foreach pin {SI QN} {
+      set iterm [$flop findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "spare flop [$flop getName] has no net on $pin"
+      }
+      if {[llength [$net getBTerms]] == 0 && ($pin eq "QN" || [llength [$net getITerms]] == 2)} {
+        lappend links $net
+        continue
+      }
+      set name scan_link_[$flop getName]_[string tolower $pin]
+      set buffer [odb::dbInst_create $block $master $name]
+      set link [odb::dbNet_create $block $name]
+      $iterm disconnect
+      $iterm connect $link
+      if {$pin eq "SI"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $link
+      } else {
+        [$buffer findITerm A] connect $link
+        [$buffer findITerm Y] connect $net
+      }
+      lassign [$flop getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      lappend links $link
+      incr buffered
+    }
+  }
+  set links [lsort -unique $links]
+  puts "spare scan links: [llength $links] nets, $buffered of them behind a buffer of their own"
+  return $links
+}

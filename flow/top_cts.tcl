@@ -224,6 +224,11 @@ foreach chain [dict keys $top_chains] {
   puts "scan chain $chain: [llength $order] flops on [llength [lsort -unique [dict values $leaves]]] leaves, $crossings links between leaves"
 }
 
+# Steps of a speed grade other than 1.0 GHz, on the built tree
+if {[info exists ::env(GRADE)]} {
+  source [file join [file dirname [info script]] top_cts_$::env(GRADE).tcl]
+}
+
 # Constraints again, now against the tree
 set ::clock_tree_built 1
 read_constraints
@@ -260,6 +265,14 @@ with_test_controls_free {
 }
 join_bay_group
 detailed_placement
+
+# Spare scan links on the lower layers, after the repair as in the partition
+if {[info exists spare_link_max_layer]} {
+  set links [spare_scan_links $block $spare_link_buffer]
+  keep_net_layers [lmap net $links { $net getName }] $min_routing_layer-$spare_link_max_layer
+  join_bay_group
+  detailed_placement
+}
 check_placement -verbose
 
 # Reports

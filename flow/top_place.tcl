@@ -160,6 +160,105 @@ if {$revision_ties != 8} {
 join_bay_group
 detailed_placement
 improve_placement
+
+# Revision ties in their load's row
+# A grade can stand each pair on the free sites next to the cell that reads
+# it, the tie in use nearest, so that a metal revision swaps that input on
+# M1 and M2 alone. The load and both ties are then fixed, so that later
+# legalization places around them, and the load is kept from repair.
+if {[info exists revision_ties_by_load] && $revision_ties_by_load} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set taken [lmap inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    $inst getBBox
+  }]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend taken [$blockage getBBox]
+    }
+  }
+  set taken [lmap box $taken { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  foreach low [$block getInsts] {
+    if {![regexp {^(u_regs\.g_revision\\?\[[0-9]+\\?\]\.u_tie)\.u_low$} [$low getName] -> prefix]} {
+      continue
+    }
+    set high [$block findInst $prefix.u_high]
+    set loads {}
+    set used ""
+    foreach tie [list $low $high] {
+      foreach output [$tie getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+            set used $tie
+          }
+        }
+      }
+    }
+    set loads [lsort -unique $loads]
+    if {[llength $loads] != 1} {
+      error "$prefix: [llength $loads] cells read the revision ties, expected one"
+    }
+    set load [lindex $loads 0]
+    set other [expr {$used eq $low ? $high : $low}]
+    set box [$load getBBox]
+    set row ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+        set row $candidate
+        break
+      }
+    }
+    if {$row eq ""} {
+      error "$prefix: load [$load getName] stands on no row"
+    }
+    set row_box [$row getBBox]
+    set width [expr {[[$used getMaster] getWidth] + [[$other getMaster] getWidth]}]
+
+    # Sites right of the load first, then left, then a site further out
+    set spot ""
+    for {set step 0} {$spot eq "" && $step * $site_width <= [$row_box dx]} {incr step} {
+      foreach x [list [expr {[$box xMax] + $step * $site_width}] [expr {[$box xMin] - $width - $step * $site_width}]] {
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          continue
+        }
+        set free 1
+        foreach taken_box $taken {
+          lassign $taken_box x_low y_low x_high y_high
+          if {$x < $x_high && $x + $width > $x_low && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set spot $x
+          break
+        }
+      }
+    }
+    if {$spot eq ""} {
+      error "$prefix: no free sites for the ties in the row of [$load getName]"
+    }
+
+    set x $spot
+    foreach tie [expr {$spot >= [$box xMax] ? [list $used $other] : [list $other $used]}] {
+      $tie setOrient [$row getOrient]
+      $tie setLocation $x [$row_box yMin]
+      $tie setPlacementStatus FIRM
+      incr x [[$tie getMaster] getWidth]
+    }
+    $load setPlacementStatus FIRM
+    $load setDoNotTouch 1
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [list $spot [$box yMin] $x [$box yMax]]
+    puts [format "%s: ties at %.3f um in %s, beside %s (%s)" $prefix [microns $spot] [$row getName] \
+      [$load getName] [[$load getMaster] getName]]
+  }
+  detailed_placement
+}
 check_placement -verbose
 
 global_connect

@@ -58,9 +58,48 @@ foreach port $inputs {
 }
 set removed [lsort -unique $removed]
 
+# The resizer keeps the buffer next to a port, so any that it leaves are
+# bypassed here: their loads move onto their input net.
+proc bypass_buffer {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    # The port's own input buffer is dont_touch, which also bars moving its pin.
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 global_route -start_incremental
 if {[llength $removed]} {
   remove_buffers $removed
+}
+set bypassed 0
+foreach name $removed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    bypass_buffer $inst
+    incr bypassed
+  }
 }
 join_bay_group
 detailed_placement
@@ -69,7 +108,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_port_h
 
 estimate_parasitics -global_routing
 set summary [open $reports/port_hold.txt w]
-puts $summary "hold buffers removed behind [llength $inputs] data inputs: [llength $removed]"
+puts $summary "hold buffers removed behind [llength $inputs] data inputs: [llength $removed], $bypassed of them next to a port"
 foreach corner {slow fast} {
   puts $summary [format "%s setup_ns %.3f hold_ns %.3f tns_ns %.3f" $corner \
     [expr {[sta::worst_slack -max -corner $corner] / 1000.0}] \

@@ -52,9 +52,14 @@ foreach inst [$block getInsts] {
   set clock [pin_net $inst CLK]
   set data [pin_net $inst D]
   set output [pin_net $inst QN]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
+  # The twin takes the flop's place in any group that holds it.
   set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   hook_up $flop CLK $clock
   hook_up $flop D $data
   hook_up $flop SE $scan_enable

@@ -17,7 +17,7 @@ gds = "build/1g2/top/final.gds"
 # Each partition draws the power of its own whole run (power_mw). Without
 # this the top counts a partition only when a run of its own has judged the
 # GDS that the top merges.
-macro_mw.demap_layer = 17.3
+macro_mw.demap_layer = 20.9
 sources.VDD = [
   ["M9", 29.680, 21.067], ["M9", 29.680, 26.400], ["M9", 29.680, 31.733], ["M9", 37.680, 21.067], ["M9", 37.680, 26.400], ["M9", 37.680, 31.733],
   ["M9", 29.680, 101.067], ["M9", 29.680, 106.400], ["M9", 29.680, 111.733], ["M9", 37.680, 101.067], ["M9", 37.680, 106.400], ["M9", 37.680, 111.733],

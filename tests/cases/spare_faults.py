@@ -169,31 +169,55 @@ def open_used_input(text, target):
     sys.exit("no spare in use")
 
 
-def move_revision_tie(text, target, bit, distance):
+def move_revision_tie(text, target, bit, distance, rows=0):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units:
         sys.exit("no UNITS in the DEF")
     name = f"u_regs.g_revision\\[{bit}\\].u_tie.u_high"
-    pattern = re.compile(rf"^(    - {re.escape(name)} \S+ .*?\( )(-?\d+)( -?\d+ \))", re.M)
+    pattern = re.compile(rf"^(    - {re.escape(name)} \S+ .*?\( )(-?\d+) (-?\d+)( \))", re.M)
     match = pattern.search(text)
     if not match:
         sys.exit(f"no placed {name} in the DEF")
-    shift = round(distance * int(units.group(1)))
-    text = text[:match.start(2)] + str(int(match.group(2)) + shift) + text[match.end(2):]
+    heights = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
+    if rows and len(heights) < 2:
+        sys.exit("no two rows in the DEF")
+    x = int(match.group(2)) + round(distance * int(units.group(1)))
+    y = int(match.group(3)) + rows * (heights[1] - heights[0] if rows else 0)
+    text = text[:match.start(2)] + f"{x} {y}" + text[match.end(3):]
     open(target, "w").write(text)
-    print(f"{name} moved {distance:g} um east")
+    print(f"{name} moved {distance:g} um east and {rows} rows north")
+
+
+def raise_scan_link(text, target, layer):
+    """The first spare flop's QN net gets its first wire on a higher layer."""
+    _, nets = read_nets(text)
+    flops = spare_flops(nets)
+    if not flops:
+        sys.exit("no spare flop with a CLK pin")
+    for net in nets:
+        if (flops[0], "QN") in net.pins:
+            body, count = re.subn(r"(\+ ROUTED )(\S+)", rf"\g<1>{layer}", net.body, count=1)
+            if not count:
+                sys.exit(f"net {net.name} has no routing")
+            net.body = body
+            write(text, target, nets)
+            print(f"first wire of {net.name} ({flops[0]}/QN) moved to {layer}")
+            return
+    sys.exit(f"no net on {flops[0]}/QN")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=("cluster_removed", "clock_from_port", "clock_undriven", "input_open",
-                                          "revision_tie_moved", "used_input_open"))
+                                          "revision_tie_moved", "revision_tie_off_row", "scan_link_raised",
+                                          "used_input_open"))
     parser.add_argument("good")
     parser.add_argument("bad")
     parser.add_argument("--cluster", help="cluster to remove, such as c07")
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--bit", type=int, default=0, help="revision bit whose TIEHI is moved")
     parser.add_argument("--distance", type=float, default=20.0, help="um that the TIEHI is moved")
+    parser.add_argument("--layer", default="M5", help="layer that the spare flop's scan link is moved to")
     args = parser.parse_args()
 
     text = open(args.good).read()
@@ -207,6 +231,10 @@ def main():
         open_used_input(text, args.bad)
     elif args.fault == "revision_tie_moved":
         move_revision_tie(text, args.bad, args.bit, args.distance)
+    elif args.fault == "revision_tie_off_row":
+        move_revision_tie(text, args.bad, args.bit, 0.0, rows=1)
+    elif args.fault == "scan_link_raised":
+        raise_scan_link(text, args.bad, args.layer)
     else:
         untie_input(text, args.bad)
 

@@ -271,21 +271,21 @@ Open, and weaknesses:
 The sign-off command is the project's sign-off. Our scripts cover only what
 it does not measure, and `make signoff-checks` runs them all on the routed
 netlists of all three revisions. Each one is seen to fail on a bad input
-(`make check-bad`, `make check-bad-layout`, `make check-bad-clock-slew`,
-`make check-bad-handoff`).
+(`make check-bad`, `make check-bad-layout`, `make check-bad-layout-metal`,
+`make check-bad-clock-slew`, `make check-bad-handoff`).
 
 | Check | Command | Result (release run) |
 |---|---|---|
 | Scan shift through every chain, routed netlists | `make check-scan-layer check-scan-top`, `-eco` and `-metal` | 4 chains of the partition (1,451 flops each) and 35 of the top shift without error in all three revisions, through the clock gates (open in test mode) and the spare flops, those in use included |
 | Four-state reset check (no control output unknown after reset) | `make check-xprop`, `-eco`, `-metal` | pass on the RTL and routed netlists of both levels and all three revisions |
 | SLVT share | `make check-slvt`, `-eco`, `-metal` | see the table above |
-| Spare cells and revision ties on each routed DEF | `make check-spares`, `make check-spares-metal` (spares in use allowed and listed) | see "Release 1.2 against 1.1" and "Release 1.3"; every unused spare input tied, every spare flop on a leaf and in a chain, all three revisions; `ID[7:0]` 0x00, and 0x01 in the metal revision |
-| Hold-buffer ceilings | `make check-hold-buffers`, `-metal` | 659 in each partition revision, 242 at the top |
+| Spare cells and revision ties on each routed DEF | `make check-spares`, `-eco`, `-metal` (spares in use allowed and listed) | see "Release 1.2 against 1.1" and "Release 1.3"; every unused spare input tied, every spare flop on a leaf and in a chain, all three revisions; `ID[7:0]` 0x00, and 0x01 in the metal revision |
+| Hold-buffer ceilings | `make check-hold-buffers`, `-eco`, `-metal` | 659 in each partition revision, 242 at the top |
 | Clock skew, insertion delay and port-register skew | `make check-clocks`, `-eco`, `-metal` | pass |
 | Clock-path transition at every tree pin, three corners, both modes | `make check-clock-slew`, `-eco`, `-metal` | see the table above |
 | Flat timing across the hierarchy | `make check-flat`, `-eco`, `-metal` | see the table above |
 | Hand-off folders timed afresh against their sign-off reports | `make check-handoff` (run by `make handoff`) | see the table above |
-| Each check rejects a bad input | `make check-bad check-bad-layout check-bad-clock-slew check-bad-handoff` | every check rejected its bad input |
+| Each check rejects a bad input | `make check-bad check-bad-layout check-bad-layout-metal check-bad-clock-slew check-bad-handoff` | every check rejected its bad input |
 
 ## Documents
 
