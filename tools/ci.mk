@@ -1,7 +1,7 @@
 # Continuous-integration steps that call the sign-off command, the
 # equivalence checker and the layout's outputs
 
-.PHONY: ci-bench-layer ci-bench-top ci-layer-equiv ci-early-layer ci-early-top
+.PHONY: ci-bench-layer ci-bench-top ci-bench-1g2 ci-layer-equiv ci-early-layer ci-early-top
 
 SIGNOFF_JOBS ?= 8
 
@@ -31,3 +31,8 @@ ci-layer-equiv: layer-place $(BUILD)/synth/demap_layer/synth.v
 	cp -r $(SYNTH_DIR)/demap_layer/stages $(EQ_DIR)/demap_layer_placed/in/stages
 	sed -e "s|@LIBERTY@|$(EQ_LIBS)|" tools/eqcheck_layer_placed.yaml > $(EQ_DIR)/demap_layer_placed/job.yaml
 	cd $(EQ_DIR)/demap_layer_placed && timeout 3600 eqcheck --config job.yaml
+
+# The 1.2 GHz grade's bench on its patched RTL, at its own clock
+ci-bench-1g2:
+	$(MAKE) $(GRADE_FLAGS) $(GRADE_BUILD)/rtl/.patched
+	$(SIGNOFF) run signoff/demap_top_1g2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_1g2_bench
