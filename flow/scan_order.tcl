@@ -147,9 +147,11 @@ proc spare_scan_links {block buffer_name} {
         lappend links $net
         continue
       }
-      set name scan_link_[$flop getName]_[string tolower $pin]
-      set buffer [odb::dbInst_create $block $master $name]
-      set link [odb::dbNet_create $block $name]
+      # The buffer and the net take names of their own, since a netlist
+      # reader refuses a cell named like a net.
+      set name [$flop getName]_[string tolower $pin]
+      set buffer [odb::dbInst_create $block $master scan_link_buffer_$name]
+      set link [odb::dbNet_create $block scan_link_$name]
       $iterm disconnect
       $iterm connect $link
       if {$pin eq "SI"} {
