@@ -935,9 +935,6 @@ check holds both layouts to these rules (``--tie-reach`` and
 Sizes
 -----
 
-Sizes
------
-
 .. list-table::
    :header-rows: 1
 
@@ -957,3 +954,96 @@ Sizes
 ``STEP_COUNT`` (12 to 24) is set after the first synthesis to bring the
 partition nearest 24,000 cells. The SRAM Liberty is typical-only, so timing
 derates it by 10%, and every figure that rests on it is an estimate.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade runs the base revision's function at 833 ps (SS, 0.63 V,
+100 C) in the 1.0 GHz grade's outlines, partition pins, spine and top pins,
+so that it drops into the same chip floorplan. Its limits are the
+specification's for the grade (``demap_layer_1g2`` and ``demap_top_1g2``):
+the port budgets stay in ps, because the beamformer, the weight source and
+the framer around the block do not change, and each SRAM counts 3.0 mW at
+full access. The grade is built apart, in ``build/1g2``, by the same make
+rules as the 1.0 GHz grade with its own constraints
+(``constraints/*_1g2.sdc``), a patch of the RTL (``grade/1g2.patch``) and
+layout settings over the base ones (``flow/*_settings_1g2.tcl``). The
+1.0 GHz grade's RTL, settings and layouts do not change.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Inside the top, the beam samples keep 403 ps of the cycle after their
+400 ps outside and 30 ps of uncertainty, the weight load 253 ps and the
+egress 353 ps. The partition keeps the 1.0 GHz grade's split of 40% inside
+and 60% for the spine, 333 and 500 ps.
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+None. Synthesized at 833 ps, the base RTL of the partition routes with
++44 ps of setup (run 038); the tightest classes are the combiner's products
+(+43 ps) and the statistics' rounding (+45 ps), against +25 and +41 ps at
+1.0 GHz, because synthesis then maps them for the shorter clock (5,236 and
+722 cells against 4,987 and 643). So no path calls for a stage, and the
+partition's LLRs, step state and egress words are the base's in every cycle.
+
+The quantizer's step loop stays one cycle: the step register, the AND-OR
+pick of the current row's flags (each row's compare against the threshold
+table sits one stage earlier) and the shift of the one-hot step. After
+routing it keeps +211.5 ps at SS, against +205.6 ps in the 1.0 GHz grade's
+partition on the same extraction. It has no multicycle path.
+
+RTL change
+~~~~~~~~~~
+
+One, at the top. ``bs_ready`` and ``wl_ready`` are cleared at once by a
+reset, through a clamp on the port. At 1.0 GHz the core's reset
+synchronizer, in the spine's middle, drove the clamps; at 833 ps its 306 ps
+path to the west pins missed the weight-load port's 253 ps. The west ports'
+clamps take a synchronizer of their own, ``u_rst_west``, which stands at the
+west end. Both synchronizers follow ``rst_n`` through the same two stages,
+so they release on the same edge in simulation. Should metastability ever
+part them by a cycle, the ready registers behind the clamps are still held
+by the core reset, so no port accepts a transfer before the logic behind it
+leaves reset. Those registers rise at least one cycle after the core's
+synchronizer releases, so a clamp that releases a cycle late still keeps
+the interface's six cycles.
+
+Vt and sizing
+~~~~~~~~~~~~~
+
+Synthesis maps for 833 ps from the same three flavours. At the top, the
+repair may spend up to 20% of area for 1% of the period, where its default
+stopped at 2.7% and left the top 10 ps short with a third of the spine
+free. The last setup misses on the final extraction are mended by
+threshold swaps, which keep every route (eight cells at the top, none in
+the partition).
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outlines, macro positions, pin order and the spine's structure are the
+1.0 GHz grade's. At the top, a region of 24 um at the spine's west end holds
+the beam-sample and weight-load port registers, the registers behind
+``bs_ready`` and ``wl_ready`` and ``u_rst_west``, since the placer drew the
+weight-load port register 200 um into the spine. The clock tree is built as
+at 1.0 GHz; clock buffers whose nets pass 60 ps of slew at placement then
+take the strongest clock buffer, which brought a gated branch of the egress
+bay from 95.5 to 70 ps. Hold buffers that the earlier repairs put behind the
+data inputs come out after the global route, and the repair after the
+detailed route adds what hold needs on the extracted wires.
+
+What would limit a faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ports first. With 5% OCV on about 450 ps of clock insertion at
+SS, every port path loses about 45 ps at SS and 26 ps at FF to the derates
+alone, and the west end's registers hang on a wire-heavy branch, early at
+SS and late at FF against the reference register. At 833 ps the weight-load
+inputs keep a window of only 4.5 ps between hold at FF and setup at SS, and
+flat timing, which counts the budgets from the partitions' registers, has
+none (run 038). A faster grade would need a shorter top tree, or partitions
+whose registers meet the spine's at the same latency, before anything else.
+Next come the partition's products and rounding, at +43 ps, which a
+pipeline stage would buy back where latency is free.

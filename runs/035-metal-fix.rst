@@ -175,7 +175,10 @@ fix: the base's SPEFs are extracted in the layout flow from its database,
 the metal revision's from its final DEF read back, and the base's own DEFs
 read back and extracted in the same way give exactly 7.6 and 3.6 ps,
 73.1 ps and 60.5 ps. Sign-off extracts both revisions from their DEFs and finds the same
-slacks for both.
+slacks for both. Run 039 traced the difference to the via resistance that a
+DEF read back lacks, and found neither figure to be sign-off's: with its
+extraction both revisions give flat setup +17.9 ps, hold +3.1 ps and
+67.9 ps of clock slew at the top.
 
 Equivalence: sign-off's equiv proved 5,793 registers' next states of the
 metal partition against the patched RTL's synthesis, and rtl against the

@@ -61,3 +61,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 036,2026-12-26,demap_top-eco,release,0.018,0.000,0.010,0,0,3612,19226,fb675f8,same run; SIGNOFF PASS
 036,2026-12-26,demap_layer-metal,release,0.025,0.000,0.008,,0,4263,27617,fb675f8,same run; SIGNOFF PASS; 34 nets rerouted; 23 spares in use
 036,2026-12-26,demap_top-metal,release,0.018,0.000,0.010,0,0,3612,19226,fb675f8,same run; SIGNOFF PASS; 1 net rerouted; then make handoff RUN=036
+037,2026-12-26,demap_layer_1g2,route,0.036,0.000,0.010,,,,,9afd25c,1.2 GHz grade trial on the base RTL at 833 ps; the router's extraction (runs/037-1g2-trial.rst)
+037,2026-12-26,demap_top_1g2,route,-0.072,-4.084,0.010,0,,,,9afd25c,same trial; eg_ready -71.6 ps (trunk hold buffers) and wl_ready -72.2 ps (core reset synchronizer in the spine's middle)
+038,2026-12-26,demap_layer_1g2,signoff,0.046,0.000,0.009,,0,4339,28321,7d67625,SIGNOFF PASS; base RTL, no stage added; step loop +211.5 ps (runs/038-1g2-closure.rst)
+038,2026-12-26,demap_top_1g2,signoff,0.001,0.000,0.004,0,0,3855,21043,7d67625,SIGNOFF PASS; own flat timing (hold -22.5 ps) and top clock-path transition (97.3 ps) fail; chip 177.87 mW

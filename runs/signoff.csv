@@ -39,6 +39,19 @@ demap_layer-metal,setup_slack_ns,0.025437
 demap_layer-metal,synth_cells,24821
 demap_layer-metal,timed_endpoints,24016
 demap_layer-metal,wire_length_um,149265
+demap_layer_1g2,bench_llr_per_kcycle,1000
+demap_layer_1g2,cell_area_um2,4339.05
+demap_layer_1g2,core_area_um2,12965.7
+demap_layer_1g2,die_area_um2,13504.1
+demap_layer_1g2,excepted_endpoints,0
+demap_layer_1g2,exceptions,4
+demap_layer_1g2,hold_slack_ns,0.008901
+demap_layer_1g2,period_ns,0.833
+demap_layer_1g2,power_mw,20.874
+demap_layer_1g2,setup_slack_ns,0.046482
+demap_layer_1g2,synth_cells,25066
+demap_layer_1g2,timed_endpoints,24008
+demap_layer_1g2,wire_length_um,150854
 demap_top,bench_llr_per_kcycle,1000
 demap_top,cell_area_um2,3612.43
 demap_top,core_area_um2,125917
@@ -81,3 +94,17 @@ demap_top-metal,setup_slack_ns,0.018314
 demap_top-metal,synth_cells,13244
 demap_top-metal,timed_endpoints,24066
 demap_top-metal,wire_length_um,487717
+demap_top_1g2,bench_llr_per_kcycle,1000
+demap_top_1g2,cell_area_um2,3854.65
+demap_top_1g2,core_area_um2,125917
+demap_top_1g2,die_area_um2,127884
+demap_top_1g2,excepted_endpoints,10054
+demap_top_1g2,exceptions,12
+demap_top_1g2,hold_slack_ns,0.003835
+demap_top_1g2,max_delays_ns,10.833
+demap_top_1g2,period_ns,0.833
+demap_top_1g2,power_mw,177.869
+demap_top_1g2,setup_slack_ns,0.000906
+demap_top_1g2,synth_cells,13360
+demap_top_1g2,timed_endpoints,24073
+demap_top_1g2,wire_length_um,496868

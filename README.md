@@ -41,6 +41,11 @@ catches one more of the top's mutants.
 | `demap_layer`, metal revision | SIGNOFF PASS, 30 checks passed | 036 |
 | `demap_top`, metal revision | SIGNOFF PASS, 31 checks passed | 036 |
 
+Main also holds the 1.2 GHz grade of the coming release 1.4, which is not
+released (see "The 1.2 GHz grade" below). On main, `make signoff` builds and
+signs off the grade after the three 1.0 GHz revisions, and `make handoff`
+writes its hand-off folders too.
+
 Earlier releases are rebuilt from their own commits: clone the repository,
 check out the commit in a clean clone with an empty `build/`, and run
 `make signoff RELEASE=1` and then `make handoff RUN=NNN` there, with the
@@ -63,6 +68,51 @@ gates), and release 1.2 only for the revision field of `ID` (commit
 476a951). Release 1.3 leaves `rtl/` as it is: the metal revision's RTL is
 `eco/metal.patch` applied to a copy, as the profile-3 ECO's is.
 
+## The 1.2 GHz grade (release 1.4, open)
+
+The 1.2 GHz grade runs the base revision's function at 833 ps in the same
+outlines, pins and spine, on layouts of its own (`build/1g2`, made by
+`make grade-TARGET` or `make signoff-1g2`; implementation plan, "The 1.2 GHz
+grade"). It is not released and not yet signed off: both of its
+configurations end SIGNOFF PASS (`demap_layer_1g2` with 28 checks passed,
+`demap_top_1g2` with 29, not under the release bars), but two of our own
+checks fail at the top, flat timing and clock-path transition, and stand in
+`signoff/pending`. The 1.0 GHz grade's RTL, layouts
+and configurations are unchanged. Figures are from the grade's sign-off runs
+and own checks on the layouts of commit 7d67625 (run 038); the 1.0 GHz
+figures are release 1.3's (run 036), with its own checks restated on the
+final extraction (run 039).
+
+| Figure | Specification | 1.0 GHz grade | 1.2 GHz grade |
+|---|---|---|---|
+| Partition setup (SS), hold (FF) | met | +25.4, +7.8 ps | +46.5, +8.9 ps (SIGNOFF PASS) |
+| Top setup, hold | met | +18.3, +10.0 ps | +0.9, +3.8 ps (SIGNOFF PASS) |
+| Step loop, worst setup slack after route (SS) | one cycle, no second stage | +205.6 ps | +211.5 ps |
+| Flat timing, func setup and hold (own check) | met | +17.9, +3.1 ps | -2.6, -22.5 ps (FAIL, weight-load inputs) |
+| Clock-path transition, top and partition (own check) | at most 80 ps | 67.9, 58.9 ps | 97.3 ps (FAIL, egress bay), 58.6 ps |
+| Cells, partition: synthesized and placed; cell area | about 24,000 | 24,766 and 27,617; 4,263 um2 | 25,066 and 28,321; 4,339 um2 |
+| Cell area, top's own | reported | 3,612 um2 | 3,855 um2 |
+| Cells, top's own: synthesized and placed | about 12,000 | 13,252 and 19,226 | 13,360 and 21,043 |
+| SLVT share, routed partition and whole chip | at most 35% | 2.7%, 2.9% | 3.9%, 5.1% |
+| Hold buffers, partition and top | at most 1,159 and 1,779 | 659 and 242 | 900 and 1,536 |
+| Spares, partition and top | 1.5% to 3% | 522 (1.89%) and 494 (2.57%) | 522 (1.84%) and 494 (2.35%) |
+| Spare flops' scan links | at M4 and below | 11 of 36 on M5 or M6 | all 36 at M3 or M4 |
+| Revision tie pairs | in the load's row, within reach on M1 and M2 | 7 of 8 off the load's row | all 8 in the load's row, at most 0.54 um from it |
+| Clock skew, partition and top; port registers off the mean | within 5% of the period | 22.9, 54.6 ps; 12.5, 17.0 ps | 22.1, 49.6 ps; 10.0, 21.8 ps (limit 41.7) |
+| Static drop, partition and top | 1% and 2% | 0.30%, 0.87% | 0.34%, 1.06% |
+| Power on the workload, TT: chip; partition; its standard cells | chip at most 227 mW | 146.07; 17.17; 6.31 mW | 177.87; 20.87; 7.95 mW |
+| Throughput | 1000 LLRs per layer per 1000 cycles | 1000 | 1000 |
+| Coverage, lines and branches: partition; top | 90% | 99.6, 96.6%; 100, 97.7% | 99.6, 96.6%; 100, 97.7% |
+| Mutants caught, all and in control logic: partition; top | 85% and 70% | 29 of 30 and 18 of 20; 27 of 30 and 18 of 20 | 29 of 30 and 18 of 20; 27 of 30 and 18 of 20 |
+
+The grade adds no pipeline stage: the partition's base RTL routes with
++46.5 ps at 833 ps. Its one RTL change gives the west ports' ready clamps a
+reset synchronizer of their own at the west edge (`grade/1g2.patch`). The
+top closed its port classes by layout: the west port registers held at the
+spine's west end, input hold left to the repair on extracted wires, and
+threshold swaps on the final extraction (run 038). The top's setup margin is
+0.9 ps.
+
 ## Release 1.3: the metal revision against the base
 
 Figures from the release run (run 036) and the fix's record (run 035). The
@@ -81,7 +131,7 @@ check run with every layer listed.
 | Cells added, removed, moved, resized | none | | none at either level |
 | Partition setup (SS), hold (FF) | met | +25.4, +7.8 ps | +25.4, +7.8 ps |
 | Top setup, hold | met | +18.3, +10.0 ps | +18.3, +10.0 ps |
-| Flat timing, func setup and hold (own check) | met | +8.9, +7.0 ps (+7.6, +3.6 ps with the metal revision's extraction) | +7.6, +3.6 ps |
+| Flat timing, func setup and hold (own check) | met | +17.9, +3.1 ps (restated in run 039: +8.9, +7.0 ps before) | +17.9, +3.1 ps |
 | Chip power, partition power on the workload, TT | at most 227 mW; standard cells at most 9.25 mW | 146.07 mW; 17.17 mW (6.31 mW standard cells) | 146.07 mW; 17.17 mW (6.31 mW standard cells) |
 | Static drop, partition and top | 1% and 2% | 0.30%, 0.87% | 0.30%, 0.87% |
 | Run time of the fix (4 threads) | reported | | partition 12 s, top 23 s, then GDS and views |
@@ -149,14 +199,14 @@ model, derated by 10%, so they are estimates.
 | Core clock, partition | 1.0 ns, setup and hold met at SS and FF | setup +25.4 ps (SS), hold +7.8 ps (FF) | setup +25.4 ps, hold +7.8 ps | setup +25.4 ps, hold +7.8 ps |
 | Core clock, top | 1.0 ns, setup and hold met at SS and FF | setup +18.3 ps (SS), hold +10.0 ps (FF), partitions by their timing views | setup +18.3 ps, hold +10.0 ps (frozen top) | setup +18.3 ps, hold +10.0 ps, metal partitions by their views |
 | Scan shift | 10 ns | setup +3.75 ns (partition), +4.17 ns (top) | as the base | as the base; the taken spare flops stay in their chains |
-| Flat timing across the hierarchy (own check) | met in both modes | func setup +8.9 ps, hold +7.0 ps; shift setup +4.19 ns, hold +7.0 ps | the same | func setup +7.6 ps, hold +3.6 ps, from its DEFs' extraction, which gives the base the same (run 035) |
+| Flat timing across the hierarchy (own check) | met in both modes | func setup +17.9 ps, hold +3.1 ps; shift setup +4.19 ns, hold +3.1 ps (run 039) | the same | the same |
 | Throughput | at least 1000 LLRs per layer per 1000 cycles | 1000 | 1000 | 1000 |
 | Partition size | about 24,000 cells | 24,766 synthesized, 27,617 placed (522 spare cells) | 24,844 synthesized, 27,664 placed | as the base, 23 spare cells in use |
 | Top size | about 12,000 cells of its own | 13,244 synthesized, 19,226 placed (1,206 station repeaters and 494 spare cells included); 240,162 placed over both levels | frozen | as the base |
 | Partition outline | about 2.2:1 at 52% starting utilization; goal at most 13,650 um2 | 173.664 x 77.76 um = 13,504 um2, 52.4% at floorplan, 54.9% routed | as the base | as the base |
 | Top die | channels no wider than 12 um; goal at most 129,000 um2 | 740.07 x 172.80 um = 127,884 um2, channels 4.32 um, spine 15.12 um, egress bay 21.6 um | as the base | as the base |
 | Design rules (own limits, in the SDC) | transitions at most 300 ps, at most 24 sinks | met at both levels in both modes (sign-off's electrical check) | as the base | met at both levels in both modes |
-| Clock-path transition (own limit, in the SDC; own check) | at most 80 ps at every clock-tree pin | worst 59.6 ps (partition), 67.8 ps (top `clk`), 59.0 ps (`pclk`), all at SS | as the base | worst 60.5, 73.1 and 59.2 ps, at the same pins; the base's DEFs extracted in the same way give the same |
+| Clock-path transition (own limit, in the SDC; own check) | at most 80 ps at every clock-tree pin | worst 58.9 ps (partition), 67.9 ps (top `clk`), 57.4 ps (`pclk`), all at SS (run 039) | as the base | as the base |
 | Decap | sized in the implementation plan ("Decoupling") | 30.0 pF in a partition (9,117 cells), 30.0 pF at the top (8,291 cells) | as the base | as the base |
 | Top global route | no gcell over capacity | none over in every route | as the base | not rerouted; one net routed in a scratch session |
 | SLVT share | at most 35% of cells | 2.7% of the routed partition, 2.9% of the top's synthesized cells, 2.9% of the whole chip | 2.7% of the routed partition, 2.9% of the whole chip | 2.7% of the routed partition, 2.9% of the whole chip |
@@ -187,6 +237,16 @@ their sign-off reports in a fresh timer session.
 
 Open, and weaknesses:
 
+- The 1.2 GHz grade (release 1.4) is not signed off. Both configurations
+  end SIGNOFF PASS, but our flat timing misses hold at the weight-load
+  inputs by 22.5 ps at FF (the partitions' registers stand about 26 ps ahead
+  of the spine's there, and the west inputs keep a window of 4.5 ps in the
+  top's own timing), and our clock-path transition check reads 97.3 ps at
+  four leaf buffers of the egress bay, whose parent net spans the bay after
+  its leaves are dealt out by height. Both stand in `signoff/pending` with
+  the attempts of run 038. The grade's top keeps 0.9 ps of setup and 3.8 ps
+  of hold, and its release run and hand-off have not been made.
+
 - The top's metal fix changes M1, V1, M2, V2 and M3 (one net), where the
   target was M1, V1 and M2 only, because ID bit 0's tie-high stands five
   rows below its load and M1 and M2 carry the rails at every row boundary.
@@ -197,15 +257,15 @@ Open, and weaknesses:
   so a fix that keeps M5 cannot use them (cluster 12's second flop was
   refused for that). The spare map is written by hand, and the spare
   flops are kept by being fixed, not by dont_touch.
-- Our own timing checks read the metal revision with parasitics extracted
-  from its DEF read back, and the base with the layout flow's extraction
-  from its database. The first gives 3.4 ps less flat hold (+3.6 ps) and
-  5 ps more clock slew at the top (73.1 ps) on the same paths, and the
-  base's own DEFs extracted that way give the same figures (run 035).
-  Sign-off extracts both from their DEFs and finds the same slacks.
+- Our own flat-timing and clock checks now read the extraction of each
+  final DEF that sign-off makes (run 039), and give the three revisions the
+  same figures. Flat hold is +3.1 ps, thinner than the +7.0 ps recorded for
+  release 1.3. The 1.0 GHz layout flow still repairs on the router's own
+  extraction, which reads up to 9 ps of setup and 4 ps of hold away from
+  sign-off's.
 - Timing margins are thinner than in release 1.1, all met: partition setup
   +25.4 ps and hold +7.8 ps (ECO and metal the same), top setup +18.3 ps and hold
-  +10.0 ps, flat timing +8.9 ps setup and +7.0 ps hold in functional mode.
+  +10.0 ps, flat timing +17.9 ps setup and +3.1 ps hold in functional mode.
   The repair no longer pads ends beyond the 10 ps hold margin. The top's
   worst setup paths run inside the egress merge, between registers whose
   clocks arrive up to 50 ps apart.
