@@ -743,6 +743,44 @@ to M3. The top's V2 and M3 masks therefore differ from the base, which
 The scan chains, their lengths and their inversions are those of the base
 revision: the spare flops that the fix took were already in chains.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is the base revision's function on layouts of its own for
+an 833 ps core clock. It fits the same chip floorplan: the die, the
+partition outline, every top pin and partition pin, the layers and the
+supply grid are the 1.0 GHz grade's, and ``ID`` reads 0x444D0100. What the
+chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+   * - Core clock
+     - 833 ps; ``pclk`` and the shift clocks stay at 10 ns
+   * - Port budgets
+     - the same in ps as at 1.0 GHz: 400 ps outside on beam samples, 550 ps
+       on weight load, 450 ps on egress, 5 ns on APB
+   * - Clock latency at SS
+     - 502 ps at the top's registers and 231 ps inside a partition from
+       its clock pin, sign-off's means (1.0 GHz: 420 and 212 ps)
+   * - Power on the workload, TT
+     - 177.87 mW for the chip, 20.87 mW a partition (each SRAM counted at
+       3.0 mW at full access); estimates, as at 1.0 GHz
+   * - Static drop
+     - 0.34% in a partition, 1.06% at the top, on the assumed bump array
+   * - Reset
+     - ``bs_ready`` and ``wl_ready`` are cleared through a synchronizer of
+       their own at the west edge; the reset timing at the ports is the
+       base's
+
+Its hand-off folders are written by ``make handoff`` beside the 1.0 GHz
+grade's (``build/handoff/1g2/``), from its layouts and sign-off runs
+(run 038). The grade is not released: two of our own checks fail at its top
+(flat hold at the weight-load inputs and the clock-path transition in the
+egress bay), so its views are for floorplanning and early timing.
+
 Spare cells and revision field
 ------------------------------
 

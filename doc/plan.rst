@@ -1037,9 +1037,9 @@ detailed route adds what hold needs on the extracted wires.
 What would limit a faster grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's ports first. With 5% OCV on about 450 ps of clock insertion at
-SS, every port path loses about 45 ps at SS and 26 ps at FF to the derates
-alone, and the west end's registers hang on a wire-heavy branch, early at
+The top's ports first. With 5% OCV on about 500 ps of clock insertion at
+SS and 300 ps at FF, every port path loses about 50 ps at SS and 30 ps at
+FF to the derates alone, and the west end's registers hang on a wire-heavy branch, early at
 SS and late at FF against the reference register. At 833 ps the weight-load
 inputs keep a window of only 4.5 ps between hold at FF and setup at SS, and
 flat timing, which counts the budgets from the partitions' registers, has
