@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice before the RTL was written, each time from the
 requirements and the plan alone. The first review found nine faults (R1 to
 R9), the second six more (S1 to S6). A third review, of the top floorplan
-with the egress bay and the repeater stations, found twelve (F1 to F12). Each row gives the failing case, how the
+with the egress bay and the repeater stations, found twelve (F1 to F12).
+A fourth, of the 1.2 GHz grade (implementation plan, "The 1.2 GHz grade"),
+found six (G1 to G6). Each row gives the failing case, how the
 specification now avoids it, and the test or run that covers it. Bench runs
 are named by their plusargs (see the testbench's README). A cover marked
 "planned" has not run yet.
@@ -275,3 +277,74 @@ records of that run.
        of it, as the egress merge's RTL describes; the port budget holds it.
      - Bench runs with egress back-pressure (``workload``, ``mixed``,
        ``random``) and sign-off's port check on ``eg_ready``, run 027.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The weight-load inputs keep a window of 4.5 ps between hold at FF and
+       setup at SS in the top's own timing, and flat timing counts their
+       budgets from the partitions' registers, which stand earlier at FF.
+       The smallest hold cell (about 14 ps at FF, 26 ps at SS) is wider than
+       the window, so flat timing cannot close by hold repair alone.
+     - high
+     - None yet. The grade is not released, and the miss stands in
+       ``signoff/pending`` (``demap_top_1g2_flat_hold``). The review asks
+       for the partitions' registers and the spine's to meet at both
+       corners and for a west clock branch whose skew keeps its sign over
+       the corners, with a flat window of about 40 ps.
+     - Own flat timing of the grade, run 038: hold -22.5 ps at FF (fails).
+   * - G2
+     - A gated branch in the egress bay is already driven by the strongest
+       clock buffer at about 61 fF; 15% more routed capacitance passes the
+       80 ps limit.
+     - medium
+     - None yet: the routed branch reads 97.3 ps at four leaf buffers
+       behind one BUFx12f. Moving that buffer, its fast flavour and a split
+       of the far loads were tried (run 038); the miss stands in
+       ``signoff/pending`` (``demap_top_1g2_clock_slew``).
+     - Own clock-path transition check of the grade, run 038 (fails).
+   * - G3
+     - ``u_rst_west`` stands about 350 um further along ``rst_n`` than the
+       core's synchronizer, so about 30% of resets release the two a cycle
+       apart, which the bench, releasing both on one edge, never shows.
+     - low
+     - The argument holds in either order: the ready registers behind the
+       clamps rise at least a cycle after the core's synchronizer releases.
+       ``rst_n`` is bounded to one period into every synchronizer by the
+       SDC's ``set_max_delay`` from the port. A bench run with the two
+       releases a cycle apart is not made, since the bench is locked.
+     - Sign-off's crossings check of the grade's top, run 038 (pass); the
+       ``reset`` run at 0.833 ns, run 038.
+   * - G4
+     - The budgets of 403, 253 and 353 ps leave out the clock derate of
+       about 50 ps at SS that the plan itself counts.
+     - low
+     - Noted in the plan's section; sign-off's port timing includes the
+       derate. The clamp path from ``u_rst_west`` meets the weight-load
+       budget with the derate in.
+     - Sign-off slack of the grade's top, run 038 (+0.9 ps worst).
+   * - G5
+     - The 40/60 split leaves the west column's egress words 2 ps of the
+       spine's 500 ps, and the credits have no figure.
+     - low
+     - The split is the partition's constraint only; the top is timed with
+       the partitions' views.
+     - The grade's final timing by class, run 038: paths out of the
+       partitions keep 81.5 ps, paths into them 139.8 ps.
+   * - G6
+     - The grade has no profile-3 revision.
+     - low
+     - The grade ships with profile 3 reserved, as the base revision did.
+       A profile-3 change at the grade would be its own script on the
+       grade's database.
+     - Not covered.

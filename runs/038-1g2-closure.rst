@@ -107,6 +107,34 @@ Figures of the final layouts
      - +3,976
      - 8
 
+.. list-table:: Worst setup slack by class at SS, top, trial against final (ps)
+   :header-rows: 1
+
+   * - Class
+     - Trial (run 037)
+     - Final
+   * - Inputs
+     - -71.6 (``eg_ready``)
+     - +1.1 (``wl_data``)
+   * - Outputs
+     - -72.2 (``wl_ready``)
+     - +44.8 (``wl_ready``)
+   * - Into the partitions
+     - +144.0
+     - +139.8
+   * - Out of the partitions
+     - +142.9
+     - +81.5
+   * - Egress merge
+     - +130.3
+     - +137.1
+   * - Register file
+     - +74.3
+     - +142.0
+   * - Weight-load steering
+     - +105.4
+     - +100.2
+
 Sign-off of both configurations (``signoff run ... --record``, 12 jobs):
 
 .. code-block:: text
