@@ -92,11 +92,11 @@ final extraction (run 039).
 | Clock-path transition, top and partition (own check) | at most 80 ps | 67.9, 58.9 ps | 97.3 ps (FAIL, egress bay), 58.6 ps |
 | Cells, partition: synthesized and placed; cell area | about 24,000 | 24,766 and 27,617; 4,263 um2 | 25,066 and 28,321; 4,339 um2 |
 | Cell area, top's own | reported | 3,612 um2 | 3,855 um2 |
-| Cells, top's own: synthesized and placed | about 12,000 | 13,252 and 19,226 | 13,360 and 21,043 |
+| Cells, top's own: synthesized and placed | about 12,000 | 13,244 and 19,226 | 13,360 and 21,043 |
 | SLVT share, routed partition and whole chip | at most 35% | 2.7%, 2.9% | 3.9%, 5.1% |
 | Hold buffers, partition and top | at most 1,159 and 1,779 | 659 and 242 | 900 and 1,536 |
 | Spares, partition and top | 1.5% to 3% | 522 (1.89%) and 494 (2.57%) | 522 (1.84%) and 494 (2.35%) |
-| Spare flops' scan links | at M4 and below | 11 of 36 on M5 or M6 | all 36 at M3 or M4 |
+| Spare flops' scan links | at M4 and below | 11 of a partition's 36 on M5 or M6 | all at M4 and below: 36 in a partition, 52 at the top |
 | Revision tie pairs | in the load's row, within reach on M1 and M2 | 7 of 8 off the load's row | all 8 in the load's row, at most 0.54 um from it |
 | Clock skew, partition and top; port registers off the mean | within 5% of the period | 22.9, 54.6 ps; 12.5, 17.0 ps | 22.1, 49.6 ps; 10.0, 21.8 ps (limit 41.7) |
 | Static drop, partition and top | 1% and 2% | 0.30%, 0.87% | 0.34%, 1.06% |
