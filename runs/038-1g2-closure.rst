@@ -143,9 +143,23 @@ Sign-off of both configurations (``signoff run ... --record``, 12 jobs):
      setup_slack_ns=0.046482 hold_slack_ns=0.008901 power_mw=20.874 cell_area_um2=4339.1 synth_cells=25066
    SIGNOFF PASS demap_top_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
      setup_slack_ns=0.000906 hold_slack_ns=0.003835 power_mw=177.87 cell_area_um2=3854.6 synth_cells=13360
+   SIGNOFF PASS demap_top_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Sign-off's slacks match the flow's final timing within 0.1 ps, since both
-read the same extraction. Our own checks on the grade (``make
+read the same extraction. The top was signed off twice on the same layout:
+it was rebuilt in between, byte for byte except the GDS's date, and the
+second run, whose record check compares with the first's figures, is the
+one that the hand-off reads.
+
+Hand-off (``make handoff-1g2 RUN=038`` and the fresh-timer check of both
+folders, manifests in ``runs/handoff/1g2_*.tsv``):
+
+.. code-block:: text
+
+   HANDOFF TIMING PASS: build/handoff/1g2/demap_layer within 0.000 ps of its sign-off report
+     func setup SS 46.482, hold FF 8.901; shift setup SS 3726.553, hold FF 8.901 ps
+   HANDOFF TIMING PASS: build/handoff/1g2/demap_top within 0.000 ps of its sign-off report
+     func setup SS 0.906, hold FF 3.835; shift setup SS 3975.151, hold FF 3.835 ps Our own checks on the grade (``make
 signoff-checks-1g2``):
 
 .. list-table::
@@ -211,5 +225,5 @@ Open
 * The top's setup margin is 0.9 ps and its hold 3.8 ps at sign-off. Small
   changes of the partition's timing views (2 ps of clock latency) moved the
   top's final setup by up to 13 ps between otherwise equal runs.
-* The grade's release run (``make signoff RELEASE=1``) and hand-off have
-  not been made.
+* The grade's release run (``make signoff RELEASE=1`` from a clean clone)
+  has not been made.

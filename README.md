@@ -75,8 +75,9 @@ outlines, pins and spine, on layouts of its own (`build/1g2`, made by
 `make grade-TARGET` or `make signoff-1g2`; implementation plan, "The 1.2 GHz
 grade"). It is not released and not yet signed off: both of its
 configurations end SIGNOFF PASS (`demap_layer_1g2` with 28 checks passed,
-`demap_top_1g2` with 29, not under the release bars), but two of our own
-checks fail at the top, flat timing and clock-path transition, and stand in
+`demap_top_1g2` with 30, not under the release bars), and their hand-off
+folders time afresh equal to sign-off (0.000 ps), but two of our own checks
+fail at the top, flat timing and clock-path transition, and stand in
 `signoff/pending`. The 1.0 GHz grade's RTL, layouts
 and configurations are unchanged. Figures are from the grade's sign-off runs
 and own checks on the layouts of commit 7d67625 (run 038); the 1.0 GHz
@@ -245,7 +246,7 @@ Open, and weaknesses:
   four leaf buffers of the egress bay, whose parent net spans the bay after
   its leaves are dealt out by height. Both stand in `signoff/pending` with
   the attempts of run 038. The grade's top keeps 0.9 ps of setup and 3.8 ps
-  of hold, and its release run and hand-off have not been made.
+  of hold, and its release run has not been made.
 
 - The top's metal fix changes M1, V1, M2, V2 and M3 (one net), where the
   target was M1, V1 and M2 only, because ID bit 0's tie-high stands five
