@@ -975,8 +975,12 @@ Budgets at 833 ps
 
 Inside the top, the beam samples keep 403 ps of the cycle after their
 400 ps outside and 30 ps of uncertainty, the weight load 253 ps and the
-egress 353 ps. The partition keeps the 1.0 GHz grade's split of 40% inside
-and 60% for the spine, 333 and 500 ps.
+egress 353 ps. The 5% derates on the top's clock insertion (about 500 ps at
+SS) take about 50 ps more of each, so the weight load is left about 200 ps
+for its input buffer, wire, register setup and any hold cell. The partition
+keeps the 1.0 GHz grade's split of 40% inside and 60% for the spine, 333 and
+500 ps; the split is the partition's own constraint, and the top is timed
+with the partitions' views.
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
