@@ -222,8 +222,14 @@ Open
   fast flavour left 90 ps and a hold miss, and splitting the far loads
   onto a buffer of their own cost the top 40 ps of setup. The miss stands
   in ``signoff/pending`` as ``demap_top_1g2_clock_slew``.
-* The top's setup margin is 0.9 ps and its hold 3.8 ps at sign-off. Small
-  changes of the partition's timing views (2 ps of clock latency) moved the
-  top's final setup by up to 13 ps between otherwise equal runs.
+* The top's setup margin is 0.9 ps and its hold 3.8 ps at sign-off, and
+  that figure is one draw of a wide spread. Small changes of the partition's
+  timing views (2 ps of clock latency) moved the top's final setup by up to
+  13 ps between otherwise equal runs, and each of five changes confined to
+  one clock net of the egress bay (its driver's flavour, place or clone, a
+  split of its loads, a layer range of M6 and M7) left it between -15 and
+  -43 ps. The weight-load inputs' window of 4.5 ps takes up every such
+  shift, so the top does not hold its closure against any change of its
+  tree.
 * The grade's release run (``make signoff RELEASE=1`` from a clean clone)
   has not been made.
