@@ -225,11 +225,12 @@ Open
 * The top's setup margin is 0.9 ps and its hold 3.8 ps at sign-off, and
   that figure is one draw of a wide spread. Small changes of the partition's
   timing views (2 ps of clock latency) moved the top's final setup by up to
-  13 ps between otherwise equal runs, and each of five changes confined to
-  one clock net of the egress bay (its driver's flavour, place or clone, a
-  split of its loads, a layer range of M6 and M7) left it between -15 and
-  -43 ps. The weight-load inputs' window of 4.5 ps takes up every such
-  shift, so the top does not hold its closure against any change of its
-  tree.
+  13 ps between otherwise equal runs. Changes confined to one clock net
+  of the egress bay left it at -20.3 ps (its driver moved), -19.2 ps (the
+  driver cloned), -14.7 ps (its far loads split off) and -15.8 ps (the net
+  kept to M6 and M7); splitting seven nets left -43.1 ps, and the driver's
+  fast flavour met setup (+6.7 ps) but missed hold by 2.7 ps. The
+  weight-load inputs' window of 4.5 ps takes up every such shift, so the
+  top does not hold its closure against any change of its tree.
 * The grade's release run (``make signoff RELEASE=1`` from a clean clone)
   has not been made.
