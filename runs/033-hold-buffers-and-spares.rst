@@ -122,8 +122,8 @@ Fixes and trials
 
 1. Chains by clock gate at the stitch and by leaf after the tree (commit
    04cf77e). The chains keep their flops, their ends and their ports.
-2. Hold repair of the ends under the margin only (laypnr's
-   ``-hold_missed_only``, through a hook, commit 74daba2).
+2. Hold repair of the ends under the margin only (an option of the
+   router's repair, set by a hook in tools/, commit 74daba2).
 
 Each was judged at the tree stage and then taken through the flow. Counts
 by ``scripts/hold_buffers.py``; setup and hold are the flow's final timing
