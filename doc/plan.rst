@@ -1007,9 +1007,10 @@ synchronizer, in the spine's middle, drove the clamps; at 833 ps its 306 ps
 path to the west pins missed the weight-load port's 253 ps. The west ports'
 clamps take a synchronizer of their own, ``u_rst_west``, which stands at the
 west end. Both synchronizers follow ``rst_n`` through the same two stages,
-so they release on the same edge in simulation. Should metastability ever
-part them by a cycle, the ready registers behind the clamps are still held
-by the core reset, so no port accepts a transfer before the logic behind it
+so they release on the same edge in simulation. In silicon they part by a
+cycle whenever ``rst_n`` rises within the difference of its wire delays to
+the two (a few hundred ps) before a clock edge, and on metastability. The
+ready registers behind the clamps are then still held by the core reset, so no port accepts a transfer before the logic behind it
 leaves reset. Those registers rise at least one cycle after the core's
 synchronizer releases, so a clamp that releases a cycle late still keeps
 the interface's six cycles.
