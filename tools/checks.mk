@@ -71,6 +71,17 @@ define rejected
 	echo "$(1): rejected, $$(grep -m1 -E '$(3)' $(CHECK_DIR)/bad/$(1).log)"
 endef
 
+# Reset order of the 1.2 GHz grade: the west ports' ready clamp released a
+# cycle after and a cycle ahead of the core's synchronizer, in Poppy
+order_run = $(POPPY_CHECK) checks/reset_order_tb.sv $(call grade_rtl,$(TOP_RTL)) $(CELL_MODELS) $(SRAM_MODEL) \
+  --top reset_order_tb +period_ns=$(CLK_PERIOD_NS) $(1)
+ORDER_LINES = ORDER|release
+
+.PHONY: check-reset-order
+check-reset-order: $(CELL_MODELS) $(RTL_STAMP)
+	$(call logged,order_west_late,$(call order_run,+west_offset=1),^ORDER PASS,$(ORDER_LINES))
+	$(call logged,order_west_early,$(call order_run,+west_offset=-1),^ORDER PASS,$(ORDER_LINES))
+
 # Scan shift
 # scan_run (folder, netlists, top, clocks, resets)
 scan_run = python3 checks/scan_chains.py --netlist $(2) --top $(3) --clock $(4) --reset $(5) \
@@ -313,6 +324,9 @@ check-bad: $(CELL_MODELS)
 	$(call rejected,scan_enable_open,$(call scan_run,bad/scan_enable_open,$(CASES)/scan_enable_open.v,scan_case,clk,rst_n),SCAN FAIL)
 	$(call rejected,xcheck_no_reset_edge,$(call xcheck_run,-DXCHECK_LAYER,$(call grade_rtl,$(LAYER_RTL)),+core_reset_cycles=0),XCHECK FAIL)
 	$(call rejected,xcheck_unreset_drained,$(call xcheck_run,-DXCHECK_LAYER,$(CASES)/xcheck_unreset_drained.v),drained unknown)
+ifneq ($(GRADE),)
+	$(call rejected,order_clamp_open,$(call order_run,+clamp_open),ORDER FAIL: reset in traffic)
+endif
 	$(call rejected,slvt_heavy,python3 checks/slvt_share.py --def $(CASES)/slvt_heavy.def,SLVT FAIL)
 	$(call rejected,hold_buffers_truncated,python3 scripts/hold_buffers.py --max 1159 $(CASES)/hold_truncated.v,cannot count: last module has no endmodule)
 	$(call rejected,clock_skew,env $(CHECK_LEFS) ADDITIONAL_LEFS= PLATFORM_DIR=$(CHECK_PLATFORM) \
