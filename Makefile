@@ -98,7 +98,7 @@ signoff-top-1g2:
 
 signoff-checks-1g2:
 	$(MAKE) $(GRADE_FLAGS) layer-finish top-gds
-	$(MAKE) $(GRADE_FLAGS) -k $(OWN_CHECKS)
+	$(MAKE) $(GRADE_FLAGS) -k $(OWN_CHECKS) check-reset-order
 
 # Hand-off views of every revision and of the 1.2 GHz grade, from the
 # layouts and the sign-off runs already in build/. It runs no sign-off and

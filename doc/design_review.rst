@@ -321,10 +321,13 @@ Review of the 1.2 GHz grade
      - The argument holds in either order: the ready registers behind the
        clamps rise at least a cycle after the core's synchronizer releases.
        ``rst_n`` is bounded to one period into every synchronizer by the
-       SDC's ``set_max_delay`` from the port. A bench run with the two
-       releases a cycle apart is not made, since the bench is locked.
-     - Sign-off's crossings check of the grade's top, run 038 (pass); the
-       ``reset`` run at 0.833 ns, run 038.
+       SDC's ``set_max_delay`` from the port. The bench is locked, so an
+       own check releases the west clamp a cycle after and a cycle ahead
+       of the core's synchronizer.
+     - ``make grade-check-reset-order``: in both orders the readies rise
+       after 6 and 3 cycles and never while the core is in reset; its bad
+       input, the clamp held open, fails. Sign-off's crossings check of the
+       grade's top, run 038 (pass).
    * - G4
      - The budgets of 403, 253 and 353 ps leave out the clock derate of
        about 50 ps at SS that the plan itself counts.

@@ -194,8 +194,12 @@ signoff-checks-1g2``):
    * - Flat timing, func mode
      - setup -2.6 ps at SS, hold -16.3 ps at SS and -22.5 ps at FF
      - fail
+   * - Reset order (``check-reset-order``, added after the design review)
+     - west clamp a cycle late or early: ``bs_ready`` after 6 cycles,
+       ``wl_ready`` after 3, none while the core is in reset
+     - pass
    * - Bad inputs
-     - every check rejected its own
+     - every check rejected its own, the reset order's open clamp included
      - pass
 
 The top's clock-path transition fails on a net that the bay's dealing of
