@@ -348,6 +348,14 @@ netlists of all three revisions. Each one is seen to fail on a bad input
 | Hand-off folders timed afresh against their sign-off reports | `make check-handoff` (run by `make handoff`) | see the table above |
 | Each check rejects a bad input | `make check-bad check-bad-layout check-bad-layout-metal check-bad-clock-slew check-bad-handoff` | every check rejected its bad input |
 
+The 1.2 GHz grade runs the same checks on its own layouts (`make
+signoff-1g2`, or `make grade-check-NAME` for one), with one of its own:
+`make grade-check-reset-order` moves the west ports' ready clamp a cycle
+either side of the core's reset release and checks that no port takes a
+transfer in reset. On the grade's layouts of run 038 every check passes
+except flat timing and the top's clock-path transition (see "The 1.2 GHz
+grade").
+
 ## Documents
 
 - `doc/plan.rst`: the implementation plan, with rates, pipeline, clocks,
