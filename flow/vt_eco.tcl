@@ -1,12 +1,14 @@
-# Last setup misses of a speed grade, by threshold swaps on the final parasitics
+# Last setup and hold misses of a speed grade, by threshold swaps on the final parasitics
 #
 # The repair after the detailed route reads the router's own extraction,
 # which at 833 ps stood up to 6 ps on either side of the extraction of the
 # final DEF that sign-off reads. The final database is timed once more on
 # that extraction (final.spef), and the cells on paths that miss setup or
-# keep less than eco_setup_margin take faster threshold flavours. A swap
+# keep less than eco_setup_margin take faster threshold flavours; where
+# eco_hold_margin is set, paths short of hold take slower ones. A swap
 # keeps the cell's footprint and pins, so every route and the parasitics
-# stand. The stage fails if hold then misses at the fast corner.
+# stand. The stage fails if hold then misses at the fast corner, or if a
+# net lost its wires.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $::env(LEVEL)_settings.tcl]
 
@@ -36,7 +38,88 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Nets with detailed wires before the swaps, since a repair that is taken
+# back can leave a net that it had changed without its wires.
+set wired {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired [$net getName]
+  }
+}
+
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
+
+# Hold by threshold swaps
+# The repair on the router's extraction pads hold one buffer at a time, a
+# step of about 20 ps at FF and 45 ps at SS, and it read the hold of the
+# top's west inputs up to 9 ps better than the final extraction does, so
+# those inputs ended 2 to 5 ps over the hold limit with 30 ps of setup
+# unused (run 040). Where eco_hold_margin is set, each path under that much
+# hold slack at FF (the top's data inputs against the earlier reference of
+# its repairs) takes a slower threshold flavour on one cell a round, SLVT to
+# LVT to RVT, from its start, where setup through the cell keeps
+# eco_setup_margin at SS. Input buffers and other cells under dont_touch
+# keep theirs.
+# The same swaps the other way mend setup where the repair above left a
+# path under eco_setup_margin: a cell takes a faster flavour where hold
+# through it keeps eco_hold_margin.
+proc other_flavour {name direction} {
+  set next [dict get {slower {SL L L R} faster {R L L SL}} $direction]
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour] && [dict exists $next $flavour]} {
+    return "$base[dict get $next $flavour]"
+  }
+  return ""
+}
+# One swap on each path under the margin, a round at a time; a swap that
+# takes the other check through the cell under its margin is taken back.
+proc swap_round {check margin direction other other_margin} {
+  set changed 0
+  set corner [dict get {max slow min fast} $check]
+  foreach end [find_timing_paths -path_delay $check -corner $corner -group_path_count 2000 -slack_max $margin] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[llength [get_ports -quiet [get_full_name $pin]]] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      set target [other_flavour $master $direction]
+      if {$target eq "" || ![llength [get_lib_cells -quiet */$target]]
+          || [get_property $pin slack_$other] < $other_margin} {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$target] 0]
+      if {[get_property $pin slack_$other] < $other_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  return $changed
+}
+set hold_swaps 0
+set setup_swaps 0
+if {[info exists eco_hold_margin]} {
+  if {[info procs tighten_input_hold] ne ""} {
+    tighten_input_hold
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set hold_changed [swap_round min $eco_hold_margin slower max $eco_setup_margin]
+    set setup_changed [swap_round max $eco_setup_margin faster min $eco_hold_margin]
+    incr hold_swaps $hold_changed
+    incr setup_swaps $setup_changed
+    if {!$hold_changed && !$setup_changed} {
+      break
+    }
+  }
+  read_constraints
+  puts "swaps to slower flavours for hold: $hold_swaps, to faster ones for setup: $setup_swaps"
+}
 
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -47,6 +130,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set after [corner_slacks]
 puts "threshold swaps: $swapped cells; before $before; after $after"
+set bare {}
+foreach name $wired {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend bare $name
+  }
+}
+if {!$swapped} {
+  # Nothing swapped: the finish stage's database and reports stand as
+  # written, whatever the repair that was taken back left in this session.
+  puts "no threshold swaps: the finish stage's database stands ([llength $bare] nets unwired in this session)"
+  set log [open $reports/vt_eco.txt w]
+  puts $log "threshold swaps: 0 cells"
+  puts $log "func before: $before"
+  close $log
+  exit
+}
+if {[llength $bare]} {
+  error "the threshold swaps left [llength $bare] nets without wires, such as [lrange $bare 0 4]"
+}
 if {[sta::worst_slack -min -corner fast] < 0} {
   error "hold misses after the threshold swaps ($after)"
 }
