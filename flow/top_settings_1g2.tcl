@@ -23,8 +23,9 @@ set area_per_period 20
 # sign-off does. The router's own extraction of the same layout read up to
 # 9 ps of setup and 4 ps of hold away from it.
 set extract_from_def 1
-# Setup kept in hand by the threshold swaps on the final parasitics (vt_eco.tcl)
-set eco_setup_margin 10
+# Setup kept in hand by the threshold swaps on the final parasitics
+# (vt_eco.tcl, and "Threshold swaps" below)
+set eco_setup_margin 14
 
 # clock tree
 # Clock nets whose slew at placement passes this get the strongest clock
@@ -39,11 +40,51 @@ set spare_link_buffer BUFx2_ASAP7_75t_R
 set revision_ties_by_load 1
 
 # hold
-# Flat timing counts the input budgets from the mean arrival of every
-# register, the partitions' included, which at FF stood 24 ps ahead of the
-# top's own reference in the grade's layout; the repair aims that much
-# earlier. The router's extraction read the short input nets at the west
-# pins slower than the final extraction, so hold is repaired to a wider
+# Flat timing counts the input budgets from the mean clock arrival of every
+# register, the partitions' included, and the top's own timing from its own
+# registers. With the partitions' clock pins delayed (below) the two means
+# stand within 12 ps of each other at both corners (run 040). The repair
+# still aims 10 ps earlier at the data inputs: aimed at the top's own
+# reference, it left their hold at 4.3 ps on the final extraction against
+# 8.3 ps (run 040). The router's extraction read the short input nets at the
+# west pins slower than the final extraction, so hold is repaired to a wider
 # margin.
-set input_hold_extra 30
+set input_hold_extra 10
 set hold_margin 20
+# The hold repair keeps this much setup on the paths that it pads. Without
+# it the repair padded the weight-load inputs until their setup missed by
+# 3.1 ps on the final extraction (run 040).
+lappend hold_repair_args -setup_margin 5
+
+# Partitions' clock pins (top_cts_1g2.tcl)
+# The tree builder reaches each partition's clock pin early by the latency
+# of its latest register, which left the partitions' registers 48.5 ps (SS)
+# and 30.0 ps (FF) ahead of the spine's on average, and flat timing's input
+# reference with them (run 040). These buffers in series ahead of each
+# partition's clock pin, about 21 ps (SS) and 13 ps (FF) each, put them
+# 12.1 and 7.4 ps behind. Two would leave them about 6 and 4 ps ahead, and
+# with two flat hold missed by 2.4 ps.
+set partition_clock_delay {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# West port registers (top_cts_1g2.tcl)
+# Levels by which the leaves of the west port registers hang higher in the
+# tree: two put those registers 20 ps (SS) and 9 ps (FF) ahead of the mean,
+# inside the plan's bar of 41.7 ps for any port register; one left the top
+# 1.1 ps of setup and flat setup 9.5 ps short (run 040).
+set west_clock_lift 2
+
+# Egress bay's clock (top_cts_1g2.tcl)
+# Two or more bay leaves farther than clock_feed_reach from their feed's
+# driver take a copy of it, and a lone clock buffer farther than
+# clock_repeater_reach from its driver moves halfway (um).
+set clock_feed_reach 60.0
+set clock_repeater_reach 120.0
+
+# Threshold swaps on the final parasitics (vt_eco.tcl)
+# Hold slack that the swaps aim for, the data inputs counted against the
+# earlier reference of tighten_input_hold. The setup that they keep is
+# eco_setup_margin above, 14 ps, since flat timing's reference stands 12 ps
+# later than the top's at SS: with the swaps for hold alone, the ready
+# register behind wl_ready kept 9.3 ps and flat setup missed by 0.8 ps; the
+# swaps for setup took flat setup to +4.5 ps (run 040).
+set eco_hold_margin 4
