@@ -297,22 +297,30 @@ Review of the 1.2 GHz grade
        The smallest hold cell (about 14 ps at FF, 26 ps at SS) is wider than
        the window, so flat timing cannot close by hold repair alone.
      - high
-     - None yet. The grade is not released, and the miss stands in
-       ``signoff/pending`` (``demap_top_1g2_flat_hold``). The review asks
-       for the partitions' registers and the spine's to meet at both
-       corners and for a west clock branch whose skew keeps its sign over
-       the corners, with a flat window of about 40 ps.
-     - Own flat timing of the grade, run 038: hold -22.5 ps at FF (fails).
+     - As the review asked, the partitions' registers and the spine's now
+       meet: three buffers ahead of each partition's clock pin take the
+       partitions' mean arrival from 48.5 ps (SS) and 30.0 ps (FF) ahead of
+       the spine's to 12.1 and 7.4 ps behind. The west port registers'
+       leaves hang two levels higher, so those registers clock ahead of the
+       mean at both corners (20 ps at SS, 9 ps at FF), and threshold swaps
+       on the final extraction take the last ps of hold and setup (plan,
+       "The 1.2 GHz grade"; run 040). The row left ``signoff/pending``.
+     - Own flat timing of the grade, run 040: func setup +4.5 ps, hold
+       +8.8 ps at FF (pass; run 038: -2.6 and -22.5 ps). Sign-off of the
+       grade's top, run 040: setup +11.1 ps, hold +6.8 ps.
    * - G2
      - A gated branch in the egress bay is already driven by the strongest
        clock buffer at about 61 fF; 15% more routed capacitance passes the
        80 ps limit.
      - medium
-     - None yet: the routed branch reads 97.3 ps at four leaf buffers
-       behind one BUFx12f. Moving that buffer, its fast flavour and a split
-       of the far loads were tried (run 038); the miss stands in
-       ``signoff/pending`` (``demap_top_1g2_clock_slew``).
-     - Own clock-path transition check of the grade, run 038 (fails).
+     - The branch that failed was fed from outside the bay: once the bay's
+       registers were dealt out by height, one BUFx12f fed spine leaves and
+       four bay leaves 60 to 75 um south. Two or more bay leaves that far
+       from their feed's driver now take a copy of it in their middle, and
+       a lone clock buffer 190 um from its driver moves halfway (run 040).
+       The row left ``signoff/pending``.
+     - Own clock-path transition check of the grade, run 040: 71.6 ps at
+       the top and 58.6 ps in the partition at SS (pass; run 038: 97.3 ps).
    * - G3
      - ``u_rst_west`` stands about 350 um further along ``rst_n`` than the
        core's synchronizer, so about 30% of resets release the two a cycle
@@ -335,15 +343,17 @@ Review of the 1.2 GHz grade
      - Noted in the plan's section; sign-off's port timing includes the
        derate. The clamp path from ``u_rst_west`` meets the weight-load
        budget with the derate in.
-     - Sign-off slack of the grade's top, run 038 (+0.9 ps worst).
+     - Sign-off slack of the grade's top, run 040 (+11.1 ps worst; run
+       038: +0.9 ps).
    * - G5
      - The 40/60 split leaves the west column's egress words 2 ps of the
        spine's 500 ps, and the credits have no figure.
      - low
      - The split is the partition's constraint only; the top is timed with
        the partitions' views.
-     - The grade's final timing by class, run 038: paths out of the
-       partitions keep 81.5 ps, paths into them 139.8 ps.
+     - The grade's final timing by class, run 040: paths out of the
+       partitions keep 45.3 ps, paths into them 120.8 ps (run 038: 81.5 and
+       139.8 ps, before the delay at the partitions' clock pins).
    * - G6
      - The grade has no profile-3 revision.
      - low

@@ -1021,9 +1021,11 @@ Vt and sizing
 Synthesis maps for 833 ps from the same three flavours. At the top, the
 repair may spend up to 20% of area for 1% of the period, where its default
 stopped at 2.7% and left the top 10 ps short with a third of the spine
-free. The last setup misses on the final extraction are mended by
-threshold swaps, which keep every route (eight cells at the top, none in
-the partition).
+free. The last misses on the final extraction are mended by threshold
+swaps, which keep every route: at the top, paths under 14 ps of setup take
+faster flavours where hold through the cell keeps 4 ps, and paths under
+4 ps of hold (the data inputs counted 10 ps early) take slower ones where
+setup keeps 14 ps (44 cells at the top, none in the partition; run 040).
 
 Floorplan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1033,22 +1035,46 @@ Outlines, macro positions, pin order and the spine's structure are the
 the beam-sample and weight-load port registers, the registers behind
 ``bs_ready`` and ``wl_ready`` and ``u_rst_west``, since the placer drew the
 weight-load port register 200 um into the spine. The clock tree is built as
-at 1.0 GHz; clock buffers whose nets pass 60 ps of slew at placement then
-take the strongest clock buffer, which brought a gated branch of the egress
-bay from 95.5 to 70 ps. Hold buffers that the earlier repairs put behind the
-data inputs come out after the global route, and the repair after the
-detailed route adds what hold needs on the extracted wires.
+at 1.0 GHz, and then changed in four ways before the repair (run 040):
+
+* Each partition's clock pin takes three BUFx8 in series. The tree builder
+  reaches a partition's pin early by the latency of its latest register,
+  which left the partitions' registers 48.5 ps (SS) and 30.0 ps (FF) ahead
+  of the spine's on average; flat timing, which counts the port budgets
+  from the mean of all registers, then missed hold at the weight-load
+  inputs by 22.5 ps. With the buffers they stand 12.1 and 7.4 ps behind.
+* The leaves of the west port registers hang two levels higher, past the
+  tree builder's delay buffers, so that those registers clock ahead of the
+  mean at both corners (20 ps at SS, 9 ps at FF, the farthest 39.6 ps, in
+  the bar of 41.7 ps) and their inputs need less hold padding at FF, which
+  costs over twice as much at SS.
+* Two or more bay leaves standing over 60 um from their feed's driver, once
+  the bay's registers are dealt out by height, take a copy of that driver
+  placed in their middle, and a lone clock buffer over 120 um from its
+  driver moves halfway. This took the worst clock-path transition at the
+  top from 97.3 to 71.6 ps.
+* Clock buffers whose nets pass 60 ps of slew at placement take the
+  strongest clock buffer, which brought a gated branch of the egress bay
+  from 95.5 to 70 ps (run 038).
+
+Hold buffers that the earlier repairs put behind the data inputs come out
+after the global route, and the repair after the detailed route adds what
+hold needs on the extracted wires, keeping 5 ps of setup on the paths that
+it pads.
 
 What would limit a faster grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's ports first. With 5% OCV on about 500 ps of clock insertion at
 SS and 300 ps at FF, every port path loses about 50 ps at SS and 30 ps at
-FF to the derates alone, and the west end's registers hang on a wire-heavy branch, early at
-SS and late at FF against the reference register. At 833 ps the weight-load
-inputs keep a window of only 4.5 ps between hold at FF and setup at SS, and
-flat timing, which counts the budgets from the partitions' registers, has
-none (run 038). A faster grade would need a shorter top tree, or partitions
-whose registers meet the spine's at the same latency, before anything else.
+FF to the derates alone, and a hold buffer at the inputs costs over twice
+at SS what it gives at FF. At 833 ps, with their registers clocking early,
+the weight-load inputs keep 11.1 ps of setup at SS and 6.8 ps of hold at FF
+at sign-off, and flat timing moves that window by up to 12 ps,
+the distance between the partitions' mean clock arrival and the spine's
+(run 040). A faster grade would need a
+shorter top tree before anything else. The partitions' outputs come next:
+the delay at their clock pins costs paths out of them 36 ps, which leaves
+them 45.3 ps.
 Next come the partition's products and rounding, at +43 ps, which a
 pipeline stage would buy back where latency is free.

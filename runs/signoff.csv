@@ -107,4 +107,4 @@ demap_top_1g2,power_mw,177.869
 demap_top_1g2,setup_slack_ns,0.000906
 demap_top_1g2,synth_cells,13360
 demap_top_1g2,timed_endpoints,24073
-demap_top_1g2,wire_length_um,496868
+demap_top_1g2,wire_length_um,528442
