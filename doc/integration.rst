@@ -763,10 +763,15 @@ chip sees differently:
      - the same in ps as at 1.0 GHz: 400 ps outside on beam samples, 550 ps
        on weight load, 450 ps on egress, 5 ns on APB
    * - Clock latency at SS
-     - 502 ps at the top's registers and 231 ps inside a partition from
-       its clock pin, sign-off's means (1.0 GHz: 420 and 212 ps)
+     - 505 ps at the top's registers and 231 ps inside a partition from
+       its clock pin, sign-off's means (1.0 GHz: 420 and 212 ps); inside
+       the top, three buffers ahead of each partition's clock pin bring
+       the partitions' registers level with the spine's
+   * - Port registers
+     - the west port registers clock ahead of the mean, the farthest
+       39.7 ps from it at SS (bar 41.7 ps)
    * - Power on the workload, TT
-     - 177.87 mW for the chip, 20.87 mW a partition (each SRAM counted at
+     - 177.57 mW for the chip, 20.87 mW a partition (each SRAM counted at
        3.0 mW at full access); estimates, as at 1.0 GHz
    * - Static drop
      - 0.34% in a partition, 1.06% at the top, on the assumed bump array
@@ -776,10 +781,10 @@ chip sees differently:
        base's
 
 Its hand-off folders are written by ``make handoff`` beside the 1.0 GHz
-grade's (``build/handoff/1g2/``), from its layouts and sign-off runs
-(run 038). The grade is not released: two of our own checks fail at its top
-(flat hold at the weight-load inputs and the clock-path transition in the
-egress bay), so its views are for floorplanning and early timing.
+grade's (``build/handoff/1g2/``), from its layouts and sign-off runs. The
+layouts are those of run 040, which passed sign-off and every own check;
+the grade is not released until its release run ends, so its views are
+for floorplanning and early timing until then.
 
 Spare cells and revision field
 ------------------------------

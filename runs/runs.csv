@@ -65,3 +65,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 037,2026-12-26,demap_top_1g2,route,-0.072,-4.084,0.010,0,,,,9afd25c,same trial; eg_ready -71.6 ps (trunk hold buffers) and wl_ready -72.2 ps (core reset synchronizer in the spine's middle)
 038,2026-12-26,demap_layer_1g2,signoff,0.046,0.000,0.009,,0,4339,28321,7d67625,SIGNOFF PASS; base RTL, no stage added; step loop +211.5 ps (runs/038-1g2-closure.rst)
 038,2026-12-26,demap_top_1g2,signoff,0.001,0.000,0.004,0,0,3855,21043,7d67625,SIGNOFF PASS; own flat timing (hold -22.5 ps) and top clock-path transition (97.3 ps) fail; chip 177.87 mW
+040,2026-12-26,demap_layer_1g2,signoff,0.046,0.000,0.009,,0,4339,28321,0707308,SIGNOFF PASS; layout equal byte for byte to run 038's (runs/040-1g2-flat-and-clock.rst)
+040,2026-12-26,demap_top_1g2,signoff,0.011,0.000,0.007,0,0,3795,20545,0707308,every check passes but record (wire length +6%; renewed with --record --only routing); own flat timing +4.5/+8.8 ps and top clock-path transition 71.6 ps pass

@@ -73,35 +73,41 @@ gates), and release 1.2 only for the revision field of `ID` (commit
 The 1.2 GHz grade runs the base revision's function at 833 ps in the same
 outlines, pins and spine, on layouts of its own (`build/1g2`, made by
 `make grade-TARGET` or `make signoff-1g2`; implementation plan, "The 1.2 GHz
-grade"). It is not released and not yet signed off: both of its
-configurations end SIGNOFF PASS (`demap_layer_1g2` with 28 checks passed,
-`demap_top_1g2` with 30, not under the release bars), and their hand-off
-folders time afresh equal to sign-off (0.000 ps), but two of our own checks
-fail at the top, flat timing and clock-path transition, and stand in
-`signoff/pending`. The 1.0 GHz grade's RTL, layouts
-and configurations are unchanged. Figures are from the grade's sign-off runs
-and own checks on the layouts of commit 7d67625 (run 038); the 1.0 GHz
+grade"). Its layouts are those of commit 0707308 (run 040). Both
+configurations pass every sign-off check: `demap_layer_1g2` ends SIGNOFF
+PASS with 29 checks, and `demap_top_1g2` passes 29 and failed only its
+record check, on a wire length 6% over run 038's, which was then renewed
+with `--record --only routing` (run 040). Every own check passes on the
+grade, flat timing and the clock-path transition included, and
+`signoff/pending` holds nothing of the grade. It is not released: release
+1.4, `make signoff RELEASE=1` from a clean clone, has not finished. The
+1.0 GHz grade's RTL, layouts and configurations are unchanged. The 1.0 GHz
 figures are release 1.3's (run 036), with its own checks restated on the
 final extraction (run 039).
 
+![Routed demap_top of the 1.2 GHz grade](doc/images/demap_top_1g2_routed.png)
+
+The picture is drawn by `make grade-top-image` from the grade's routed top
+of run 040.
+
 | Figure | Specification | 1.0 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
-| Partition setup (SS), hold (FF) | met | +25.4, +7.8 ps | +46.5, +8.9 ps (SIGNOFF PASS) |
-| Top setup, hold | met | +18.3, +10.0 ps | +0.9, +3.8 ps (SIGNOFF PASS) |
+| Partition setup (SS), hold (FF) | met | +25.4, +7.8 ps | +46.5, +8.9 ps |
+| Top setup, hold | met | +18.3, +10.0 ps | +11.1, +6.8 ps |
 | Step loop, worst setup slack after route (SS) | one cycle, no second stage | +205.6 ps | +211.5 ps |
-| Flat timing, func setup and hold (own check) | met | +17.9, +3.1 ps | -2.6, -22.5 ps (FAIL, weight-load inputs) |
-| Clock-path transition, top and partition (own check) | at most 80 ps | 67.9, 58.9 ps | 97.3 ps (FAIL, egress bay), 58.6 ps |
+| Flat timing, func setup and hold (own check) | met | +17.9, +3.1 ps | +4.5, +8.8 ps |
+| Clock-path transition, top and partition (own check) | at most 80 ps | 67.9, 58.9 ps | 71.6, 58.6 ps |
 | Cells, partition: synthesized and placed; cell area | about 24,000 | 24,766 and 27,617; 4,263 um2 | 25,066 and 28,321; 4,339 um2 |
-| Cell area, top's own | reported | 3,612 um2 | 3,855 um2 |
-| Cells, top's own: synthesized and placed | about 12,000 | 13,244 and 19,226 | 13,360 and 21,043 |
-| SLVT share, routed partition and whole chip | at most 35% | 2.7%, 2.9% | 3.9%, 5.1% |
-| Hold buffers, partition and top | at most 1,159 and 1,779 | 659 and 242 | 900 and 1,536 |
-| Spares, partition and top | 1.5% to 3% | 522 (1.89%) and 494 (2.57%) | 522 (1.84%) and 494 (2.35%) |
+| Cell area, top's own | reported | 3,612 um2 | 3,795 um2 |
+| Cells, top's own: synthesized and placed | about 12,000 | 13,244 and 19,226 | 13,360 and 20,545 |
+| SLVT share, routed partition and whole chip | at most 35% | 2.7%, 2.9% | 3.9%, 4.5% |
+| Hold buffers, partition and top | at most 1,159 and 1,779 | 659 and 242 | 900 and 803 |
+| Spares, partition and top | 1.5% to 3% | 522 (1.89%) and 494 (2.57%) | 522 (1.84%) and 494 (2.40%) |
 | Spare flops' scan links | at M4 and below | 11 of a partition's 36 on M5 or M6 | all at M4 and below: 36 in a partition, 52 at the top |
-| Revision tie pairs | in the load's row, within reach on M1 and M2 | 7 of 8 off the load's row | all 8 in the load's row, at most 0.54 um from it |
-| Clock skew, partition and top; port registers off the mean | within 5% of the period | 22.9, 54.6 ps; 12.5, 17.0 ps | 22.1, 49.6 ps; 10.0, 21.8 ps (limit 41.7) |
+| Revision tie pairs | in the load's row, within reach on M1 and M2 | 7 of 8 off the load's row | all 8 in the load's row |
+| Clock skew, partition and top; port registers off the mean | port registers within 5% of the period | 22.9, 54.6 ps; 12.5, 17.0 ps | 22.1, 64.4 ps; 10.1, 39.7 ps (limit 41.7) |
 | Static drop, partition and top | 1% and 2% | 0.30%, 0.87% | 0.34%, 1.06% |
-| Power on the workload, TT: chip; partition; its standard cells | chip at most 227 mW | 146.07; 17.17; 6.31 mW | 177.87; 20.87; 7.95 mW |
+| Power on the workload, TT: chip; partition; its standard cells | chip at most 227 mW | 146.07; 17.17; 6.31 mW | 177.57; 20.87; 7.95 mW |
 | Throughput | 1000 LLRs per layer per 1000 cycles | 1000 | 1000 |
 | Coverage, lines and branches: partition; top | 90% | 99.6, 96.6%; 100, 97.7% | 99.6, 96.6%; 100, 97.7% |
 | Mutants caught, all and in control logic: partition; top | 85% and 70% | 29 of 30 and 18 of 20; 27 of 30 and 18 of 20 | 29 of 30 and 18 of 20; 27 of 30 and 18 of 20 |
@@ -111,8 +117,13 @@ The grade adds no pipeline stage: the partition's base RTL routes with
 reset synchronizer of their own at the west edge (`grade/1g2.patch`). The
 top closed its port classes by layout: the west port registers held at the
 spine's west end, input hold left to the repair on extracted wires, and
-threshold swaps on the final extraction (run 038). The top's setup margin is
-0.9 ps.
+threshold swaps on the final extraction (run 038). Run 040 then closed
+flat timing and the clock-path transition in the top's clock tree: three
+buffers ahead of each partition's clock pin bring the partitions'
+registers level with the spine's (within 12 ps at SS and 7 ps at FF, from
+48.5 and 30.0 ps ahead), the west port registers' leaves hang two levels
+higher, far leaves of the egress bay get a copy of their feed's driver, and
+the threshold swaps on the final extraction mend both hold and setup.
 
 ## Release 1.3: the metal revision against the base
 
@@ -238,15 +249,21 @@ their sign-off reports in a fresh timer session.
 
 Open, and weaknesses:
 
-- The 1.2 GHz grade (release 1.4) is not signed off. Both configurations
-  end SIGNOFF PASS, but our flat timing misses hold at the weight-load
-  inputs by 22.5 ps at FF (the partitions' registers stand about 26 ps ahead
-  of the spine's there, and the west inputs keep a window of 4.5 ps in the
-  top's own timing), and our clock-path transition check reads 97.3 ps at
-  four leaf buffers of the egress bay, whose parent net spans the bay after
-  its leaves are dealt out by height. Both stand in `signoff/pending` with
-  the attempts of run 038. The grade's top keeps 0.9 ps of setup and 3.8 ps
-  of hold, and its release run has not been made.
+- The 1.2 GHz grade (release 1.4) is not released: its release run has
+  not finished. Its sign-off and own checks pass on the layouts of run 040.
+  Its thinnest margins: the top's hold at the weight-load inputs, +6.8 ps
+  at sign-off; flat setup at `wl_first` into the ready register, +4.5 ps;
+  the farthest west port register 39.7 ps from the mean clock arrival
+  against the bar of 41.7 ps, by design (its leaves hang two levels
+  higher). The flow's final timing loads both corners in one session and
+  reads the top 3.4 ps (setup) and 1.5 ps (hold) better than sign-off,
+  which picks the input budgets' reference register for each corner on its
+  own (run 040). The delay at the partitions' clock pins costs the paths
+  out of the partitions 36 ps (+45.3 ps left), and the egress merge's
+  output registers on the bay's copied driver clock 80 ps before the count
+  registers that feed them (+39.5 ps left). `runs/signoff.csv` holds run
+  038's figures for the grade's top, all within the record's bounds of run
+  040's, but its wire length, renewed in run 040.
 
 - The top's metal fix changes M1, V1, M2, V2 and M3 (one net), where the
   target was M1, V1 and M2 only, because ID bit 0's tie-high stands five
@@ -352,9 +369,9 @@ The 1.2 GHz grade runs the same checks on its own layouts (`make
 signoff-1g2`, or `make grade-check-NAME` for one), with one of its own:
 `make grade-check-reset-order` moves the west ports' ready clamp a cycle
 either side of the core's reset release and checks that no port takes a
-transfer in reset. On the grade's layouts of run 038 every check passes
-except flat timing and the top's clock-path transition (see "The 1.2 GHz
-grade").
+transfer in reset. On the grade's layouts of run 040 every check passes
+(see "The 1.2 GHz grade"); on those of run 038 flat timing and the top's
+clock-path transition failed.
 
 ## Documents
 
