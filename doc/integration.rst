@@ -14,7 +14,9 @@ supply grid on M7 to M9, and is fed from an assumed array of bumps above M9.
 Unless a row says otherwise, the figures below are from the layouts of
 release 1.2 (run 034, ``build/top/final.def`` and ``build/layer/final.def``)
 and the sign-off runs on them. Release 1.3 (run 036) rebuilt those layouts
-byte for byte and adds the metal revision (see Metal revision). Figures that rest on the typical-only SRAM
+byte for byte and adds the metal revision (see Metal revision), and release
+1.4 (run 041) rebuilt all of them byte for byte again and adds the 1.2 GHz
+grade (see The 1.2 GHz grade). Figures that rest on the typical-only SRAM
 model are marked as estimates. Release 1.2 keeps the floorplan, the pins,
 the repeater stations, the supply grid, the clock gates, the clock-path
 limit and the constraints of release 1.1. It adds spare cells at both
@@ -782,9 +784,7 @@ chip sees differently:
 
 Its hand-off folders are written by ``make handoff`` beside the 1.0 GHz
 grade's (``build/handoff/1g2/``), from its layouts and sign-off runs. The
-layouts are those of run 040, which passed sign-off and every own check;
-the grade is not released until its release run ends, so its views are
-for floorplanning and early timing until then.
+grade is released in release 1.4 (run 041), on the layouts of run 040.
 
 Spare cells and revision field
 ------------------------------
@@ -1192,6 +1192,15 @@ run 034).
 
 What was run
 ------------
+
+Release 1.4 was built by its release run (run 041), ``make signoff
+RELEASE=1`` and ``make handoff RUN=041`` in a clean clone of commit
+ef750b7. The layouts of the three 1.0 GHz revisions equal release 1.3's
+byte for byte, so the figures of the other sections stand; the 1.2 GHz
+grade's figures come from run 041 and the closure records (runs 038 and
+040). Our own checks passed on all three revisions and on the grade, and
+the hand-off check timed every folder of the three revisions and of the
+grade against its sign-off report.
 
 Release 1.3 was built by its release run (run 036), ``make signoff
 RELEASE=1`` and ``make handoff RUN=036`` in a clean clone of commit

@@ -67,3 +67,11 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 038,2026-12-26,demap_top_1g2,signoff,0.001,0.000,0.004,0,0,3855,21043,7d67625,SIGNOFF PASS; own flat timing (hold -22.5 ps) and top clock-path transition (97.3 ps) fail; chip 177.87 mW
 040,2026-12-26,demap_layer_1g2,signoff,0.046,0.000,0.009,,0,4339,28321,0707308,SIGNOFF PASS; layout equal byte for byte to run 038's (runs/040-1g2-flat-and-clock.rst)
 040,2026-12-26,demap_top_1g2,signoff,0.011,0.000,0.007,0,0,3795,20545,0707308,every check passes but record (wire length +6%; renewed with --record --only routing); own flat timing +4.5/+8.8 ps and top clock-path transition 71.6 ps pass
+041,2026-12-27,demap_layer,release,0.025,0.000,0.008,,0,4263,27617,ef750b7,release 1.4 (runs/041-release-1.4.rst); make signoff RELEASE=1 from a clean clone; SIGNOFF PASS; layout equal to release 1.3
+041,2026-12-27,demap_top,release,0.018,0.000,0.010,0,0,3612,19226,ef750b7,same run; SIGNOFF PASS; layout equal to release 1.3
+041,2026-12-27,demap_layer-eco,release,0.025,0.000,0.008,,0,4268,27664,ef750b7,same run; SIGNOFF PASS
+041,2026-12-27,demap_top-eco,release,0.018,0.000,0.010,0,0,3612,19226,ef750b7,same run; SIGNOFF PASS
+041,2026-12-27,demap_layer-metal,release,0.025,0.000,0.008,,0,4263,27617,ef750b7,same run; SIGNOFF PASS
+041,2026-12-27,demap_top-metal,release,0.018,0.000,0.010,0,0,3612,19226,ef750b7,same run; SIGNOFF PASS
+041,2026-12-27,demap_layer_1g2,release,0.046,0.000,0.009,,0,4339,28321,ef750b7,same run; SIGNOFF PASS; layout equal to run 040 (and 038)
+041,2026-12-27,demap_top_1g2,release,0.011,0.000,0.007,0,0,3795,20545,ef750b7,same run; SIGNOFF PASS; layout equal to run 040; then make handoff RUN=041 (eight folders at 0.000 ps)
