@@ -112,8 +112,8 @@ Second review
        layer's clock gate.
      - high
      - The write queue, its credits and the weight SRAMs are on the free
-       clock. Both busy flags of a layer clear while it is drained and its
-       enable bit is low.
+       clock. Both busy flags of a layer clear while it is idle, enabled or
+       not.
      - Bench run ``test=disable`` loads both slots of a disabled layer while
        the others take weights.
    * - S2

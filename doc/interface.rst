@@ -309,14 +309,23 @@ Outcomes where a packet meets other traffic:
 
 * Busy slot. Each slot of each layer has a busy flag. It is set when the port
   accepts a ``bs_sos`` naming that slot and the layer's enable is sampled high
-  with it. It is cleared when the layer starts combining a symbol that names
-  the other slot, and both flags of a layer are cleared while the layer is
-  drained and its ``LAYER_EN`` bit is low. Where a set and a clear of one flag
-  fall in the same cycle, the set wins. The port accepts a header for a busy
-  slot into its register and then holds ``wl_ready`` low until the flag
-  clears, so no word of that packet is written meanwhile. The check is made at the
-  header only: a packet whose header was accepted runs to its end. Software
-  finishes loading a slot before it offers a symbol that names it.
+  with it. An early ``bs_sos`` sets it as well, although the layer otherwise
+  ignores it, and a header accepted in the same cycle as that ``bs_sos``
+  finds the slot busy too. A flag is cleared when the layer starts combining a
+  symbol that names the other slot. Both flags of a layer are cleared while
+  the layer is idle, whatever its ``LAYER_EN`` bit. A layer is idle when it is
+  not inside a symbol that it took, every word of its blocks has left at
+  egress, and no ``bs_sos`` that it took is still on its way to it. Where a
+  set and a clear of one flag fall in the same cycle, the set wins.
+
+  A header that names a busy slot and opens a packet with words to write
+  (``wl_last`` low and a first group of 68 or less) is accepted into the port
+  register, and the port then holds ``wl_ready`` low until the flag clears, so
+  no word of that packet is written meanwhile. A header whose packet writes
+  nothing, because it is the packet's last word or its first group is above
+  68, is never held. The check is made at the header only: a packet whose
+  header was accepted runs to its end. Software finishes loading a slot before
+  it offers a symbol that names it.
 * Ordering. Every weight word that the port accepted before it accepted a
   ``bs_sos`` is in the table before that symbol's first element is combined.
 * Weight write against a combiner read of the same table. The read goes
@@ -330,7 +339,11 @@ Outcomes where a packet meets other traffic:
 * A data word outside a packet (``wl_first`` low with no open packet) is
   dropped and ``WL_ERR`` counts one for each such word.
 * A header inside an open packet ends that packet there and starts a new one.
-  ``WL_ERR`` counts one.
+  ``WL_ERR`` counts one. Where the new header is held on a busy slot, the
+  count comes when the hold ends, not when the port accepts the header.
+* Each rule counts on its own, so one packet can count two. Examples are a
+  packet that runs too long and is then ended by a header, and a header with a
+  first group above 68 that ends an open packet.
 
 A layer keeps receiving weights while it is disabled or drained.
 
@@ -564,8 +577,8 @@ ends with ``pslverr`` returns 0.
 After reset ``STATUS`` reads 0x000000FF: every layer is drained and no slot
 is busy.
 
-A layer is drained when its ``LAYER_EN`` bit is low, it is not inside a
-symbol that it took, and every word of its blocks has left at egress.
+A layer is drained when it is idle, as "Weight load" defines it, and its
+``LAYER_EN`` bit is low.
 Software disables a layer by clearing its bit; the layer finishes the symbol
 it is in (if it took it) and then drains without waiting for another
 ``bs_sos``. Software waits for the drained bit before it writes thresholds

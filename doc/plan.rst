@@ -94,11 +94,20 @@ Weight loading and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps two busy flags for each layer. A flag is set when the port
-accepts a ``bs_sos`` naming the slot and cleared when the layer starts a
-symbol naming the other slot. Because it is set at the port, a header that
-arrives one cycle after the ``bs_sos`` already finds the slot busy. A disabled
-layer clears both flags once drained, so loading it never holds the shared
-weight stream.
+accepts a ``bs_sos`` naming the slot, early ones included, and cleared when
+the layer starts a symbol naming the other slot. Because it is set at the
+port, a header that arrives in the same cycle as the ``bs_sos`` or later
+already finds the slot busy. Both flags also clear while the layer is idle:
+the partition's ``drained`` output says that it holds no symbol and no block
+word, the egress buffer of the layer is empty, and no taken ``bs_sos`` is in
+the top's beam path or within the few cycles that the partition's status
+takes to come back. Whether the layer is enabled does not matter, so a slot
+that no pending symbol names is always free again, and a held header never
+waits for a symbol that software may not offer yet.
+
+Only a header that opens a packet with words to write is held. A packet of
+one word, or one whose first group is above 68, writes nothing, so its header
+is taken at once, busy or not, and the shared port goes straight on.
 
 Words accepted before a ``bs_sos`` must be in the table before that symbol's
 first record is read. The top's weight path to a partition is never longer

@@ -373,7 +373,9 @@ module demap_layer #(
 
   // Status
   // layer_back stays busy until every credit is back, so the gate never
-  // closes on a credit pulse that its counter still has to see.
+  // closes on a credit pulse that its counter still has to see. drained says
+  // that the layer holds no symbol that it took and no block word, whatever
+  // its enable; the top adds the enable for STATUS.
   assign busy = input_busy || combiner_busy || stats_busy || symbuf_busy || !back_idle;
 
   always_ff @(posedge clk) begin
@@ -385,7 +387,7 @@ module demap_layer #(
       sym_start <= symbol_popped;
       if (symbol_popped)
         sym_slot <= symbol_slot;
-      drained <= !layer_enable && !busy && !ew_valid;
+      drained <= !busy && !ew_valid;
     end
   end
 

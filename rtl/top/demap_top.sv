@@ -64,6 +64,7 @@ module demap_top (
   logic             reg_error;
   logic [7:0]       layer_en;
   logic [15:0]      profile;
+  logic [7:0]       idle;
   logic [7:0]       drained;
   logic [1:0]       wl_err_count;
 
@@ -188,6 +189,7 @@ module demap_top (
     .busy0          (busy0),
     .busy1          (busy1),
     .wl_err_count   (wl_err_count),
+    .idle           (idle),
     .drained        (drained)
   );
 
@@ -254,7 +256,7 @@ module demap_top (
     .sos_take     (sos_take),
     .sym_start    (sym_start),
     .sym_slot     (sym_slot),
-    .drained      (drained),
+    .idle         (idle),
     .wq_credit    (wq_credit),
     .busy0        (busy0),
     .busy1        (busy1),

@@ -36,6 +36,7 @@ module top_regs (
   input  logic [7:0]  busy0,
   input  logic [7:0]  busy1,
   input  logic [1:0]  wl_err_count,
+  output logic [7:0]  idle,
   output logic [7:0]  drained
 );
 
@@ -202,9 +203,10 @@ module top_regs (
   end
 
   // Partition status
-  // drained rises only when the partition, the egress path and the beam path
-  // all agree, so that STATUS never shows a layer drained while a symbol it
-  // took is still on its way to it.
+  // idle rises only when the partition, the egress path and the beam path
+  // all agree, so that neither STATUS nor the busy flags take a layer for
+  // idle while a symbol it took is still on its way to it. A layer is
+  // drained when it is idle and disabled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_drained_q <= 8'hFF;
@@ -215,7 +217,8 @@ module top_regs (
     end
   end
 
-  assign drained = part_drained_q & ~layer_en & egress_idle & ~sos_pending;
+  assign idle    = part_drained_q & egress_idle & ~sos_pending;
+  assign drained = idle & ~layer_en;
 
   // Error counters
   always_ff @(posedge clk) begin

@@ -5,8 +5,9 @@
 // bus with its table address and the valid of that layer, against a credit
 // of the layer's 16-word write queue. wl_ready drops for one cycle after every
 // header so that the header can be checked against the slot's busy flag, and
-// stays low while that slot is busy; a data word is accepted only when it can
-// leave at once. The busy flags of all layers and slots are kept here.
+// stays low while that slot is busy and the header opens a packet with words
+// to write; a data word is accepted only when it can leave at once. The busy
+// flags of all layers and slots are kept here.
 module top_wl_steer (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,7 +27,7 @@ module top_wl_steer (
   // partition status
   input  logic [7:0]  sym_start,
   input  logic [7:0]  sym_slot,
-  input  logic [7:0]  drained,
+  input  logic [7:0]  idle,
   input  logic [7:0]  wq_credit,
   output logic [7:0]  busy0,
   output logic [7:0]  busy1,
@@ -82,6 +83,7 @@ module top_wl_steer (
   logic        header_slot;
   logic [6:0]  header_group;
   logic        header_busy;
+  logic        writes;
   logic        hold;
   logic        take_header;
   logic        bad_group;
@@ -107,8 +109,13 @@ module top_wl_steer (
   // as that bs_sos already finds the slot busy.
   assign header_busy = (header_slot ? busy1[header_layer] : busy0[header_layer])
                        || (sos_valid && sos_take[header_layer] && sos_slot == header_slot);
-  assign hold        = header && header_busy;
-  assign take_header = header && !header_busy;
+
+  // Only a header whose packet has words to write waits for its slot. A
+  // header with wl_last high, or with a first group above 68, opens a packet
+  // that writes nothing, and is taken at once.
+  assign writes      = !port_last && !bad_group;
+  assign hold        = header && header_busy && writes;
+  assign take_header = header && !hold;
 
   // Table address of the first word: 345 x slot + 5 x group
   assign header_addr = (header_slot ? SLOT_WORDS : 10'd0) + {1'b0, header_group, 2'b00}
@@ -262,8 +269,9 @@ module top_wl_steer (
 
   // Busy flags
   // Set by an accepted bs_sos that a layer takes, cleared by the layer's
-  // start of a symbol in the other slot, or while the layer is drained and
-  // disabled. A set wins.
+  // start of a symbol in the other slot, or while the layer is idle: no
+  // symbol that it took is in it, in the egress path or on its way to it.
+  // A set wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sym_start_q <= 8'd0;
@@ -276,11 +284,11 @@ module top_wl_steer (
       for (int layer = 0; layer < LAYERS; layer++) begin
         if (sos_valid && sos_take[layer] && !sos_slot)
           busy0[layer] <= 1'b1;
-        else if ((sym_start_q[layer] && sym_slot_q[layer]) || drained[layer])
+        else if ((sym_start_q[layer] && sym_slot_q[layer]) || idle[layer])
           busy0[layer] <= 1'b0;
         if (sos_valid && sos_take[layer] && sos_slot)
           busy1[layer] <= 1'b1;
-        else if ((sym_start_q[layer] && !sym_slot_q[layer]) || drained[layer])
+        else if ((sym_start_q[layer] && !sym_slot_q[layer]) || idle[layer])
           busy1[layer] <= 1'b0;
       end
     end
