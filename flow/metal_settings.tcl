@@ -7,14 +7,15 @@
 # demap_layer
 # Block sequence number from clusters 15 and 12, the two nearest the output
 # register. The flops hold the count q (QN gives ~q). The header stamp
-# header_out is the ew_first register's D (reset_n and word_first), and
-# _1598_ is the reset_n register's QN, that is the core reset held high.
-# The ew_data[50:47] registers' old D nets move to the B inputs of the
-# stamping gates.
+# header_out is the ew_first register's D (reset_n and word_first), and the
+# reset_n register's QN is the core reset held high. The ew_data[50:47]
+# registers' old D nets move to the B inputs of the stamping gates, so they
+# are named before those D pins move. Nets of the base are named by a pin on
+# them, because synthesis numbers its nets afresh whenever the RTL changes.
 set metal_layer_map {
-  _2461_                  {spare_c15_oa210/A1 spare_c15_xor20/B spare_c15_ao210/A1 spare_c15_ao211/A1
+  @ew_first$_SDFF_PP0_/D  {spare_c15_oa210/A1 spare_c15_xor20/B spare_c15_ao210/A1 spare_c15_ao211/A1
                            spare_c15_ao212/A1 spare_c15_ao220/A1}
-  _1598_                  {spare_c15_nor20/A spare_c15_nor21/A spare_c12_nor20/A spare_c16_nor20/A}
+  @reset_n$_DFF_P_/QN     {spare_c15_nor20/A spare_c15_nor21/A spare_c12_nor20/A spare_c16_nor20/A}
   @spare_c15_sdfh0/QN     {spare_c15_inv0/A spare_c15_xor20/A}
   @spare_c15_sdfh1/QN     {spare_c15_inv1/A spare_c15_xor21/A}
   @spare_c12_sdfh0/QN     {spare_c12_inv0/A spare_c12_xor20/A}
@@ -34,10 +35,10 @@ set metal_layer_map {
   +metal_seq_next1        {spare_c15_nor20/Y spare_c15_sdfh1/D}
   +metal_seq_next2        {spare_c12_nor20/Y spare_c12_sdfh0/D}
   +metal_seq_next3        {spare_c16_nor20/Y spare_c16_sdfh1/D}
-  _1827_                  {spare_c15_ao210/B}
-  _1830_                  {spare_c15_ao211/B}
-  _1833_                  {spare_c15_ao212/B}
-  _1836_                  {spare_c15_ao220/B1 spare_c15_ao220/B2}
+  @ew_data\[47\]$_DFF_P_/D {spare_c15_ao210/B}
+  @ew_data\[48\]$_DFF_P_/D {spare_c15_ao211/B}
+  @ew_data\[49\]$_DFF_P_/D {spare_c15_ao212/B}
+  @ew_data\[50\]$_DFF_P_/D {spare_c15_ao220/B1 spare_c15_ao220/B2}
   +metal_ew_data47        {spare_c15_ao210/Y ew_data\[47\]$_DFF_P_/D}
   +metal_ew_data48        {spare_c15_ao211/Y ew_data\[48\]$_DFF_P_/D}
   +metal_ew_data49        {spare_c15_ao212/Y ew_data\[49\]$_DFF_P_/D}
