@@ -325,6 +325,7 @@ module demap_tb;
   longint weight_words_accepted = 0;
   longint last_weight_cycle = 0;
   int     packet_words_accepted [int];
+  longint packet_data_cycle [int];
 
   // weight tables as loaded; a word is unknown until written and after a reset caught it in flight
   word_t          weights [LAYERS][2 * SLOT_WORDS];
@@ -519,6 +520,8 @@ module demap_tb;
       packet_words_accepted[packet]++;
     else
       packet_words_accepted[packet] = 1;
+    if (!first && packet >= 0 && !packet_data_cycle.exists(packet))
+      packet_data_cycle[packet] = cycle;
 
     if (first) begin
       if (packet_open)
@@ -1176,22 +1179,17 @@ module demap_tb;
     drop_untaken();
   endtask
 
+  // Every layer is idle when the traffic is quiet, enabled or not, so no slot
+  // may show busy.
   function automatic void compare_status(logic [31:0] status);
     logic [31:0] expected = '0;
-    logic [31:0] mask = 32'h00FF_FFFF;
-    for (int l = 0; l < LAYERS; l++) begin
+    for (int l = 0; l < LAYERS; l++)
       if (!layer_en[l]) begin
         expected[l] = 1'b1;
         last_slot[l] = -1;
-      end else if (last_slot[l] == -2) begin
-        mask[8 + l] = 1'b0;
-        mask[16 + l] = 1'b0;
-      end else if (last_slot[l] >= 0) begin
-        expected[8 + 8 * last_slot[l] + l] = 1'b1;
       end
-    end
-    if ((status & mask) !== expected || (status & 32'hFF00_0000) !== 0)
-      fail($sformatf("STATUS reads %h, expected %h (mask %h)", status, expected, mask));
+    if (status !== expected)
+      fail($sformatf("STATUS reads %h, expected %h", status, expected));
   endfunction
 
   task automatic check_status_quiet();
@@ -2757,6 +2755,213 @@ module demap_tb;
     finish_run();
   endtask
 
+  //--------------------------------------------------------------------------
+  // Busy flags cleared by an idle layer
+  //--------------------------------------------------------------------------
+
+  // A load of two full slots takes about 700 cycles, and a held header is let
+  // go a few cycles after its layer's last egress beat.
+  localparam int LOAD_LIMIT_CYCLES = 2000;
+  localparam int IDLE_RELEASE_CYCLES = 32;
+
+  function automatic int words_taken(int packet);
+    return packet_words_accepted.exists(packet) ? packet_words_accepted[packet] : 0;
+  endfunction
+
+  // wait until a packet has had count words taken; waited is -1 on a timeout
+  task automatic wait_packet_words(int packet, int count, int limit, output longint waited);
+    longint start = cycle;
+    waited = -1;
+    while (cycle - start <= limit) begin
+      if (words_taken(packet) >= count) begin
+        waited = cycle - start;
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // A held header goes once its layer is idle: the first data word is taken
+  // after the layer's last egress beat and soon after it.
+  function automatic void check_release(string what, int layer, int packet);
+    longint last_beat = block_end_cycle[layer][block_end_cycle[layer].size() - 1];
+    longint released = packet_data_cycle[packet];
+    if (released <= last_beat)
+      fail($sformatf("%s: a data word was taken in cycle %0d, not after layer %0d's last egress beat in cycle %0d",
+                     what, released, layer, last_beat));
+    else if (released - last_beat > IDLE_RELEASE_CYCLES)
+      fail($sformatf("%s: the first data word was taken %0d cycles after layer %0d's last egress beat",
+                     what, released - last_beat, layer));
+    else
+      $display("%s: first data word %0d cycles after layer %0d's last egress beat", what, released - last_beat, layer);
+  endfunction
+
+  task automatic setup_both_slots(int prbs);
+    start_up();
+    reg_write(ADDR_N_PRB, prbs);
+    load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    load_all_layers(1, 0, groups_of(prbs), -1, 300, 3000, 15);
+    set_layers(8'hFF, random_profiles());
+    egress_ready_percent = 100;
+  endtask
+
+  task automatic test_stale_slot();
+    int prbs = 4;
+    int refresh;
+    longint start;
+    longint waited;
+    logic [31:0] status;
+    setup_both_slots(prbs);
+
+    // one slot-0 symbol through egress, and no beat after it
+    queue_symbol(prbs, 0, 8'h31, 14);
+    wait_quiet();
+
+    // refresh of layer 0 slot 0, and the next symbol's slot-1 load behind it
+    start = cycle;
+    refresh = packet_count;
+    queue_groups(0, 0, 0, GROUPS, -1, 300, 3000, 15);
+    queue_groups(1, 1, 0, GROUPS, -1, 300, 3000, 15);
+    wait_packet_words(refresh, 2, 16, waited);
+    if (waited < 0)
+      fail("the slot-0 refresh was held with no symbol left to read slot 0");
+    wait_weights_sent(LOAD_LIMIT_CYCLES);
+    $display("refresh of layer 0 slot 0 and load of layer 1 slot 1: %0d cycles", cycle - start);
+    check_status_quiet();
+
+    queue_symbol(prbs, 1, 8'h32, 14);
+    queue_symbol(prbs, 0, 8'h33, 14);
+    wait_quiet();
+
+    // The same refresh offered right behind a slot-0 bs_sos waits for that
+    // symbol to leave, and for nothing else.
+    refresh = packet_count;
+    queue_groups(0, 0, 0, GROUPS, -1, 300, 3000, 15);
+    while (weight_queue.size() > 0)
+      armed_packet.push_back(weight_queue.pop_front());
+    queue_symbol(prbs, 0, 8'h34, 14);
+    wait_beats(300);
+    reg_read(ADDR_STATUS, status);
+    if (status !== 32'h0000_FF00)
+      fail($sformatf("STATUS %h while a slot-0 symbol runs, expected 0000ff00", status));
+    if (words_taken(refresh) != 1)
+      fail($sformatf("%0d words of the slot-0 refresh taken while slot 0 is busy", words_taken(refresh)));
+    wait_packet_words(refresh, 2, LOAD_LIMIT_CYCLES, waited);
+    if (waited < 0)
+      fail("the slot-0 refresh was still held after the symbol had left");
+    wait_quiet();
+    check_release("slot-0 refresh", 0, refresh);
+    check_status_quiet();
+
+    queue_symbol(prbs, 1, 8'h35, 14);
+    queue_symbol(prbs, 0, 8'h36, 14);
+    wait_beams_sent();
+    finish_run();
+  endtask
+
+  task automatic test_early_slot();
+    int prbs = 4;
+    int first;
+    longint waited;
+    logic [31:0] status;
+    setup_both_slots(prbs);
+
+    // slot-0 symbol with an early bs_sos naming slot 1 on beat 150
+    queue_symbol(prbs, 0, 8'h41, 14);
+    beam_queue[150].sos = 1'b1;
+    beam_queue[150].slot = 1'b1;
+    beam_queue[150].tag = 8'hE1;
+    wait_beats(200);
+    reg_read(ADDR_STATUS, status);
+    if (status !== 32'h00FF_FF00)
+      fail($sformatf("STATUS %h after an early slot-1 bs_sos, expected 00ffff00", status));
+
+    // slot-1 loads held while the symbol runs, then let go once it has left
+    first = packet_count;
+    for (int l = 0; l < LAYERS; l++)
+      queue_groups(l, 1, 0, groups_of(prbs), -1, 300, 3000, 15);
+    wait_beams_sent();
+    if (words_taken(first) != 1)
+      fail($sformatf("%0d words of a slot-1 load taken while slot 1 is busy", words_taken(first)));
+    wait_packet_words(first, 2, LOAD_LIMIT_CYCLES, waited);
+    if (waited < 0)
+      fail("the slot-1 load was still held after the symbol had left");
+    wait_weights_sent(LOAD_LIMIT_CYCLES);
+    wait_quiet();
+    check_release("slot-1 load", 0, first);
+    check_status_quiet();
+
+    // the next symbol on slot 1, with the new weights
+    queue_symbol(prbs, 1, 8'h42, 14);
+    queue_symbol(prbs, 0, 8'h43, 14);
+    wait_beams_sent();
+    finish_run();
+  endtask
+
+  task automatic test_empty_packet();
+    int prbs = 4;
+    int refresh;
+    int held;
+    longint waited;
+    logic [31:0] status;
+    word_t none [$];
+    setup_both_slots(prbs);
+
+    // slot-1 symbols back to back keep slot 1 busy in every layer
+    for (int s = 0; s < 8; s++)
+      queue_symbol(prbs, 1, 8'h60 + s, 14);
+    wait_beats(100);
+    reg_read(ADDR_STATUS, status);
+    if (status !== 32'h00FF_0000)
+      fail($sformatf("STATUS %h with slot-1 symbols running, expected 00ff0000", status));
+
+    // one-word packet for the busy slot, then a slot-0 load that must start at once
+    queue_packet(7, 1, 43, none);
+    refresh = packet_count;
+    queue_groups(0, 0, 0, GROUPS, -1, 300, 3000, 15);
+    wait_packet_words(refresh, 1, 16, waited);
+    if (waited < 0)
+      fail("the slot-0 load behind a one-word packet for busy slot 1 did not start within 16 cycles");
+    else
+      $display("slot-0 load behind a one-word packet: header taken %0d cycles after it was queued", waited);
+    wait_weights_sent(LOAD_LIMIT_CYCLES);
+    if (beam_queue.size() == 0)
+      fail("bench: the slot-1 symbols ended before the slot-0 load");
+
+    // a first group above 68 for the busy slot drops the packet at once
+    queue_custom_packet(3, 1, 100, 6, 1'b1);
+    refresh = packet_count;
+    queue_groups(2, 0, 0, groups_of(prbs), -1, 300, 3000, 15);
+    wait_packet_words(refresh, 1, 32, waited);
+    if (waited < 0)
+      fail("the slot-0 load behind a dropped packet for busy slot 1 did not start within 32 cycles");
+    else
+      $display("slot-0 load behind a dropped packet: header taken %0d cycles after it was queued", waited);
+    wait_weights_sent(200);
+
+    // a packet with words for the busy slot still waits for the symbols
+    held = packet_count;
+    queue_groups(5, 1, 0, groups_of(prbs), -1, 300, 3000, 15);
+    wait_cycles(200);
+    if (beam_queue.size() == 0)
+      fail("bench: the slot-1 symbols ended before the held packet was checked");
+    if (words_taken(held) != 1)
+      fail($sformatf("%0d words of a slot-1 load taken while slot-1 symbols run", words_taken(held)));
+    wait_beams_sent();
+    wait_packet_words(held, 2, LOAD_LIMIT_CYCLES, waited);
+    if (waited < 0)
+      fail("the slot-1 load was still held after the symbols had left");
+    wait_quiet();
+    check_release("slot-1 load", 5, held);
+    check_status_quiet();
+
+    // the new weights in use
+    queue_symbol(prbs, 0, 8'h70, 14);
+    queue_symbol(prbs, 1, 8'h71, 14);
+    wait_beams_sent();
+    finish_run();
+  endtask
+
   bit setup_done = 1'b0;
 
   initial begin : main
@@ -2774,7 +2979,8 @@ module demap_tb;
     $display("test %s, seed %0d, clk %0.3f ns, %s revision", test_name, seed, clk_period_ns,
              metal ? "metal" : eco ? "profile-3" : "base");
     if (!(test_name inside {"workload", "mixed", "shared_sram", "reload", "disable", "reset", "registers", "framing",
-                            "thresholds", "random", "sequence", "pressure"})) begin
+                            "thresholds", "random", "sequence", "pressure", "stale_slot", "early_slot",
+                            "empty_packet"})) begin
       fail($sformatf("no test named %s", test_name));
       $finish;
     end
@@ -2853,6 +3059,24 @@ module demap_tb;
     wait (setup_done);
     if (test_name == "pressure")
       test_pressure();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "stale_slot")
+      test_stale_slot();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "early_slot")
+      test_early_slot();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "empty_packet")
+      test_empty_packet();
   end
 
   initial begin : watchdog
