@@ -14,11 +14,15 @@ SIGNOFF = ulimit -S -s 65536 && YOSYS_MAX_THREADS=1 signoff
 # RELEASE=1 holds every level to the release bars, with nothing left open
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 
+# RECORD=1 writes each run's figures into runs/signoff.csv, after a change
+# that moves them
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
+
 # signoff_run (configuration, name): one level, its console output kept
 # beside the run's folder, which the command empties
 define signoff_run
 	mkdir -p $(BUILD)/signoff
-	set -o pipefail; $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(2) 2>&1 \
+	set -o pipefail; $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(2) 2>&1 \
 	  | tee $(BUILD)/signoff/$(2).console.log
 endef
 

@@ -104,9 +104,9 @@ Metal revision
 
 The metal revision adds a block sequence number to every block header and
 reads 0x01 in the revision field of ``ID`` (Interface specification, "Block
-format" and "APB registers"). It is built on the routed base layouts of
-release 1.2 and changes wires and vias only, so every cell, the fill, the
-decap, the clock tree and the pins stay as they are.
+format" and "APB registers"). It is built on the routed base layouts and
+changes wires and vias only, so every cell, the fill, the decap, the clock
+tree and the pins stay as they are.
 
 RTL change
 ----------
@@ -120,12 +120,13 @@ RTL change
    * - Register or signal
      - Change
    * - ``block_sequence[3:0]``
-     - New, on the free clock. Cleared by core reset, and advanced by
-       ``header_out`` (``reset_n`` and ``word_first``, the value that the
-       ``ew_first`` register takes).
+     - New, on the free clock. Cleared by core reset, and advanced by the
+       ``ew_first`` output register, one cycle after each header.
    * - ``ew_data[50:47]``
-     - Take ``block_sequence`` ORed in while ``header_out`` is high. A header
-       leaves the output FIFO with these bits at zero.
+     - Take ``block_sequence`` ORed in while ``header_out`` is high
+       (``reset_n`` and ``word_first``, the value that the ``ew_first``
+       register takes). A header leaves the output FIFO with these bits at
+       zero.
    * - ``ID`` bit 0
      - From the tie-high of its revision pair (``ID_VALUE`` 0x444D0101).
 
@@ -133,15 +134,22 @@ We placed the change where the spares could carry it. The spare flops hang
 on the free clock's leaves, so the count runs on the free clock, and the
 output register's data inputs are short local nets next to a cluster. A
 count taken when the FIFO is written would have needed the datapath clock
-gate's enable in every term and a gate in front of 16 FIFO flops.
+gate's enable in every term and a gate in front of 16 FIFO flops. The count
+advances a cycle after its header because ``header_out`` comes late in the
+cycle, behind the reset tree and the FIFO's read mux, and the carry chain
+behind it missed setup by 133 ps on the current base layout. A block has at
+least two words, so the next header always finds the count advanced.
 
 Layout
 ------
 
 No tool computes the patch, so the spare map in ``flow/metal_settings.tcl``
-gives it by hand: for each net, the spare pins that go onto it. The nets of
-the base are named as in the routed netlist (``_2461_`` is the ``ew_first``
-register's D input, ``_1598_`` the ``reset_n`` register's QN). Sign-off's
+gives it by hand: for each net, the spare pins that go onto it. A net of the
+base is named by a pin on it (the ``ew_first`` register's D and QN, the
+``reset_n`` register's QN, the ``ew_data[50:47]`` registers' D), because
+synthesis numbers its nets afresh after any change of the RTL. The base
+layout keeps these nets, and the spare flops' scan links, on M4 and below
+(``flow/layer_settings.tcl``), so that the fix can reroute them. Sign-off's
 equivalence checks then prove the result against the patched RTL and its
 synthesis. The partition's counter uses spares of clusters 15, 12 and 16:
 
@@ -154,6 +162,8 @@ synthesis. The partition's counter uses spares of clusters 15, 12 and 16:
      - ``spare_c15_sdfh0``, ``spare_c15_sdfh1``, ``spare_c12_sdfh0``,
        ``spare_c16_sdfh1``; QN gives the inverted count to an XOR2 and
        through an INVx1 to the carry and stamping gates
+   * - advance
+     - ``spare_c15_inv2``, from the ``ew_first`` register's QN
    * - carries
      - three OA21x2 of cluster 15, each with A2 left on its tie as an AND2
    * - next count
@@ -162,8 +172,7 @@ synthesis. The partition's counter uses spares of clusters 15, 12 and 16:
      - three AO21x1 and one AO22x1 (both B inputs on the old net) of
        cluster 15, in front of the output registers
 
-The second flop of cluster 12 was not taken, because its scan link is routed
-on M5. The fix runs as four stages for each level (``tools/metal.mk``):
+The fix runs as four stages for each level (``tools/metal.mk``):
 
 #. ``flow/metal_edit.tcl`` on the level's ``final.odb`` rewires the spares,
    lists every net whose pins changed, and removes the wires of those nets.

@@ -275,11 +275,12 @@ repair_timing -setup -setup_margin $eco_setup_margin
 foreach object $held {
   $object setDoNotTouch 0
 }
-foreach inst [$block getInsts] {
-  if {![dict exists $base_places [$inst getName]] && ![dict exists $is_added $inst]} {
-    lappend added $inst
-  }
-}
+# The repair can also remove a buffer that the patch brought, so the list
+# of added cells is taken afresh from the cells that the base lacks.
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $base_places [$inst getName]]} continue
+  set inst
+}]
 puts "repair of the new logic: [expr {[llength [$block getInsts]] - $before_repair}] cells added"
 
 detailed_placement -max_displacement $eco_max_displacement

@@ -216,6 +216,31 @@ if {[info exists spare_link_max_layer]} {
   keep_net_layers [lmap net $links { $net getName }] $min_routing_layer-$spare_link_max_layer
   detailed_placement
 }
+
+# Nets that the metal revision taps, on the lower layers too
+if {[info exists metal_tap_max_layer]} {
+  source [file join [file dirname [info script]] metal_settings.tcl]
+  set taps {}
+  foreach {spec pins} $metal_layer_map {
+    if {![string match @* $spec] || [string match @spare_* $spec]} {
+      continue
+    }
+    set pin [string range $spec 1 end]
+    set slash [string last / $pin]
+    set name [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "metal tap $spec: no instance $name"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    lappend taps [$net getName]
+  }
+  keep_net_layers $taps $min_routing_layer-$metal_tap_max_layer
+  puts "metal taps kept to $metal_tap_max_layer: $taps"
+}
 check_placement -verbose
 
 # Reports

@@ -59,6 +59,14 @@ set spare_cluster_rows 3
 set spare_pitch 30.0
 set spare_reach 21.0
 set spare_point_step 2.0
+# The nets on the spare flops' SI and QN pins, and the working nets that the
+# metal revision taps (the pins named in its spare map), stay on M4 and
+# below, so that the fix can keep M5 and up. A link that is also a working
+# flop's output or reaches a port gets a buffer of its own (spare_scan_links
+# in scan_order.tcl).
+set spare_link_max_layer M4
+set spare_link_buffer BUFx2_ASAP7_75t_R
+set metal_tap_max_layer M4
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}

@@ -6,15 +6,17 @@
 
 # demap_layer
 # Block sequence number from clusters 15 and 12, the two nearest the output
-# register. The flops hold the count q (QN gives ~q). The header stamp
-# header_out is the ew_first register's D (reset_n and word_first), and the
+# register. The flops hold the count q (QN gives ~q). The count advances on
+# the ew_first register's output (its QN through a spare inverter), and the
+# header stamp header_out is that register's D (reset_n and word_first). The
 # reset_n register's QN is the core reset held high. The ew_data[50:47]
 # registers' old D nets move to the B inputs of the stamping gates, so they
 # are named before those D pins move. Nets of the base are named by a pin on
 # them, because synthesis numbers its nets afresh whenever the RTL changes.
 set metal_layer_map {
-  @ew_first$_SDFF_PP0_/D  {spare_c15_oa210/A1 spare_c15_xor20/B spare_c15_ao210/A1 spare_c15_ao211/A1
-                           spare_c15_ao212/A1 spare_c15_ao220/A1}
+  @ew_first$_SDFF_PP0_/D  {spare_c15_ao210/A1 spare_c15_ao211/A1 spare_c15_ao212/A1 spare_c15_ao220/A1}
+  @ew_first$_SDFF_PP0_/QN {spare_c15_inv2/A}
+  +metal_header_sent      {spare_c15_inv2/Y spare_c15_oa210/A1 spare_c15_xor20/B}
   @reset_n$_DFF_P_/QN     {spare_c15_nor20/A spare_c15_nor21/A spare_c12_nor20/A spare_c16_nor20/A}
   @spare_c15_sdfh0/QN     {spare_c15_inv0/A spare_c15_xor20/A}
   @spare_c15_sdfh1/QN     {spare_c15_inv1/A spare_c15_xor21/A}

@@ -177,6 +177,22 @@ if {[info exists revision_ties_by_load] && $revision_ties_by_load} {
       lappend taken [$blockage getBBox]
     }
   }
+  # Every pair's load keeps its place, so no pair may cover another's load.
+  foreach tie [$block getInsts] {
+    if {![regexp {^u_regs\.g_revision\\?\[[0-9]+\\?\]\.u_tie\.u_(low|high)$} [$tie getName]]} {
+      continue
+    }
+    foreach output [$tie getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend taken [[$iterm getInst] getBBox]
+        }
+      }
+    }
+  }
   set taken [lmap box $taken { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
   foreach low [$block getInsts] {
     if {![regexp {^(u_regs\.g_revision\\?\[[0-9]+\\?\]\.u_tie)\.u_low$} [$low getName] -> prefix]} {
