@@ -124,7 +124,7 @@ layer-route: $(LAYER_DIR)/8_route.odb
 layer-finish: $(LAYER_DIR)/final.gds
 layer-image: $(LAYER_DIR)/reports/demap_layer_routed.png
 
-$(LAYER_DIR)/6_cts.odb: flow/layer_cts.tcl flow/scan_order.tcl tools/laypnr_pre_cts.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_place.odb
+$(LAYER_DIR)/6_cts.odb: flow/layer_cts.tcl flow/scan_order.tcl flow/metal_settings.tcl tools/laypnr_pre_cts.tcl $(LAYER_COMMON) $(LAYER_DIR)/5_place.odb
 	$(call laypnr_stage,flow/layer_cts.tcl,6_cts)
 
 $(LAYER_DIR)/7_global_route.odb: flow/layer_route.tcl $(LAYER_COMMON) $(LAYER_DIR)/6_cts.odb
