@@ -19,7 +19,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_layer0",
-    "plusargs": ["+test=workload", "+test=mixed", "+test=shared_sram", "+test=reload", "+test=disable", "+test=reset", "+test=registers", "+test=framing", "+test=thresholds", "+test=random", "+test=sequence", "+test=pressure", "+test=stale_slot", "+test=early_slot", "+test=empty_packet"]
+    "plusargs": ["+test=workload", "+test=mixed", "+test=shared_sram", "+test=reload", "+test=disable", "+test=reset", "+test=registers", "+test=framing", "+test=thresholds", "+test=random", "+test=sequence", "+test=pressure"]
   },
   "spec": "doc/interface.rst",
   "model": "model/demap_model_pkg.sv",

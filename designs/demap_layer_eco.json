@@ -19,7 +19,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_layer0",
-    "plusargs": ["+test=workload +eco", "+test=mixed +eco", "+test=shared_sram +eco", "+test=reload +eco", "+test=disable +eco", "+test=reset +eco", "+test=registers +eco", "+test=framing +eco", "+test=thresholds +eco", "+test=random +eco", "+test=sequence +eco", "+test=pressure +eco", "+test=stale_slot +eco", "+test=early_slot +eco", "+test=empty_packet +eco"]
+    "plusargs": ["+test=workload +eco", "+test=mixed +eco", "+test=shared_sram +eco", "+test=reload +eco", "+test=disable +eco", "+test=reset +eco", "+test=registers +eco", "+test=framing +eco", "+test=thresholds +eco", "+test=random +eco", "+test=sequence +eco", "+test=pressure +eco"]
   },
   "spec": "doc/interface.rst",
   "model": "model/demap_model_pkg.sv",

@@ -19,7 +19,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_layer0",
-    "plusargs": ["+test=workload +metal", "+test=mixed +metal", "+test=shared_sram +metal", "+test=reload +metal", "+test=disable +metal", "+test=reset +metal", "+test=registers +metal", "+test=framing +metal", "+test=thresholds +metal", "+test=random +metal", "+test=sequence +metal", "+test=pressure +metal", "+test=stale_slot +metal", "+test=early_slot +metal", "+test=empty_packet +metal"]
+    "plusargs": ["+test=workload +metal", "+test=mixed +metal", "+test=shared_sram +metal", "+test=reload +metal", "+test=disable +metal", "+test=reset +metal", "+test=registers +metal", "+test=framing +metal", "+test=thresholds +metal", "+test=random +metal", "+test=sequence +metal", "+test=pressure +metal"]
   },
   "spec": "doc/interface.rst",
   "model": "model/demap_model_pkg.sv",

@@ -1810,6 +1810,10 @@ module demap_tb;
              reached ? "held in" : "not held in");
     queue_symbol(prbs, 0, 8'h70, 14);
     wait_beams_sent();
+
+    stale_slot();
+    early_slot();
+    empty_packet();
     finish_run();
   endtask
 
@@ -2796,8 +2800,12 @@ module demap_tb;
       $display("%s: first data word %0d cycles after layer %0d's last egress beat", what, released - last_beat, layer);
   endfunction
 
+  // N_PRB changes only while every layer is drained.
   task automatic setup_both_slots(int prbs);
-    start_up();
+    longint taken;
+    wait_quiet();
+    set_layers(8'h00, random_profiles());
+    wait_drained(8'hFF, 40000, taken);
     reg_write(ADDR_N_PRB, prbs);
     load_all_layers(0, 0, groups_of(prbs), -1, 300, 3000, 15);
     load_all_layers(1, 0, groups_of(prbs), -1, 300, 3000, 15);
@@ -2805,7 +2813,7 @@ module demap_tb;
     egress_ready_percent = 100;
   endtask
 
-  task automatic test_stale_slot();
+  task automatic stale_slot();
     int prbs = 4;
     int refresh;
     longint start;
@@ -2855,11 +2863,11 @@ module demap_tb;
 
     queue_symbol(prbs, 1, 8'h35, 14);
     queue_symbol(prbs, 0, 8'h36, 14);
-    wait_beams_sent();
-    finish_run();
+    wait_quiet();
+    check_status_quiet();
   endtask
 
-  task automatic test_early_slot();
+  task automatic early_slot();
     int prbs = 4;
     int first;
     longint waited;
@@ -2894,11 +2902,11 @@ module demap_tb;
     // the next symbol on slot 1, with the new weights
     queue_symbol(prbs, 1, 8'h42, 14);
     queue_symbol(prbs, 0, 8'h43, 14);
-    wait_beams_sent();
-    finish_run();
+    wait_quiet();
+    check_status_quiet();
   endtask
 
-  task automatic test_empty_packet();
+  task automatic empty_packet();
     int prbs = 4;
     int refresh;
     int held;
@@ -2958,8 +2966,8 @@ module demap_tb;
     // the new weights in use
     queue_symbol(prbs, 0, 8'h70, 14);
     queue_symbol(prbs, 1, 8'h71, 14);
-    wait_beams_sent();
-    finish_run();
+    wait_quiet();
+    check_status_quiet();
   endtask
 
   bit setup_done = 1'b0;
@@ -2979,8 +2987,7 @@ module demap_tb;
     $display("test %s, seed %0d, clk %0.3f ns, %s revision", test_name, seed, clk_period_ns,
              metal ? "metal" : eco ? "profile-3" : "base");
     if (!(test_name inside {"workload", "mixed", "shared_sram", "reload", "disable", "reset", "registers", "framing",
-                            "thresholds", "random", "sequence", "pressure", "stale_slot", "early_slot",
-                            "empty_packet"})) begin
+                            "thresholds", "random", "sequence", "pressure"})) begin
       fail($sformatf("no test named %s", test_name));
       $finish;
     end
@@ -3059,24 +3066,6 @@ module demap_tb;
     wait (setup_done);
     if (test_name == "pressure")
       test_pressure();
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test_name == "stale_slot")
-      test_stale_slot();
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test_name == "early_slot")
-      test_early_slot();
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test_name == "empty_packet")
-      test_empty_packet();
   end
 
   initial begin : watchdog

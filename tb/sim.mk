@@ -3,8 +3,7 @@
 SIM_DIR := $(BUILD)/sim
 
 # one run for each entry; the sign-off configuration lists the same ones
-SIM_RUNS := workload mixed shared_sram reload disable reset registers framing thresholds random sequence pressure \
-            stale_slot early_slot empty_packet
+SIM_RUNS := workload mixed shared_sram reload disable reset registers framing thresholds random sequence pressure
 
 SIM_SOURCES := rtl/common/demap_pkg.sv \
                $(filter-out rtl/common/demap_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
