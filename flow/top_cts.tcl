@@ -224,10 +224,8 @@ foreach chain [dict keys $top_chains] {
   puts "scan chain $chain: [llength $order] flops on [llength [lsort -unique [dict values $leaves]]] leaves, $crossings links between leaves"
 }
 
-# Steps of a speed grade other than 1.0 GHz, on the built tree
-if {[info exists ::env(GRADE)]} {
-  source [file join [file dirname [info script]] top_cts_$::env(GRADE).tcl]
-}
+# Steps on the built tree that the settings ask for
+source [file join [file dirname [info script]] top_cts_steps.tcl]
 
 # Constraints again, now against the tree
 set ::clock_tree_built 1

@@ -100,6 +100,10 @@ set spare_cluster_rows 3
 set spare_pitch 36.0
 set spare_reach 21.0
 set spare_point_step 2.0
+# Each revision tie pair stands in the row of the cell that reads it
+# (top_place.tcl), so that a metal fix can move a bit between its ties on
+# M1 and M2, below the rails' crossing.
+set revision_ties_by_load 1
 
 # clock tree
 set clock_wire_layer M5
@@ -108,6 +112,19 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_max_skew 30
+# The tree builder brings each partition's clock pin in early by the latency
+# of the partition's latest register, so the partitions' registers clock
+# ahead of the spine's. Flat timing counts the input budgets from the mean
+# arrival of all registers, and on the layout of the repaired weight port it
+# missed hold at the beam inputs by 17.2 ps (SS) and 19.6 ps (FF). Three
+# buffers ahead of each partition's clock pin (top_cts_steps.tcl), as in the
+# 1.2 GHz grade, left flat hold +7.8 ps and the top +31.1 ps of setup at
+# sign-off. Inputs repaired 40 ps early instead took 649 hold buffers against
+# 299, and two buffers left the top 16.2 ps of setup (run 042).
+set partition_clock_delay {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# Clock nets whose slew at placement passes this get the strongest clock
+# buffer. One bay leaf stood 132 um from its feed (88.4 ps at SS).
+set clock_slew_upsize 60
 # clock gates moved beside their registers before the tree is built
 set placed_gates u_egress.*
 set placed_gate_master ICGx3_ASAP7_75t_R

@@ -29,7 +29,7 @@ set eco_setup_margin 14
 
 # clock tree
 # Clock nets whose slew at placement passes this get the strongest clock
-# buffer (top_cts_1g2.tcl); the routed bay read up to 20 ps above it.
+# buffer (top_cts_steps.tcl); the routed bay read up to 20 ps above it.
 set clock_slew_upsize 60
 
 # spare cells and revision ties
@@ -56,7 +56,7 @@ set hold_margin 20
 # 3.1 ps on the final extraction (run 040).
 lappend hold_repair_args -setup_margin 5
 
-# Partitions' clock pins (top_cts_1g2.tcl)
+# Partitions' clock pins (top_cts_steps.tcl)
 # The tree builder reaches each partition's clock pin early by the latency
 # of its latest register, which left the partitions' registers 48.5 ps (SS)
 # and 30.0 ps (FF) ahead of the spine's on average, and flat timing's input
@@ -66,14 +66,14 @@ lappend hold_repair_args -setup_margin 5
 # with two flat hold missed by 2.4 ps.
 set partition_clock_delay {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
-# West port registers (top_cts_1g2.tcl)
+# West port registers (top_cts_steps.tcl)
 # Levels by which the leaves of the west port registers hang higher in the
 # tree: two put those registers 20 ps (SS) and 9 ps (FF) ahead of the mean,
 # inside the plan's bar of 41.7 ps for any port register; one left the top
 # 1.1 ps of setup and flat setup 9.5 ps short (run 040).
 set west_clock_lift 2
 
-# Egress bay's clock (top_cts_1g2.tcl)
+# Egress bay's clock (top_cts_steps.tcl)
 # Two or more bay leaves farther than clock_feed_reach from their feed's
 # driver take a copy of it, and a lone clock buffer farther than
 # clock_repeater_reach from its driver moves halfway (um).

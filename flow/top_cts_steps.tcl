@@ -1,5 +1,6 @@
-# demap_top, 1.2 GHz grade: steps on the built clock tree, ahead of the
-# repair (top_cts.tcl sources this after the bay's leaves are dealt out)
+# demap_top: steps on the built clock tree, ahead of the repair, each taken
+# where its setting exists (top_cts.tcl sources this after the bay's leaves
+# are dealt out)
 #
 # Far leaves of the bay
 # Dealing the bay's registers out by height moves leaf buffers along the
