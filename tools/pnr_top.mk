@@ -66,7 +66,7 @@ $(TOP_DIR)/reports/summary.txt: flow/top_report.tcl $(TOP_COMMON) $(TOP_DIR)/5_p
 	  rm -f $@; echo "constraints that match nothing"; exit 1; fi
 	@cat $@
 
-$(TOP_DIR)/6_cts.odb: flow/top_cts.tcl flow/scan_order.tcl tools/laypnr_pre_cts.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/5_place.odb $(if $(GRADE),flow/top_cts_$(GRADE).tcl)
+$(TOP_DIR)/6_cts.odb: flow/top_cts.tcl flow/scan_order.tcl tools/laypnr_pre_cts.tcl tools/laypnr_pre_repair.tcl $(TOP_COMMON) $(TOP_DIR)/5_place.odb flow/top_cts_steps.tcl
 	$(call top_stage,flow/top_cts.tcl,6_cts)
 
 # The 1.2 GHz grade takes the hold buffers behind the data inputs out after
