@@ -49,10 +49,11 @@ set metal_layer_map {
 set metal_layer_layers {M1 M2 M3 M4}
 
 # demap_top
-# ID bit 0 moves from its tie-low to the tie-high beside it, in the load's
-# row.
+# ID bit 0 moves from its tie-low to the tie-high beside it. The tie-high
+# stands five rows below the tie-low and the load, and M1 and M2 carry the
+# rails at every row boundary, so the new wire needs M3.
 set metal_top_map {
   u_regs.g_revision\[0\].u_tie._01_ {u_regs.g_revision\[0\].u_tie.u_low/L}
   u_regs._1391_                      {u_regs.g_revision\[0\].u_tie.u_high/H}
 }
-set metal_top_layers {M1 M2}
+set metal_top_layers {M1 M2 M3}

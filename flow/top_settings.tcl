@@ -100,10 +100,6 @@ set spare_cluster_rows 3
 set spare_pitch 36.0
 set spare_reach 21.0
 set spare_point_step 2.0
-# Each revision tie pair stands in the row of the cell that reads it
-# (top_place.tcl), so that a metal fix can move a bit between its ties on
-# M1 and M2, below the rails' crossing.
-set revision_ties_by_load 1
 
 # clock tree
 set clock_wire_layer M5
@@ -120,7 +116,9 @@ set clock_max_skew 30
 # buffers ahead of each partition's clock pin (top_cts_steps.tcl), as in the
 # 1.2 GHz grade, left flat hold +7.8 ps and the top +31.1 ps of setup at
 # sign-off. Inputs repaired 40 ps early instead took 649 hold buffers against
-# 299, and two buffers left the top 16.2 ps of setup (run 042).
+# 299, and two buffers left the top 16.2 ps of setup. The revision ties in
+# their load's row on top of this left 1.95 ps of hold at scan_in[30], and
+# the metal revision's partitions then missed it by 0.9 ps (run 042).
 set partition_clock_delay {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # Clock nets whose slew at placement passes this get the strongest clock
 # buffer. One bay leaf stood 132 um from its feed (88.4 ps at SS).
