@@ -40,6 +40,12 @@ if {[info exists clock_feed_reach]} {
       if {$feeder eq "" || [[$feeder getMaster] getName] ni $clock_buffers} {
         continue
       }
+      # A feed behind a clock gate keeps its leaves: the gate's output could
+      # not drive the copies as well (143 ps at SS with two).
+      set source [net_driver [[$feeder findITerm A] getNet]]
+      if {$source eq "" || [[$source getMaster] getName] ni $clock_buffers} {
+        continue
+      }
       lassign [inst_centre $feeder] fx fy
       set far {}
       foreach leaf_driver $leaf_drivers {
@@ -217,6 +223,7 @@ if {[info exists partition_clock_delay] && [llength $partition_clock_delay]} {
 # buffers, so that the port registers clock earlier at both corners.
 if {[info exists west_clock_lift] && $west_clock_lift > 0} {
   set lifted {}
+  set lifted_feeds {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
       continue
@@ -258,9 +265,24 @@ if {[info exists west_clock_lift] && $west_clock_lift > 0} {
     $input disconnect
     $input connect $feed
     lappend lifted "[$net getName] ($west of $sinks) onto [$feed getName]"
+    lappend lifted_feeds $feed
   }
   puts "west leaves lifted $west_clock_lift levels: [llength $lifted]"
   foreach line $lifted {
     puts "  $line"
   }
+
+  # The lifted leaves stand far from their new feed, whose BUFx4 reached
+  # 84 ps at SS at five of them, so each such feed takes the strongest clock
+  # buffer.
+  set strongest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  foreach feed [lsort -unique $lifted_feeds] {
+    set upper [net_driver $feed]
+    if {$upper ne "" && [[$upper getMaster] getName] in $clock_buffers && [$upper getMaster] ne $strongest} {
+      $upper swapMaster $strongest
+      puts "  [$upper getName] upsized for its lifted leaves"
+    }
+  }
+  join_bay_group
+  detailed_placement
 }

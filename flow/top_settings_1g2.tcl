@@ -58,20 +58,22 @@ lappend hold_repair_args -setup_margin 5
 
 # Partitions' clock pins (top_cts_steps.tcl)
 # The tree builder reaches each partition's clock pin early by the latency
-# of its latest register, which left the partitions' registers 48.5 ps (SS)
-# and 30.0 ps (FF) ahead of the spine's on average, and flat timing's input
-# reference with them (run 040). These buffers in series ahead of each
-# partition's clock pin, about 21 ps (SS) and 13 ps (FF) each, put them
-# 12.1 and 7.4 ps behind. Two would leave them about 6 and 4 ps ahead, and
-# with two flat hold missed by 2.4 ps.
-set partition_clock_delay {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# of its latest register, so the partitions' registers clock ahead of the
+# spine's, and flat timing's input reference with them. Buffers in series
+# ahead of each partition's clock pin, about 21 ps (SS) and 13 ps (FF) each,
+# bring them level. Three served the partition of run 040. The partition of
+# the repaired RTL needs less: with three, flat setup at the weight-load
+# inputs missed by 25.7 ps, with two by 5.9 ps, and one leaves +12.0 ps
+# (run 042).
+set partition_clock_delay {BUFx8_ASAP7_75t_L}
 
 # West port registers (top_cts_steps.tcl)
 # Levels by which the leaves of the west port registers hang higher in the
-# tree: two put those registers 20 ps (SS) and 9 ps (FF) ahead of the mean,
-# inside the plan's bar of 41.7 ps for any port register; one left the top
-# 1.1 ps of setup and flat setup 9.5 ps short (run 040).
-set west_clock_lift 2
+# tree, so that they clock earlier at both corners. With one delay buffer at
+# the partitions, two levels put the farthest port register 62.6 ps from
+# the mean at SS, over the plan's bar of 41.7 ps, and one level 32.5 ps
+# (run 042).
+set west_clock_lift 1
 
 # Egress bay's clock (top_cts_steps.tcl)
 # Two or more bay leaves farther than clock_feed_reach from their feed's
