@@ -16,7 +16,7 @@ lef = "build/metal/layer/views/demap_layer.lef"
 gds = "build/metal/layer/final.gds"
 lib = { slow = "build/metal/layer/views/demap_layer_slow.lib", typical = "build/metal/layer/views/demap_layer_typical.lib", fast = "build/metal/layer/views/demap_layer_fast.lib" }
 
-# The tie-high stands five rows below the load, and M1 and M2 carry the
+# The tie-high stands two rows below the load, and M1 and M2 carry the
 # rails at every row boundary, so the one rewired net climbs to M3. V3 and
 # every layer above stay as in the base.
 [frozen]
