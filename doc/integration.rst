@@ -26,6 +26,29 @@ repairs hold only at the ends that miss their margin. A partition therefore
 holds 659 hold buffers (release 1.1: 2,319) and the top 242 (3,558). The
 ports and their behaviour are unchanged, and ``ID`` still reads 0x444D0100.
 
+Release 1.5 (run 042) mends the weight-load port (interface specification,
+"Weight load", busy slot) and lays out both levels of every revision and
+of the 1.2 GHz grade afresh from the changed RTL. The die, the partition
+outline, the top's 404 pins, the stations, the supply grid and the
+constraints stay as they were, and ``ID`` still reads 0x444D0100 (base).
+What differs for integration:
+
+* The partition's ``drained`` output now says that the layer holds no
+  symbol and no block word, whatever its enable; ``STATUS`` is unchanged.
+  The partition's pins are placed from its netlist, and 150 of its 237 pins
+  moved along its pin edges. They are inside ``demap_top`` and not seen by
+  the chip.
+* The 1.0 GHz top's clock reaches each partition's clock pin through three
+  BUFx8, as the 1.2 GHz grade's did in release 1.4, and the grade's now
+  through one.
+* Hold buffers, cell counts, timing, power and drop are those of run 042
+  (README, "Targets and results"), and the hand-off views and manifests are
+  run 042's.
+
+The detailed figures of the sections below that name run 034 or an
+earlier release were measured on those layouts and were not measured again
+on release 1.5's.
+
 Floorplan
 ---------
 
@@ -686,13 +709,12 @@ Metal revision
 --------------
 
 The metal revision adds a block sequence number to every header (bits
-[50:47]) and reads 0x444D0101 in ``ID``. It was made on release 1.2's
-routed base layouts of both levels by a change of wires and vias only: no
-cell was added, removed, moved or resized, and fill, decap, the clock tree
-and the pins of both levels are those of the base. The masks that differ
-from the base revision's are these (sign-off's frozen check, run with every
-layer listed on the layouts of run 035, which run 036 rebuilt byte for
-byte):
+[50:47]) and reads 0x444D0101 in ``ID``. It is made on the routed base
+layouts of both levels by a change of wires and vias only: no cell is
+added, removed, moved or resized, and fill, decap, the clock tree and the
+pins of both levels are those of the base. The masks that differ from the
+base revision's are these, read from the layers of the rerouted nets in
+the metal DEFs of release 1.5 (run 042):
 
 .. list-table::
    :header-rows: 1
@@ -702,21 +724,21 @@ byte):
      - Unchanged masks
      - Nets routed again
    * - ``demap_layer``
-     - M1, V1, M2, V2, M3 (34 nets each), V3, M4 (26 nets each)
+     - M1, V1, M2, V2, M3 (36 nets each), V3, M4 (25 nets each)
      - V4, M5, V5, M6 and above
-     - 34: 15 of the base (tie nets, the stamp and reset nets, the four
-       ``ew_data`` inputs, four spare scan links) and 19 new
+     - 36: 16 of the base (tie nets, the stamp, reset and first-flag nets,
+       the four ``ew_data`` inputs, spare scan links) and 20 new
    * - ``demap_top``
      - M1, V1, M2, V2, M3 (one net, ``u_regs._1391_``)
      - V3, M4 and above
      - 1
 
-The partition's change uses 23 spare cells of clusters 15, 12 and 16 near
+The partition's change uses 24 spare cells of clusters 15, 12 and 16 near
 the egress port (implementation plan, "A metal-only fix"). Its pins, LEF
 and port timing stay, apart from ``ew_data[50:47]``, whose registers take a
 new D path through a spare AO21 or AO22. The top's change moves ID bit 0
 from its tie-low to its tie-high. The target for the top was M1, V1 and M2
-only, but the tie-high stands five rows below the load, so the wire climbs
+only, but the tie-high stands two rows below the load, so the wire climbs
 to M3. The top's V2 and M3 masks therefore differ from the base, which
 ``signoff/pending`` records.
 
@@ -726,13 +748,13 @@ to M3. The top's V2 and M3 masks therefore differ from the base, which
    * - View
      - Base against metal
    * - Partition GDS, DEF and netlist
-     - differ in the 34 nets; cells, places, fill and decap are the same
+     - differ in the 36 nets; cells, places, fill and decap are the same
    * - Partition LEF
      - the same size, pins and obstructions
    * - Partition Liberty (three corners)
-     - written afresh. Sign-off of the metal partition gives +25.4 ps setup
-       at SS and +7.8 ps hold at FF, as the base, and 17.17 mW on the
-       workload (estimates, as for the base)
+     - written afresh. Sign-off of the metal partition gives +28.2 ps setup
+       at SS and +7.9 ps hold at FF, as the base, and 17.17 mW on the
+       workload (estimates, as for the base; run 042)
    * - Top GDS, DEF and netlist
      - differ in one net, and in the partition layout merged into the eight
        instances

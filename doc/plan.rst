@@ -872,8 +872,9 @@ ties and the wire of the used one from the floorplan on, and places the
 unused one beside the used one after global placement, at most 1.5 um
 away. A revision that changes a bit moves the wire from one tie's output
 pin to the other's. Where both ties share the load's row this takes M1 and
-M2. Bit 0's pair in release 1.2 spans five rows, so release 1.3's move of
-that bit needed M3 as well (see "A metal-only fix").
+M2. In the 1.0 GHz top bit 0's pair does not share its load's row, so the
+metal revision's move of that bit needs M3 as well (see "A metal-only
+fix"). The 1.2 GHz grade puts each pair in its load's row.
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~
@@ -881,9 +882,9 @@ A metal-only fix
 A fix starts from the release's routed database (``final.odb`` of the
 level). No cell is added, removed, moved or resized, so diffusion, poly and
 the cells' own layouts stay, and only routing layers and their vias change.
-Release 1.3's metal revision (the block sequence number and revision field
-0x01) is the first such fix, and this is how it was made (ECO notes, section
-"Metal revision").
+The metal revision (the block sequence number and revision field 0x01) is
+such a fix, made on each release's base layouts as follows (ECO notes,
+section "Metal revision").
 
 #. Place the change where the spares reach it. The patched RTL should ask
    for the spare flops' clock, which is the free clock, and for an insertion
@@ -900,28 +901,31 @@ Release 1.3's metal revision (the block sequence number and revision field
    other routed net turned into special wiring, so that the router can
    neither rip nor move it, and with only the fix's layers open. Splice the
    routed nets back into the edited DEF.
-#. Sign the result off with release 1.2's routed DEF as the frozen start
+#. Sign the result off with the base's routed DEF as the frozen start
    (base layers, ports, pins, pin order, outline, clock tree) and the kept
    layers listed, against the patched RTL and its synthesis.
 
 The incremental route of the database (``global_route -start_incremental``)
 was not used, because the router then also moves neighbouring wires and
-clock trunks. In the partition the fix took 23 spares of three clusters and
-34 nets, 19 of them new, and routed clean on M2 to M4 in under ten seconds.
-At the top it moved one net.
+clock trunks. In the partition the fix takes 24 spares of three clusters
+and 36 nets, 20 of them new, and routes clean on M2 to M4 in under ten
+seconds. At the top it moves one net, on M1 to M3.
 
-What the next fix should do differently, from what this one found:
+What the first fix (release 1.3) found, and what the layouts now do about
+it:
 
 * Tie pairs of the revision field must stand in one row, with the load's
-  pin in reach on M2. Bit 0's tie-high stands five rows below its load,
-  and since M1 and M2 carry the rails at every row boundary, the top's fix
-  needed a wire on M3 and V2, where the target was M1 and M2 only. The
-  placement of the unused tie should take the same row, as near the load
-  as the row allows.
+  pin in reach on M2. Bit 0's tie-high stands below its load, and since M1
+  and M2 carry the rails at every row boundary, the top's fix needs a wire
+  on M3 and V2, where the target was M1 and M2 only.
 * A spare flop's scan link is an ordinary net and may climb to M5 (11 of the
-  36 spare flops of a partition). Such a flop cannot be used by a fix that
-  keeps M5, because its output net must be rerouted. Spare links should be
-  kept to M4 and below, or chained among the cluster's own flops.
+  36 spare flops of a partition in release 1.3). Such a flop cannot be used
+  by a fix that keeps M5, because its output net must be rerouted. The same
+  holds for every working net that the fix taps.
+* A count advanced by the header in the cycle that forms it put four gates
+  behind the late header flag. On the layouts of release 1.5 that missed
+  setup by 133 ps, so the count now advances from the output register, a
+  cycle later, which a block of at least two words allows.
 * The mix served: a 4-bit counter with clear and a 4-bit stamp used two
   flops and two XOR2 in each of two clusters, and the nearest cluster gave
   its three AO21, an AO22, three OA21 (as AND2 with one input tied) and
@@ -931,14 +935,19 @@ What the next fix should do differently, from what this one found:
 * Spare flops have QN only, so every flop taken needs an inverter for its
   true output, which a cluster's four INVx1 covered.
 
-The 1.2 GHz grade's layouts take up the first two points. At the top, each
-revision tie pair goes onto the free sites next to its load, in the load's
-row and with the tie in use nearest, and the load and both ties are fixed
-from placement on. In both levels the nets on every spare flop's ``SI`` and
-``QN`` pins keep to M4 and below from the clock tree stage on. Where such a
-net is also a working flop's output or reaches a port, a buffer next to the
-spare takes over that part, so the limit stays off working nets. The spare
-check holds both layouts to these rules (``--tie-reach`` and
+The partition takes up the second point in every layout: the nets on every
+spare flop's ``SI`` and ``QN`` pins, and the working nets that the metal
+revision's map names, keep to M4 and below from the clock tree stage on.
+The 1.2 GHz grade takes up the first as well, and holds the top's spare
+flops' links to the same rule. There each revision tie pair goes onto the
+free sites next to its load, in the load's row and with the tie in use
+nearest, and the load and both ties are fixed from placement on. The
+1.0 GHz top tried the same placement of the ties (run 042): its metal fix
+then kept to M1 and M2, but the top's hold at ``scan_in[30]`` fell to
++1.95 ps and the metal revision missed it, so it was not kept. Where a
+spare link is also a working flop's output or reaches a port, a buffer next
+to the spare takes over that part, so the limit stays off working nets. The grade's spare
+check holds its layouts to these rules (``--tie-reach`` and
 ``--scan-link-layer``).
 
 Sizes
