@@ -787,18 +787,19 @@ chip sees differently:
      - the same in ps as at 1.0 GHz: 400 ps outside on beam samples, 550 ps
        on weight load, 450 ps on egress, 5 ns on APB
    * - Clock latency at SS
-     - 505 ps at the top's registers and 231 ps inside a partition from
-       its clock pin, sign-off's means (1.0 GHz: 420 and 212 ps); inside
-       the top, three buffers ahead of each partition's clock pin bring
-       the partitions' registers level with the spine's
+     - 433 ps at the top's registers and 213 ps inside a partition from
+       its clock pin, sign-off's means (1.0 GHz: 497 and 224 ps; run 042);
+       inside the top, one buffer ahead of each partition's clock pin
+       (three at 1.0 GHz) brings the partitions' registers level with the
+       spine's
    * - Port registers
      - the west port registers clock ahead of the mean, the farthest
-       39.7 ps from it at SS (bar 41.7 ps)
+       32.5 ps from it at SS (bar 41.7 ps)
    * - Power on the workload, TT
-     - 177.57 mW for the chip, 20.87 mW a partition (each SRAM counted at
+     - 177.17 mW for the chip, 20.64 mW a partition (each SRAM counted at
        3.0 mW at full access); estimates, as at 1.0 GHz
    * - Static drop
-     - 0.34% in a partition, 1.06% at the top, on the assumed bump array
+     - 0.28% in a partition, 1.06% at the top, on the assumed bump array
    * - Reset
      - ``bs_ready`` and ``wl_ready`` are cleared through a synchronizer of
        their own at the west edge; the reset timing at the ports is the
@@ -806,7 +807,8 @@ chip sees differently:
 
 Its hand-off folders are written by ``make handoff`` beside the 1.0 GHz
 grade's (``build/handoff/1g2/``), from its layouts and sign-off runs. The
-grade is released in release 1.4 (run 041), on the layouts of run 040.
+grade came with release 1.4 (run 041); release 1.5 (run 042) laid it out
+afresh from the repaired RTL.
 
 Spare cells and revision field
 ------------------------------
