@@ -50,7 +50,7 @@ set metal_layer_layers {M1 M2 M3 M4}
 
 # demap_top
 # ID bit 0 moves from its tie-low to the tie-high beside it. The tie-high
-# stands five rows below the tie-low and the load, and M1 and M2 carry the
+# stands two rows below the load, and M1 and M2 carry the
 # rails at every row boundary, so the new wire needs M3.
 set metal_top_map {
   u_regs.g_revision\[0\].u_tie._01_ {u_regs.g_revision\[0\].u_tie.u_low/L}
